@@ -1,0 +1,285 @@
+PMUD interface
+==============
+
+This document gives everything that can be seen at the ports of ``pmud``,
+with the outcome of every case where two requests meet on one address or
+resource. The function behind it is in the PMUD specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - compute clock, 1.2288 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - compute reset, active low
+   * - ``bs_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - beat offered
+   * - ``bs_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - beat taken at an edge where both are high
+   * - ``bs_data``
+     - in
+     - 384
+     - ``clk``
+     - west
+     - RE ``n`` (0 to 11): I at ``[32n+15:32n]``, Q at ``[32n+31:32n+16]``,
+       16-bit signed
+   * - ``bs_beam``
+     - in
+     - 6
+     - ``clk``
+     - west
+     - beam, 0 to 63
+   * - ``bs_symbol``
+     - in
+     - 4
+     - ``clk``
+     - west
+     - symbol of the slot, 0 to 13
+   * - ``bs_prb``
+     - in
+     - 9
+     - ``clk``
+     - west
+     - PRB number
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - one result word in this cycle
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - result word (PMUD specification, Result word)
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - east
+     - fabric clock, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - east
+     - fabric reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[12:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - ``hclk``
+     - east
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - ``hclk``
+     - east
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, low in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     -
+     - south
+     - scan chains 0 to 21 on ``clk``, 22 and 23 on ``hclk``
+
+``res_valid`` and ``res_data`` come straight from flops. There is no
+back-pressure on results. ``ahb_hburst`` and ``ahb_hprot`` are accepted and
+ignored. In function ``scan_out`` is driven by the chains and carries no
+meaning.
+
+AHB-Lite slave
+--------------
+
+The slave follows AHB-Lite: the address phase is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ; IDLE and BUSY
+get a zero-wait OKAY). Every access must be a word (``ahb_hsize`` = 2) at a
+word address. ERROR takes two cycles as AHB-Lite requires: ``ahb_hreadyout``
+low with ``ahb_hresp`` high, then both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x504D5544
+     - constant
+   * - 0x004
+     - ``CARRIER``
+     - RW
+     - 0
+     - [3:0] ``shift``, [13:4] ``n_id``, [16] ``group_hop_en``
+   * - 0x008
+     - ``THRESHOLD``
+     - RW
+     - 0x0400
+     - [15:0] threshold, unsigned 8.8
+   * - 0x00C
+     - ``NOISE_FLOOR``
+     - RW
+     - 0
+     - [29:0] noise floor
+   * - 0x010
+     - ``COMMIT``
+     - WO
+     -
+     - [4:0] slot number; a write commits the shadow bank
+   * - 0x014
+     - ``WITHDRAW``
+     - WO
+     -
+     - a write withdraws a pending commit
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``commit_pending``, [1] ``active_bank``, [2] ``bank0_valid``,
+       [3] ``bank1_valid``, [8:4] ``active_slot``, [16] ``frame_error``,
+       [17] ``error_overflow``, [18] ``commit_late``
+   * - 0x01C
+     - ``STATUS_CLEAR``
+     - WO
+     -
+     - a 1 in bit 16, 17 or 18 clears that sticky bit of ``STATUS``
+   * - 0x020
+     - ``HOST_STATUS``
+     - RW1C
+     - 0
+     - [0] ``compute_reset_seen`` (write 1 to clear), [1]
+       ``compute_in_reset`` (read only)
+   * - 0x1000 to 0x1FFF
+     - UE table
+     - WO
+     -
+     - entry ``haddr[11:4]``, word ``haddr[3:2]``; word ``w`` holds entry
+       bits ``[32w+31:32w]``
+
+Unlisted offsets, writes to ``ID`` and ``STATUS``, and any access that is not
+a word get ERROR. Reads of write-only registers and of the UE table return 0
+with OKAY. Fields not listed read as 0.
+
+Words 0 to 2 of a UE-table entry are held on the fabric side. The write of
+word 3 sends the whole entry to the shadow bank, so software writes word 3
+last. Words 0 to 2 written for one entry and word 3 written for another send
+the last words 0 to 2 with the index of word 3.
+
+Commands and wait states
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes to ``CARRIER``, ``THRESHOLD`` and ``NOISE_FLOOR`` (which send the
+whole parameter set), UE-table word 3, ``COMMIT``, ``WITHDRAW`` and
+``STATUS_CLEAR`` become commands on one channel to the compute side. They are
+carried out in the order written. A command write completes with OKAY once it
+is launched. If the channel is still busy with the previous command, the
+write is held with ``ahb_hreadyout`` low until it can be launched. The
+channel takes a few cycles of each clock per command, about 12 ns.
+
+Errors and precedence
+~~~~~~~~~~~~~~~~~~~~~
+
+The first row that applies gives the response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Response
+   * - not a word, unlisted offset, write to ``ID`` or ``STATUS``
+     - ERROR, nothing changes
+   * - UE table, ``COMMIT``, ``WITHDRAW``, ``STATUS`` or ``STATUS_CLEAR``
+       while the compute domain is in reset (``compute_in_reset``)
+     - ERROR, nothing is sent
+   * - UE-table write or ``COMMIT`` while ``compute_reset_seen`` is set
+     - ERROR, nothing is sent
+   * - UE-table write or ``COMMIT`` while ``commit_pending`` is set
+     - ERROR, nothing is sent
+   * - parameter write during a compute reset
+     - OKAY; the register is written and the set is sent after the reset
+   * - ``WITHDRAW`` with no commit pending
+     - OKAY, no effect
+   * - any other listed access
+     - OKAY
+
+``commit_pending`` is set on the fabric side by the ``COMMIT`` write itself,
+so a table write in the next cycle already gets ERROR. It is cleared when the
+compute side reports the swap or the withdraw.
+
+``STATUS`` is a copy on the fabric side that the compute side refreshes after
+every change. A change is seen there within about 10 ns.
+
+Meeting cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - commit received between slots, 4,096 or more cycles before the next
+       slot's first beat
+     - the next slot's first PRB start swaps; ``commit_pending`` then clears
+   * - PRB start while the sequence table of a received commit is not ready
+     - that PRB keeps the old bank; ``commit_late`` is set; the swap happens at
+       a later PRB start
+   * - ``WITHDRAW`` and a PRB start that would swap meet on the compute side
+     - the command order on the compute side decides: a swap that happened
+       first stands, and the withdraw has no effect; otherwise the commit is
+       withdrawn and no swap happens. ``STATUS`` shows which
+   * - parameter write and a PRB start meet
+     - the PRB uses the set in force at its first beat; the new set applies
+       from the next PRB start
+   * - compute reset in the middle of a PRB
+     - the PRB is lost without a word; beats are dropped until the next start
+       after the reset
+   * - compute reset during a command
+     - the command is lost; ``compute_reset_seen`` tells software to rewrite
+       the table
+   * - fabric reset while a UE-table command is on the channel
+     - the entry is written whole or not at all
+   * - first AHB access in the cycle after ``hresetn`` rises
+     - taken; a command write waits with ``ahb_hreadyout`` low until the
+       channel has finished its own reset
+   * - first beat in the cycle after ``bs_ready`` rises
+     - taken; a PRB start is framed at once
+   * - damaged PRB (sideband error or truncation)
+     - ``frame_error`` set; every UE of the PRB gets an error word

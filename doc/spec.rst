@@ -1,0 +1,623 @@
+PMUD specification
+==================
+
+The PMUD is the PUCCH format 0 multi-user detector of one 100 MHz carrier of a
+64-beam grid-of-beams radio unit. It takes the beamformer's beamspace output,
+one PRB of one beam and one symbol per beat, and for every UE that software has
+scheduled on a PRB it decides HARQ-ACK, SR or DTX and sends one 64-bit result
+word. The block is one flat level, ``pmud``, built on ASAP7 for 1.2288 GHz
+(813.8 ps), with four ``fakeram7_64x256`` and two ``fakeram_256x128`` macros.
+
+Ports, registers and result fields are listed in the interface document
+(PMUD interface, all sections). This document gives the function, the
+arithmetic, the schedule, the reset behaviour and the physical plan.
+
+Data flow
+---------
+
+A PRB is 128 beats: 64 beams of its first symbol, then the same 64 beams of the
+second symbol. The sender may offer one beat every cycle with no gap between
+PRBs, and ``bs_ready`` is high whenever the compute domain is out of reset, so
+the block never stalls the beamformer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Input capture and framing
+     - ``pmud_capture``, ``pmud_framer``
+     - registers the 400 input bits at the west edge, checks the sideband
+       against the beat count and frames PRBs
+   * - Despreader
+     - ``pmud_despread`` (12 ``pmud_despread_slice``)
+     - removes the base sequence, shifts, rounds and saturates to 10 bits
+   * - Sequence generator
+     - ``pmud_sequence``
+     - Gold sequence, group number and cyclic-shift hopping for the slot
+   * - Despread buffer
+     - ``pmud_buffer``
+     - four 64x256 macros, one per PRB pair and symbol
+   * - Correlator lane
+     - ``pmud_lane`` (``LANES`` copies)
+     - 12-point DFT, bin rounding, hopping rotation, energies
+   * - Subset combiner
+     - ``pmud_combine``
+     - 48 saturating accumulators and the copy register
+   * - UE context
+     - ``pmud_context``
+     - walks the UE table, builds the shift owners and the per-UE records
+   * - Decision
+     - ``pmud_decide``
+     - maximum, noise, threshold multiply, compare and result format
+   * - UE table
+     - ``pmud_uetable``
+     - two 256x128 macros, active and shadow
+   * - Compute control
+     - ``pmud_control``
+     - parameters in force, commit, bank and sequence swap, status
+   * - Host interface
+     - ``pmud_ahb``, ``pmud_cdc``
+     - AHB-Lite slave, fabric registers and the crossings
+
+``LANES`` in ``pmud_pkg`` sets the number of correlator lanes (1 or 2). With
+one lane a PRB is combined in 128 cycles, with two in 64.
+
+Arithmetic
+----------
+
+Every step below is exact integer arithmetic. The reference model
+(``model/pmud_model.py``) is the executable form of this section, and the RTL
+must match it bit for bit.
+
+Base sequence and hopping
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base sequence of length 12 is :math:`\bar r_u(n) = e^{j\varphi_u(n)\pi/4}`
+with :math:`\varphi_u(n) \in \{-3,-1,1,3\}` from TS 38.211, Table 5.2.2.2-2
+(type 1 low-PAPR sequences, :math:`M_{ZC}=12`), typed into
+``pmud_pkg`` and the model. Sequence hopping is off (:math:`v=0`) and intra-slot
+frequency hopping is off, because both symbols of a PRB arrive on the same PRB,
+so :math:`n_{hop}=0`.
+
+The pseudo-random sequence :math:`c(n)` is the length-31 Gold sequence of
+TS 38.211, clause 5.2.1, with :math:`N_C = 1600`. With slot number
+:math:`n_s` (0 to 19) and hopping ID :math:`n_{ID}` (0 to 1023), following
+TS 38.211, clause 6.3.2.2:
+
+* group number :math:`u = (f_{gh} + f_{ss}) \bmod 30` with
+  :math:`f_{ss} = n_{ID} \bmod 30`, and
+  :math:`f_{gh} = \left(\sum_{m=0}^{7} 2^m c(16 n_s + m)\right) \bmod 30`
+  from :math:`c_{init} = \lfloor n_{ID}/30 \rfloor` when group hopping is
+  enabled, else :math:`f_{gh} = 0`;
+* cyclic-shift hopping for symbol :math:`l` of the slot (0 to 13):
+  :math:`n_{cs}(l) = \left(\sum_{m=0}^{7} 2^m c(112 n_s + 8 l + m)\right) \bmod 12`
+  from :math:`c_{init} = n_{ID}`.
+
+The sequence generator steps both LFSRs eight positions a cycle and fills a
+table of ``u`` and the 14 values of ``n_cs`` within 1,024 cycles of a commit.
+The largest index it reaches is :math:`1600 + 112\cdot 19 + 8\cdot 13 + 7 =
+3839`.
+
+Despreading
+~~~~~~~~~~~
+
+Each resource element :math:`x(n) = I + jQ` (16-bit signed) is multiplied by
+:math:`\sqrt2\, e^{-j\varphi(n)\pi/4}`, which needs only adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - :math:`\varphi(n)`
+     - real part
+     - imaginary part
+   * - 1
+     - I + Q
+     - Q − I
+   * - −1
+     - I − Q
+     - Q + I
+   * - 3
+     - Q − I
+     - −I − Q
+   * - −3
+     - −I − Q
+     - I − Q
+
+The 17-bit result is shifted right by the carrier's ``shift`` (0 to 15) with
+round half up, :math:`(v + 2^{s-1}) \gg s` for :math:`s > 0` (arithmetic
+shift), and saturated to the 10-bit range −512 to 511, on I and Q apart.
+
+Buffer word
+~~~~~~~~~~~
+
+A buffer word holds one beam's 12 despread elements. Element ``n`` lies at
+bits ``[20n+9:20n]`` (I) and ``[20n+19:20n+10]`` (Q). Bits 255 to 240 are
+written as zero.
+
+12-point DFT
+~~~~~~~~~~~~
+
+The lane computes :math:`X(k) = \sum_n z(n)\, e^{-j2\pi kn/12}` by the
+prime-factor method, as four 3-point and three 4-point DFTs with no twiddles.
+The input map is :math:`n = (4 n_1 + 3 n_2) \bmod 12` and the output map
+:math:`k = (4 k_1 + 9 k_2) \bmod 12`, with :math:`n_1, k_1 \in 0..2` and
+:math:`n_2, k_2 \in 0..3`.
+
+For each :math:`n_2`, with :math:`a = z(3n_2)`, :math:`b = z(4+3n_2)` and
+:math:`c = z(8+3n_2)` (indices mod 12), the 3-point DFT is computed at a scale
+of :math:`2^{11}`:
+
+.. math::
+
+   Y_0 &= 2048\,(a + b + c) \\
+   Y_1 &= 2048\,a - 1024\,(b + c) - j\,K\,(b - c) \\
+   Y_2 &= 2048\,a - 1024\,(b + c) + j\,K\,(b - c)
+
+with :math:`K = 1774`, the nearest integer to :math:`\sqrt3 \cdot 1024`.
+Multiplying by :math:`-j` maps :math:`x + jy` to :math:`y - jx`. For each
+:math:`k_1` the 4-point DFT over :math:`n_2` is
+
+.. math::
+
+   Z_0 &= Y_0 + Y_1 + Y_2 + Y_3 &\quad Z_1 &= Y_0 - jY_1 - Y_2 + jY_3 \\
+   Z_2 &= Y_0 - Y_1 + Y_2 - Y_3 &\quad Z_3 &= Y_0 + jY_1 - Y_2 - jY_3
+
+where :math:`Y_{n_2}` is the output :math:`k_1` of the 3-point DFT of
+:math:`n_2`, and :math:`X(4k_1 + 9k_2 \bmod 12) = Z_{k_2}`. :math:`X` is thus
+:math:`2^{11}` times the DFT, up to the error of :math:`K`, and is exact in 27
+signed bits.
+
+Each bin is then rounded to 12 bits: :math:`\lfloor (X + 4096) / 8192
+\rfloor`, on I and Q apart, saturated to −2048 to 2047. This keeps the DFT
+divided by four. A full-scale tone on one bin (12 × 511) gives 1533.
+
+Hopping rotation and energy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The energy of cyclic shift :math:`s` (0 to 11) for a vector of symbol
+:math:`l` is :math:`E(s) = I^2 + Q^2` of bin :math:`(s + n_{cs}(l)) \bmod 12`.
+It is exact in 24 unsigned bits. A UE with initial cyclic shift :math:`m_0`
+that sends the hypothesis with offset :math:`m_{cs}` then appears at shift
+:math:`(m_0 + m_{cs}) \bmod 12` in both symbols.
+
+Combining
+~~~~~~~~~
+
+The 48 accumulators ``acc[s][j]`` (shift ``s`` 0 to 11, subset ``j`` 0 to 3)
+are 30-bit unsigned and saturate at :math:`2^{30}-1`. Each shift has an owner
+UE (see `Shift owners`_). For a vector of beam ``b``, ``acc[s][j]`` adds
+``E(s)`` when ``b`` equals any of the four beam indices of subset ``j`` of the
+owner of ``s`` (a beam listed twice counts once). The first vector of a PRB
+loads instead of adding, so an accumulator that the first vector does not
+enable starts at zero. After the PRB's last vector the 48 sums move into the
+copy register for the decision. With two lanes both symbols of one beam are
+added in the same cycle.
+
+UE table entry
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``valid``
+     - entry in use; the first invalid entry ends the table
+   * - 9:1
+     - ``prb``
+     - PRB number of the UE's PUCCH
+   * - 13:10
+     - ``m0``
+     - initial cyclic shift, 0 to 11
+   * - 15:14
+     - ``mode``
+     - 0: one HARQ-ACK bit; 1: two HARQ-ACK bits; 2: one HARQ-ACK bit with
+       SR; 3: reserved
+   * - 111:16
+     - ``subset``
+     - beam index ``k`` of subset ``j`` at bits ``16 + 24j + 6k``, 6 bits each
+   * - 127:112
+     - reserved
+     - written as zero, ignored
+
+Entries are sorted by ascending ``prb``. A PRB carries at most six UEs.
+
+Hypotheses
+~~~~~~~~~~
+
+The hypotheses follow TS 38.213, clauses 9.2.3 and 9.2.5. A hypothesis
+``h`` of a UE sits at shift :math:`(m_0 + m_{cs}(h)) \bmod 12`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mode``
+     - ``h``: :math:`m_{cs}`
+     - Result when ``h`` wins
+   * - 0
+     - 0: 0, 1: 6
+     - ``harq`` = 00, 01
+   * - 1
+     - 0: 0, 1: 3, 2: 6, 3: 9
+     - ``harq`` = 00, 01, 11, 10
+   * - 2
+     - 0: 0, 1: 6, 2: 3, 3: 9
+     - ``harq`` = 00, 01, 00, 01; ``sr`` = 0, 0, 1, 1
+
+``harq[1]`` is the first HARQ-ACK bit and ``harq[0]`` the second. With one bit
+it is in ``harq[0]``. An entry with mode 3 gets an error word (see `Error
+words`_).
+
+Shift owners
+~~~~~~~~~~~~
+
+The owners are built from the PRB's UEs in table order. UE ``u`` takes each of
+its hypothesis shifts that no earlier UE of the PRB has taken. A hypothesis
+whose shift is already taken is masked out for ``u``. The shifts that no UE
+took, in ascending order, are then dealt to the UEs in turn: the ``q``-th
+free shift (from 0) goes to UE ``q mod n``, where ``n`` is the number of UEs
+on the PRB. Each UE thus has a set of hypothesis shifts and a set of noise
+shifts, and its noise count ``c`` is the size of the second set. For example,
+with two 4-hypothesis UEs at :math:`m_0 = 0` and :math:`m_0 = 1`, UE 0 owns
+0, 3, 6 and 9, UE 1 owns 1, 4, 7 and 10, UE 0 gets noise shifts 2 and 8 and
+UE 1 gets 5 and 11.
+
+Decision
+~~~~~~~~
+
+For each UE, in table order:
+
+1. The winner is the largest ``acc[s_h][j]`` over its unmasked hypotheses
+   ``h`` and the four subsets ``j``. On a tie the lower ``4h + j`` wins. With
+   every hypothesis masked the winning energy is 0, with ``h`` = 0 and ``j``
+   = 0.
+2. The noise sum is :math:`N = \sum acc[s][j^*]` over the UE's noise shifts in
+   the winning subset :math:`j^*` (34 bits).
+3. With threshold ``T`` (unsigned 8.8, 16 bits) the UE is detected when
+   :math:`256 \cdot E \cdot c > T \cdot N`. A UE with no noise shift uses the
+   noise floor ``F`` (30 bits): detected when :math:`256 \cdot E > T \cdot
+   F`. Both sides are exact (50 bits).
+4. A UE that is not detected is DTX: ``harq`` and ``sr`` are 0.
+
+The metric is the winning energy's bits 29 to 14, :math:`\lfloor E /
+2^{14}\rfloor`, which fits 16 bits without saturation and needs no divider.
+It is reported for DTX too.
+
+Result word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - UE table index
+   * - 55:51
+     - slot number of the bank in use
+   * - 50:42
+     - PRB
+   * - 41
+     - ``error``
+   * - 40
+     - ``dtx``
+   * - 39
+     - ``sr``
+   * - 38:37
+     - ``harq``
+   * - 36:35
+     - winning subset :math:`j^*`
+   * - 34:31
+     - winning shift :math:`s_{h^*}`
+   * - 30:16
+     - zero
+   * - 15:0
+     - metric
+
+Error words
+~~~~~~~~~~~
+
+A UE that cannot be decided gets an error word: its index, slot and PRB,
+``error`` = 1, ``dtx`` = 1 and every other field 0. This happens when
+
+* its PRB is damaged (see `Framing`_),
+* its entry has mode 3,
+* it is the seventh or a later UE of its PRB,
+* its PRB's table walk had not reached it when combining started.
+
+UEs whose PRB never arrived are skipped and get no word. Decided words leave
+in PRB order and, within a PRB, in table order. Error words wait in a queue
+of eight and leave in a cycle with no decided word, so their order relative to
+decided words is free. A full queue drops the word and sets the sticky status
+bit ``error_overflow``.
+
+Framing
+-------
+
+The framer counts the beats that are taken (``bs_valid`` and ``bs_ready`` high
+at a rising edge of ``clk``). Beat ``i`` of a PRB (0 to 127) must carry beam
+``i mod 64``, the PRB's number, and symbol :math:`l_0` for ``i`` < 64 and
+:math:`l_0 + 1` after, where :math:`l_0` is the symbol of beat 0.
+
+* A beat with beam 0 whose PRB differs from that of the previous beat taken
+  starts a PRB. So does a beam-0 beat that is the first taken after a compute
+  reset. A start in the middle of a PRB ends that PRB as damaged.
+* A beat that is not a start and does not match the count damages the PRB,
+  sets the sticky status bit ``frame_error``, and is dropped. The framer then
+  drops beats until the next start.
+* Beats taken after a compute reset and before the first start are dropped
+  without setting ``frame_error``.
+
+Only a PRB whose 128 beats all matched is complete. A complete PRB is
+combined and decided. A damaged PRB is not combined, and its UEs get error
+words.
+
+The write side selects its macro pair with a bit that toggles when a PRB
+completes, not at every PRB start. A damaged PRB's pair, context set and
+parameters are therefore reused by the next PRB, and a skipped or truncated
+PRB can never write into the pair that is being read.
+
+Schedule and latency
+--------------------
+
+Cycle numbers count rising edges of ``clk``. Let ``W`` be the edge at which
+the PRB's last beat is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - W
+     - capture registers load the last beat
+   * - W+1, W+2
+     - despreader stages
+   * - W+3
+     - the last beat is written to the buffer macro
+   * - W+4 to W+131
+     - one lane reads the 128 vectors, first symbol then second, beams 0 to 63
+   * - t = W+131
+     - the last vector is read (with two lanes, t = W+67)
+   * - t+1
+     - read data through the read multiplexer into the lane register
+   * - t+2 to t+4
+     - 3-point DFTs, 4-point DFTs, bin rounding and hopping rotation
+   * - t+5 to t+7
+     - squarer compression and carry-propagate add
+   * - t+8
+     - accumulate, and copy the final sums
+   * - t+9 to t+11
+     - masked maximum and the per-UE noise sums
+   * - t+12 to t+14
+     - threshold multiply
+   * - t+15, t+16
+     - compare, format, result register
+   * - t+16
+     - first result word of the PRB on ``res_valid``
+
+The read start W+4 is fixed: with back-to-back input the next PRB but one
+writes the same pair from W+132 on. The required bound is t+20. The four
+spare cycles are kept for splitting a stage that placed timing shows to be too
+deep. ``latency_cycles`` is the number of edges from ``t`` to the edge after
+which ``res_valid`` is first high for the PRB, and ``prb_cycles`` is the mean
+number of cycles per accepted PRB in the sustained workload.
+
+Three PRBs are in flight with back-to-back input: one arriving, one being
+combined and one being decided. The context has two sets, and a set tag
+travels with each vector through the lane so that the accumulators change set
+exactly when the new PRB's first energy arrives. A set is freed after its
+PRB's last accumulate. The decision takes a per-UE record (index, PRB, mode,
+hypothesis shifts and mask, noise shifts and count) with the accumulator copy.
+
+Table walk
+~~~~~~~~~~
+
+At each PRB start the context walks the active bank from where the last walk
+stopped, into the set that the write side selects, after that set is free.
+An entry with a lower PRB is skipped, an entry with the PRB is loaded, and a
+valid entry with a higher PRB, an invalid entry or the end of the bank ends the
+walk. Each entry costs one cycle after the first read. With back-to-back
+PRBs the walk has about 115 cycles. The shift owners are built after the walk.
+If the walk or the owners are not done at the PRB's first read, the records
+already loaded are decided normally and the rest of the PRB's entries get
+error words. The walk pointer returns to 0 at every bank swap.
+
+Parameters, commit and bank swap
+--------------------------------
+
+The parameter set (shift, hopping ID, group-hopping enable, threshold, noise
+floor) is held on the fabric side and sent to the compute side in one
+handshake after every write to one of its registers. The set in force is
+latched at each PRB's first beat and travels with the PRB: the despreader
+uses its shift and the decision its threshold and floor.
+
+Software writes the next slot's table into the shadow bank, then writes
+``COMMIT`` with the slot number. The compute side then fills the shadow
+sequence table from the hopping ID and group-hopping enable in force and the
+committed slot number. At the first PRB start after the sequence table is
+ready, the UE banks and sequence tables swap, the slot number becomes the
+active one, and the commit is no longer pending. Each PRB keeps the bank,
+sequence table and slot number it started with.
+
+Software must commit between slots, at least 4,096 compute cycles before the
+next slot's first beat. A PRB start that finds a commit received but its
+sequence table not yet ready keeps the old bank and sets the sticky status bit
+``commit_late``. While a commit is pending, UE-table writes and a second
+commit get an ERROR response. ``WITHDRAW`` cancels a pending commit and
+reopens the shadow bank. A withdraw that reaches the compute side after the
+swap has no effect. ``STATUS`` shows afterwards which happened: the pending
+bit is clear in both cases, and ``active_slot`` and ``active_bank`` show
+whether the swap took place.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function period
+     - Shift period
+     - Setup / hold uncertainty
+   * - ``clk``
+     - 813.8 ps
+     - 10 ns
+     - 25 / 8 ps
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 60 / 8 ps
+
+The two clocks are asynchronous. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of one destination period with
+``set_false_path -hold``. The modes are ``func`` and ``shift`` (scan shift at
+100 MHz on both clocks, ``scan_en`` high).
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``hresetn`` for ``hclk``. Each goes through a two-flop synchronizer wrapper
+(asserted asynchronously, released synchronously) and then through two more
+flops on its clock, and only the last of those drives the domain's logic,
+which resets synchronously. No logic samples an asynchronously changing reset.
+The synchronizer flops are not in the scan chains. ``bs_ready`` is a flop
+alone. It falls at least one cycle before the compute logic's reset takes
+effect and rises one cycle after that reset is released, so no beat is taken
+while the logic behind the port is in reset.
+
+Clock gates are ``ICGx*`` cells behind ``pmud_clock_gate``, with the test
+enable on ``scan_en``. They gate the despreader, the lane and the decision
+datapath when idle. Every gate enable is ORed with the domain's reset, and
+valid and control flops are not gated, so the reset reaches every register.
+
+What each reset alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compute reset (``rst_n``) alone
+     - Fabric reset (``hresetn``) alone
+   * - ``bs_ready``
+     - low from at most three cycles after ``rst_n`` falls until after release
+     - unchanged
+   * - framer, buffer pair select, PRBs in flight
+     - cleared; beats are dropped until the next PRB start
+     - unchanged
+   * - results
+     - none until a new commit has swapped in a bank
+     - unchanged
+   * - parameters in force (compute side)
+     - reset, then replayed by the fabric side after release
+     - kept
+   * - fabric parameter registers
+     - kept
+     - reset to their reset values; not sent
+   * - UE banks
+     - both marked invalid; contents kept but never used
+     - unchanged
+   * - commit pending
+     - cleared on both sides
+     - cleared on the fabric side; the compute side withdraws it
+   * - command handshake in flight
+     - dropped; the fabric side frees the channel
+     - dropped unless the compute side had taken it, in which case it
+       completes whole
+   * - compute status (``STATUS``)
+     - reset; reads get ERROR during the reset
+     - fabric copy reset, resent by the compute side
+   * - ``HOST_STATUS.compute_reset_seen``
+     - set
+     - cleared
+   * - AHB port
+     - accesses to the UE table, ``COMMIT``, ``WITHDRAW``, ``STATUS`` and
+       ``STATUS_CLEAR`` get ERROR
+     - in reset
+
+While ``compute_reset_seen`` is set, UE-table writes and ``COMMIT`` get ERROR.
+Software clears the bit and then writes the whole table again, so a table
+half written before a compute reset can never be committed.
+
+Physical plan
+-------------
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS (0.63 V, 100 °C) an LVT scan flop takes about 73 ps from clock to Q and
+24 ps of setup. With 25 ps of uncertainty, about 25 ps of skew and 15 ps of
+OCV on the clock paths, 651.8 ps of the 813.8 ps period remain. The 5% late
+derate on about 620 ps of cells and wires costs another 31 ps, and we keep
+about 40 ps for the growth from placement to routing. Each stage is therefore
+held to 580 ps after placement and 500 ps after synthesis. Long paths are
+fixed in the RTL, not in the flow.
+
+On the west edge 813.8 − 530 = 283.8 ps remain for the input buffer, the wire
+and the capture flop's setup (259 ps after uncertainty), so the 400 capture
+flops and ``bs_ready`` sit within about 10 µm of the edge. Results have
+813.8 − 370 = 443.8 ps from the result flops' clock edge, and AHB-Lite has
+2.5 − 1.1 = 1.4 ns each way.
+
+Outline
+~~~~~~~
+
+The six macros cover 4 × 33.25 × 46.8 + 2 × 16.72 × 84.0 = 9,033 µm². The
+core area is (cell area + 9,033 µm²) / 0.53, as tall as 1.3 times its width,
+so the core width is :math:`\sqrt{A/1.3}`. With 7,500 µm² of cells that is
+31,200 µm², 155 µm by 201.5 µm. The first synthesis fixes the figure, which
+``flow/floorplan.tcl`` computes from the netlist.
+
+Floorplan
+~~~~~~~~~
+
+The data flows west to east.
+
+* ``bs_*`` pins are spread over the middle two thirds of the west edge on M4
+  and M6, with ``clk`` and ``rst_n``. The capture column lies within 10 µm of
+  the edge.
+* The despreader slices are stacked north to south in element order just east
+  of the capture column.
+* The four buffer macros form a 2 × 2 block in the middle of the core. The
+  west column is mirrored so that its pins face east, and the 10 µm channel
+  between the columns holds the write bus, the read multiplexer and the lane
+  input registers.
+* Lane, combiner and decision lie east of the block and in the bands north and
+  south of it.
+* The two UE-table macros stand in a column about 20 µm in from the east edge,
+  one in each half, pins facing west.
+* ``res_*``, ``ahb_*``, ``hclk`` and ``hresetn`` are on the east edge, with
+  the result flops and the AHB slave in the strip east of the UE-table macros.
+  Scan pins are on the south edge.
+
+Macros get a 2 µm halo and soft blockages in narrow channels, and sit flush
+with a core edge or at least 14 µm from it so that no short row loses its
+taps.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and
+M2 rails, M5 and M6 straps over the logic and macros (whose supply pins are on
+M4), M7 straps joining them upward, and an M8 and M9 mesh whose M9 straps are
+the block's supply pins. The static drop is held to 2% of the supply per rail,
+14 mV at the typical 0.7 V, with 3.0 mW for each 64x256 macro and 1.5 mW for
+each 256x128 macro. At about 60 mW on 0.03 mm² the block draws about 2 W/mm².
+
+Clock tree
+~~~~~~~~~~
+
+One trunk brings ``clk`` from the west edge. The macros' clock pins join the
+register tree. The capture flops on the west edge and the result flops on the
+east edge must arrive within 40.7 ps (5% of the period) of the mean arrival.
+Flops and clock buffers are LVT, and SLVT cells stay under 32% of the count.
+
+Scan
+~~~~
+
+Scan chains are kept per clock domain, balanced by flop count, no longer than
+600 flops, and stitched by location after the first global placement.
+``pmud_pkg::SCAN_CHAINS`` fixes the port width at 24: 22 chains on ``clk`` and
+2 on ``hclk``. No chain ends on a synchronizer's first stage.
