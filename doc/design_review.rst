@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, once in
+three parts (ordinary operation; limits, errors and mode changes; budgets) and
+a second time by case. Each row is a fault that a concrete case showed, with
+the fix that went into the specification and the test or run that covers it.
+Bench runs are named by their ``+test`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With back-to-back PRBs, PRB p+2's table walk overwrote the context
+       that PRB p's last vectors and results still used.
+     - high
+     - Two context sets selected by a tag that travels with each vector; a
+       set is freed after its PRB's last accumulate; per-UE decision records
+       latched with the accumulator copy.
+     - ``context``: back-to-back PRBs whose UEs, shifts and subsets all differ
+       from their neighbours'.
+   * - R2
+     - A commit shortly before a PRB start swapped in a slot whose sequence
+       table needed up to 3,839 LFSR steps; software could overwrite a
+       committed table; a second commit had no outcome.
+     - high
+     - The commit fills a shadow sequence table within 1,024 cycles and the
+       swap waits for it. Commit at least 4,096 cycles before the slot. Pending
+       bit readable; table writes and a second commit while pending get ERROR.
+     - ``commit``: commit in the gap, commit 50 cycles before a PRB start
+       (``commit_late``), table write and second commit while pending.
+   * - R3
+     - Two UEs on different beams were both thresholded on the subsets that the
+       free shifts happened to follow.
+     - medium
+     - Free shifts are dealt to the PRB's UEs in a fixed order and follow that
+       UE's subsets; each UE has its own noise sum and count; a UE with no
+       noise shift uses the noise floor.
+     - ``noise``: one, three and six UEs per PRB and a UE with no noise shift;
+       model self-checks.
+   * - R4
+     - A shift or floor change between a PRB's despread and its decision
+       decided it with mixed parameters.
+     - medium
+     - The parameter set in force is latched at the PRB's first beat and
+       travels with it.
+     - ``params``: shift, threshold and floor changed in mid-stream.
+   * - R5
+     - Two alternating banks made 96 accumulators where the requirements fix
+       48.
+     - medium
+     - 48 accumulators whose first energy loads, and a 1,440-bit copy
+       register.
+     - First synthesis: flop count of ``u_combine``.
+   * - R6
+     - The locked size bar of 100,000 cells allows 150,000 synthesized cells
+       against an estimate of 50,000.
+     - medium
+     - None: the estimate is not a limit. The planned size is held by the
+       placed-cell count and by ``LANES``.
+     - First synthesis: cells per unit.
+   * - R7
+     - A short compute reset between host accesses left defaults and a half
+       written bank in use with no error seen by the host.
+     - high
+     - A compute reset marks both banks invalid until a new commit; the
+       fabric side replays its parameters; a sticky bit shows the reset.
+     - ``creset``: compute reset in mid-traffic, no result before the new
+       commit, correct results after it.
+   * - R8
+     - ``rst_n`` falling just after an edge let the sender count a beat that
+       the reset discarded, and every later PRB was misframed.
+     - high
+     - PRBs are framed from the sideband; beats are dropped until the next PRB
+       start after a reset or a sideband error; ``bs_ready`` falls before the
+       logic behind it is reset (see S5).
+     - ``creset`` with the reset edge at beat 69 and a sender that counts
+       accepted beats; ``frame``.
+   * - R9
+     - Idle clock gates closed on the first reset edge, so gated valid bits
+       kept random values and left as extra result words.
+     - high
+     - Every gate enable is ORed with the reset; valid and control flops are
+       not gated.
+     - Four-state reset simulation (no control output unknown after reset);
+       gate-level simulation from random starts.
+   * - R10
+     - A 550 ps synthesis budget per stage landed at 605 to 660 ps placed
+       against about 580 ps available.
+     - high
+     - 500 ps per stage at synthesis, 580 ps placed, LVT flops and clock
+       buffers; dense stages split with the spare latency cycles.
+     - Placed timing at SS with scan, clock gates, OCV and uncertainty within
+       5% of the period.
+   * - R11
+     - A 150 × 195 µm core gave 56.5% utilization, and corner UE-table macros
+       left 27 µm of east edge for 161 pins.
+     - medium
+     - Core area = (cells + 9,033 µm²) / 0.53, width √(area / 1.3); UE-table
+       macros 20 µm in from the east edge.
+     - Floorplan check in CI: utilization, aspect ratio, pin sides.
+   * - R12
+     - A scan port budget with no modes applied in ``func``, where no
+       requirement states one.
+     - medium
+     - No scan budget in ``func``; scan inputs held by case analysis and scan
+       outputs false paths there; 2 ns on every port in ``shift``.
+     - ``signoff run --early`` in both modes.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - PRB 6 following PRB 4 back to back (or after PRB 5 cut off after 10
+       beats) wrote the single-port pair that PRB 4 was still being read from,
+       when the pair was chosen by ``bs_prb[0]`` or by a bit toggling at every
+       start.
+     - high
+     - The write pair toggles only when a PRB completes, and the pair travels
+       with the PRB to the lane.
+     - ``frame``: skipped and truncated PRBs, PRB 4 then PRB 6.
+   * - S2
+     - A 2-or-4 hypothesis mode could not tell two HARQ-ACK bits from one
+       HARQ-ACK bit with SR, since both use offsets 0, 3, 6 and 9.
+     - high
+     - The entry's 2-bit mode codes one bit, two bits, or one bit with SR,
+       and selects both the hypotheses and the result mapping.
+     - ``noise``: two UEs received at offset 3, one with HARQ bits 0,1 and one
+       with NACK and SR.
+   * - S3
+     - A committed slot that received no PRB stayed pending, so the next
+       slot's table writes and commit got ERROR and the next slot was decided
+       with the old table.
+     - medium
+     - ``WITHDRAW`` cancels a pending commit and reopens the shadow bank; a
+       withdraw after the swap has no effect and ``STATUS`` shows which
+       happened.
+     - ``commit``: withdraw, then PRBs decided with the old bank.
+   * - S4
+     - A compute reset between table writes moved the shadow bank, so a
+       commit activated a mix of two slots' tables.
+     - high
+     - While ``compute_reset_seen`` is set, table writes and ``COMMIT`` get
+       ERROR; software clears it and rewrites the whole table.
+     - ``creset``: table write and commit rejected until the bit is cleared.
+   * - S5
+     - The asynchronously asserted synchronizer output was sampled as data by
+       running logic, and ``bs_ready`` could fall too late for the sender's
+       530 ps budget.
+     - high
+     - Two more flops on each synchronizer output before any logic uses it;
+       ``bs_ready`` is a flop alone and falls one cycle before the reset takes
+       effect.
+     - ``creset``; the crossing check (reset scheme) after layout.
