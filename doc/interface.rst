@@ -175,7 +175,8 @@ low with ``ahb_hresp`` high, then both high.
      - 0
      - [0] ``commit_pending``, [1] ``active_bank``, [2] ``bank0_valid``,
        [3] ``bank1_valid``, [8:4] ``active_slot``, [16] ``frame_error``,
-       [17] ``error_overflow``, [18] ``commit_late``
+       [17] ``error_overflow``, [18] ``commit_late``; bit 31 is used by the
+       status channel and reads 0
    * - 0x01C
      - ``STATUS_CLEAR``
      - WO
@@ -212,7 +213,14 @@ whole parameter set), UE-table word 3, ``COMMIT``, ``WITHDRAW`` and
 carried out in the order written. A command write completes with OKAY once it
 is launched. If the channel is still busy with the previous command, the
 write is held with ``ahb_hreadyout`` low until it can be launched. The
-channel takes a few cycles of each clock per command, about 12 ns.
+channel takes a few cycles of each clock per command, about 15 ns.
+
+``ahb_hreadyout`` is low while the slave is in reset, from ``hresetn`` falling
+until about four ``hclk`` cycles after it rises, when the slave's own
+synchronous reset ends. A transfer that a master starts in that window waits
+and is then taken. This departs from the AHB rule that a slave drives
+HREADYOUT high during reset, so that the first access after a fabric reset is
+never lost. On a shared bus the other slaves see the same wait states.
 
 Errors and precedence
 ~~~~~~~~~~~~~~~~~~~~~
@@ -242,7 +250,11 @@ The first row that applies gives the response.
 
 ``commit_pending`` is set on the fabric side by the ``COMMIT`` write itself,
 so a table write in the next cycle already gets ERROR. It is cleared when the
-compute side reports the swap or the withdraw.
+compute side reports the end of the commit (swap, withdraw, or the withdraw
+that a fabric reset causes). The compute side toggles a bit at every such end,
+so a commit and a withdraw that follow each other closely can never leave the
+pending bit stuck. A bank's valid bit is set when the bank is swapped in and
+cleared only by a compute reset.
 
 ``STATUS`` is a copy on the fabric side that the compute side refreshes after
 every change. A change is seen there within about 10 ns.

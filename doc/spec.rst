@@ -125,7 +125,7 @@ Each resource element :math:`x(n) = I + jQ` (16-bit signed) is multiplied by
      - −I − Q
      - I − Q
 
-The 17-bit result is shifted right by the carrier's ``shift`` (0 to 15) with
+The result, exact in 18 bits, is shifted right by the carrier's ``shift`` (0 to 15) with
 round half up, :math:`(v + 2^{s-1}) \gg s` for :math:`s > 0` (arithmetic
 shift), and saturated to the 10-bit range −512 to 511, on I and Q apart.
 
@@ -171,7 +171,9 @@ signed bits.
 
 Each bin is then rounded to 12 bits: :math:`\lfloor (X + 4096) / 8192
 \rfloor`, on I and Q apart, saturated to −2048 to 2047. This keeps the DFT
-divided by four. A full-scale tone on one bin (12 × 511) gives 1533.
+divided by four. A full-scale tone on one bin (12 × 511) gives 1533. Since
+:math:`|X| < 2^{24}`, a rounded bin lies within ±1911 and the saturation never
+acts, so the RTL leaves it out.
 
 Hopping rotation and energy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,7 +193,9 @@ UE (see `Shift owners`_). For a vector of beam ``b``, ``acc[s][j]`` adds
 ``E(s)`` when ``b`` equals any of the four beam indices of subset ``j`` of the
 owner of ``s`` (a beam listed twice counts once). The first vector of a PRB
 loads instead of adding, so an accumulator that the first vector does not
-enable starts at zero. After the PRB's last vector the 48 sums move into the
+enable starts at zero. One accumulator sees at most eight vectors of
+:math:`2^{23}` or less, so the saturation cannot act on real input. It is kept
+because it costs little and bounds any fault. After the PRB's last vector the 48 sums move into the
 copy register for the decision. With two lanes both symbols of one beam are
 added in the same cycle.
 
@@ -250,7 +254,7 @@ The hypotheses follow TS 38.213, clauses 9.2.3 and 9.2.5. A hypothesis
 
 ``harq[1]`` is the first HARQ-ACK bit and ``harq[0]`` the second. With one bit
 it is in ``harq[0]``. An entry with mode 3 gets an error word (see `Error
-words`_).
+words`_), takes no shift and does not count among the PRB's UEs.
 
 Shift owners
 ~~~~~~~~~~~~
@@ -274,14 +278,15 @@ For each UE, in table order:
 1. The winner is the largest ``acc[s_h][j]`` over its unmasked hypotheses
    ``h`` and the four subsets ``j``. On a tie the lower ``4h + j`` wins. With
    every hypothesis masked the winning energy is 0, with ``h`` = 0 and ``j``
-   = 0.
+   = 0 and the shift of hypothesis 0.
 2. The noise sum is :math:`N = \sum acc[s][j^*]` over the UE's noise shifts in
    the winning subset :math:`j^*` (34 bits).
 3. With threshold ``T`` (unsigned 8.8, 16 bits) the UE is detected when
    :math:`256 \cdot E \cdot c > T \cdot N`. A UE with no noise shift uses the
    noise floor ``F`` (30 bits): detected when :math:`256 \cdot E > T \cdot
    F`. Both sides are exact (50 bits).
-4. A UE that is not detected is DTX: ``harq`` and ``sr`` are 0.
+4. A UE that is not detected is DTX: ``harq`` and ``sr`` are 0, and the
+   winning subset, shift and metric are still reported.
 
 The metric is the winning energy's bits 29 to 14, :math:`\lfloor E /
 2^{14}\rfloor`, which fits 16 bits without saturation and needs no divider.
@@ -343,14 +348,18 @@ at a rising edge of ``clk``). Beat ``i`` of a PRB (0 to 127) must carry beam
 ``i mod 64``, the PRB's number, and symbol :math:`l_0` for ``i`` < 64 and
 :math:`l_0 + 1` after, where :math:`l_0` is the symbol of beat 0.
 
-* A beat with beam 0 whose PRB differs from that of the previous beat taken
-  starts a PRB. So does a beam-0 beat that is the first taken after a compute
-  reset. A start in the middle of a PRB ends that PRB as damaged.
+* A beat with beam 0 starts a PRB when its PRB differs from that of the
+  previous beat taken, when the previous beat taken completed a PRB, or when
+  it is the first beat taken after a compute reset. So a PRB that repeats the
+  number of the PRB before it (one PUCCH PRB in two slots) is framed. A start
+  in the middle of a PRB ends that PRB as damaged.
 * A beat that is not a start and does not match the count damages the PRB,
   sets the sticky status bit ``frame_error``, and is dropped. The framer then
   drops beats until the next start.
-* Beats taken after a compute reset and before the first start are dropped
-  without setting ``frame_error``.
+* Beats taken when no PRB is in progress and that do not start one (after a
+  compute reset, or after a damaged PRB) are dropped without setting
+  ``frame_error``.
+* A PRB must not start on symbol 13, since it needs two symbols.
 
 Only a PRB whose 128 beats all matched is complete. A complete PRB is
 combined and decided. A damaged PRB is not combined, and its UEs get error
@@ -385,9 +394,11 @@ the PRB's last beat is taken.
    * - t+1
      - read data through the read multiplexer into the lane register
    * - t+2 to t+4
-     - 3-point DFTs, 4-point DFTs, bin rounding and hopping rotation
-   * - t+5 to t+7
-     - squarer compression and carry-propagate add
+     - 3-point DFTs, 4-point DFTs, bin rounding
+   * - t+5, t+6
+     - squarer partial products, then their sum
+   * - t+7
+     - hopping rotation of the 12 energies
    * - t+8
      - accumulate, and copy the final sums
    * - t+9 to t+11
@@ -538,6 +549,9 @@ What each reset alone does
      - in reset
 
 While ``compute_reset_seen`` is set, UE-table writes and ``COMMIT`` get ERROR.
+The bit is set by a compute reset that the fabric domain sees while it is out
+of reset, so a power-up in which ``hresetn`` is released after ``rst_n``
+leaves it clear.
 Software clears the bit and then writes the whole table again, so a table
 half written before a compute reset can never be committed.
 
