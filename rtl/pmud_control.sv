@@ -181,21 +181,32 @@ module pmud_control
   end
 
   // sequence tables, one per bank
-  logic [4:0]  table_u [2];
-  logic [55:0] table_ncs [2];
+  logic [4:0]  table_u_0;
+  logic [4:0]  table_u_1;
+  logic [55:0] table_ncs_0;
+  logic [55:0] table_ncs_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      table_u[0] <= 5'd0;
-      table_u[1] <= 5'd0;
-      table_ncs[0] <= 56'd0;
-      table_ncs[1] <= 56'd0;
+      table_u_0 <= 5'd0;
+      table_u_1 <= 5'd0;
+      table_ncs_0 <= 56'd0;
+      table_ncs_1 <= 56'd0;
     end else begin
-      if (sequence_u_write & commit_received) begin
-        table_u[~active_bank] <= sequence_u;
+      if (sequence_u_write & commit_received & active_bank) begin
+        table_u_0 <= sequence_u;
       end
-      if (sequence_ncs_write & commit_received) begin
-        table_ncs[~active_bank][4*sequence_symbol +: 4] <= sequence_ncs;
+      if (sequence_u_write & commit_received & ~active_bank) begin
+        table_u_1 <= sequence_u;
+      end
+      for (int symbol = 0; symbol < 14; symbol++) begin
+        if (sequence_ncs_write & commit_received & (sequence_symbol == 4'(symbol))) begin
+          if (active_bank) begin
+            table_ncs_0[4*symbol +: 4] <= sequence_ncs;
+          end else begin
+            table_ncs_1[4*symbol +: 4] <= sequence_ncs;
+          end
+        end
       end
     end
   end
@@ -215,8 +226,8 @@ module pmud_control
       slot_in_force <= 5'd0;
       late_in_force <= 1'b0;
     end else begin
-      force_u <= table_u[selected_bank];
-      force_ncs <= table_ncs[selected_bank];
+      force_u <= selected_bank ? table_u_1 : table_u_0;
+      force_ncs <= selected_bank ? table_ncs_1 : table_ncs_0;
       bank_in_force <= selected_bank;
       valid_in_force <= shadow_selected | bank_valid[active_bank];
       slot_in_force <= shadow_selected ? commit_slot : active_slot;
