@@ -1,0 +1,13 @@
+# Tools of each step, for the Makefile; see tools/README.rst
+
+# synthesis (netlist, stages for the equivalence check, counts)
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# floorplan, power grid, placement, clock tree, routing and ECO scripts under flow/
+LAYOUT = laypnr -exit
+
+# equivalence of a layout netlist with the RTL
+EQUIVALENCE = python3 tools/equiv.py
+
+# pictures of a DEF
+VIEWER = openroad -no_init -exit
