@@ -1,0 +1,104 @@
+# Synthesis, layout and checks of pmud; every stage skips when its inputs are unchanged
+
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+BUILD ?= build/pmud
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF ?= signoff
+CONFIG ?= signoff/pmud.toml
+
+export PLATFORM_DIR THREADS
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FUNC_SDC = constraints/pmud_func.sdc
+SHIFT_SDC = constraints/pmud_shift.sdc
+SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/pmud_clocks.tcl
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/load.tcl $(SDC_FILES)
+
+OUT := $(abspath $(BUILD))
+SYNTH = $(OUT)/synth
+stage = python3 scripts/stage.py $(1) --build $(OUT) --env PLATFORM_DIR THREADS
+LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT)
+
+.PHONY: all synth floorplan scan power place placed image doc-image equiv early check-floorplan \
+	cts route eco ci clean
+
+all: placed
+
+# synthesis
+synth:
+	$(call stage,synth) --in $(RTL_FILES) tools/synth.tcl scripts/synth_units.py $(SDC_FILES) \
+	  --out $(SYNTH)/pmud.v $(SYNTH)/units.txt $(SYNTH)/synchronizers.txt -- \
+	  "mkdir -p $(SYNTH) && SYNTH_DIR=$(SYNTH) SDC=$(FUNC_SDC) RTL_FILES='$(RTL_FILES)' $(SYNTHESIS) \
+	  && python3 scripts/synth_units.py $(SYNTH)/pmud_hier.v $(SYNTH)/cells_by_module.txt \
+	  --sync-list $(SYNTH)/synchronizers.txt > $(SYNTH)/units.txt"
+	@cat $(SYNTH)/units.txt
+
+# layout, one database a stage
+floorplan: synth
+	$(call stage,floorplan) --in $(SYNTH)/pmud.v flow/floorplan.tcl $(FLOW_COMMON) \
+	  --out $(OUT)/2_1_floorplan.odb -- \
+	  "SYNTH_NETLIST=$(SYNTH)/pmud.v $(LAYOUT_RUN) flow/floorplan.tcl"
+
+scan: floorplan
+	$(call stage,scan) --in $(OUT)/2_1_floorplan.odb $(SYNTH)/synchronizers.txt flow/scan_swap.tcl $(FLOW_COMMON) \
+	  --out $(OUT)/2_2_scan.odb -- \
+	  "STAGE_INPUT=2_1_floorplan.odb SYNC_LIST=$(SYNTH)/synchronizers.txt $(LAYOUT_RUN) flow/scan_swap.tcl"
+
+power: scan
+	$(call stage,power) --in $(OUT)/2_2_scan.odb flow/power.tcl $(FLOW_COMMON) \
+	  --out $(OUT)/2_3_power.odb -- \
+	  "STAGE_INPUT=2_2_scan.odb $(LAYOUT_RUN) flow/power.tcl"
+
+place: power
+	$(call stage,place) --in $(OUT)/2_3_power.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) \
+	  --out $(OUT)/3_place.odb $(OUT)/3_place.def $(OUT)/3_place.v -- \
+	  "STAGE_INPUT=2_3_power.odb $(LAYOUT_RUN) flow/place.tcl"
+	@cat $(OUT)/reports/place_slack.txt
+
+placed: place image
+
+cts: place
+	$(call stage,cts) --in $(OUT)/3_place.odb flow/cts.tcl $(FLOW_COMMON) \
+	  --out $(OUT)/4_cts.odb -- \
+	  "STAGE_INPUT=3_place.odb $(LAYOUT_RUN) flow/cts.tcl"
+
+route: cts
+	$(call stage,route) --in $(OUT)/4_cts.odb flow/route.tcl $(FLOW_COMMON) \
+	  --out $(OUT)/5_route.odb $(OUT)/5_route.def -- \
+	  "STAGE_INPUT=4_cts.odb $(LAYOUT_RUN) flow/route.tcl"
+
+eco: route
+	$(call stage,eco) --in $(OUT)/5_route.odb flow/eco.tcl $(FLOW_COMMON) \
+	  --out $(OUT)/6_final.odb $(OUT)/6_final.def -- \
+	  "STAGE_INPUT=5_route.odb $(LAYOUT_RUN) flow/eco.tcl"
+
+# picture of the placed layout
+image: place
+	$(call stage,image) --in $(OUT)/3_place.def flow/image.tcl \
+	  --out $(OUT)/pmud_placed.png -- \
+	  "QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) IMAGE_DEF=$(OUT)/3_place.def \
+	  IMAGE_PNG=$(OUT)/pmud_placed.png $(VIEWER) flow/image.tcl"
+
+doc-image: image
+	cp $(OUT)/pmud_placed.png doc/pmud_placed.png
+
+# checks
+equiv: place
+	$(call stage,equiv) --in $(OUT)/3_place.v $(RTL_FILES) tools/equiv.py --out $(OUT)/equiv/passed -- \
+	  "$(EQUIVALENCE) --netlist $(OUT)/3_place.v --stages $(SYNTH)/stages --work $(OUT)/equiv $(RTL_FILES)"
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(OUT)/3_place.def
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(OUT)/3_place.def --netlist $(SYNTH)/pmud.v \
+	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+
+ci: placed equiv early check-floorplan
+
+clean:
+	rm -rf $(OUT)

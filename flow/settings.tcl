@@ -1,0 +1,43 @@
+# Layout settings of pmud, by stage (um unless named)
+
+# libraries
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_R SDF*_SL DFF*_R DFF*_SL ICG* DHL* DLL* DFFL* DFFHQx4*}
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.3
+set core_margin 2.16
+set macro_halo 2.0
+set buffer_channel 10.0
+set buffer_row_gap 2.016
+set uetable_inset 20.0
+set edge_clearance 14.0
+set narrow_channel 8.0
+set capture_depth 10.0
+
+# pins
+set edge_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set west_pin_span {0.1667 0.8333}
+
+# taps
+set tap_distance 25.0
+
+# power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set upper_pitch 10.8
+set mesh_pitch 21.6
+set supply_pin_layer M9
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.62
+set scan_clk_chains 22
+set scan_hclk_chains 2
+set scan_chain_limit 600

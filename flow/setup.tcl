@@ -1,0 +1,43 @@
+# Libraries, corners and wire values shared by every stage
+source flow/settings.tcl
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set build $::env(BUILD_DIR)
+
+set_thread_count $::env(THREADS)
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $platform/lef/fakeram_256x128.lef
+
+# corners: SS for setup, FF for hold
+# The macros have one typical view, which is read again under a library name of its own
+# for the fast corner, since one name can stand in one corner only.
+file mkdir $build/libs
+foreach macro {fakeram7_64x256 fakeram_256x128} {
+  set source [open $lib_dir/$macro.lib]
+  set text [read $source]
+  close $source
+  regsub "library\\s*\\(\\s*$macro\\s*\\)" $text "library(${macro}_fast)" text
+  set copy [open $build/libs/${macro}_fast.lib w]
+  puts -nonewline $copy $text
+  close $copy
+}
+define_corners slow fast
+foreach {corner pvt} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
+  }
+}
+foreach macro {fakeram7_64x256 fakeram_256x128} {
+  read_liberty -corner slow $lib_dir/$macro.lib
+  read_liberty -corner fast $build/libs/${macro}_fast.lib
+}
