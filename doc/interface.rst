@@ -118,7 +118,8 @@ Ports
      - scan chains 0 to 21 on ``clk``, 22 and 23 on ``hclk``
 
 ``res_valid`` and ``res_data`` come straight from flops. There is no
-back-pressure on results. ``ahb_hburst`` and ``ahb_hprot`` are accepted and
+back-pressure on results. While ``res_valid`` is low, ``res_data`` holds the
+last word sent, and it is zero after a compute reset. ``ahb_hburst`` and ``ahb_hprot`` are accepted and
 ignored. In function ``scan_out`` is driven by the chains and carries no
 meaning.
 

@@ -28,6 +28,8 @@ module pmud_tb;
   // performance bounds
   localparam int BEATS_PER_PRB = 128;
   localparam int READ_CYCLES = BEATS_PER_PRB / LANES;
+  // edges from taking a beat to writing it into the buffer (PMUD specification, Schedule and latency)
+  localparam int WRITE_CYCLES = 3;
   localparam int MAX_LATENCY_CYCLES = 20;
   localparam int MAX_PRB_CYCLES = 128;
 
@@ -65,6 +67,7 @@ module pmud_tb;
   logic [3:0]             bs_symbol = '0;
   logic [8:0]             bs_prb = '0;
   logic                   res_valid;
+  logic [63:0]            res_data_last;
   logic [RESULT_W-1:0]    res_data;
   logic                   hclk = 1'b0;
   logic                   hresetn = 1'b0;
@@ -248,6 +251,13 @@ module pmud_tb;
     if (outputs_judged && res_valid === 1'b1) begin
       check_word(res_data, clk_edges);
     end
+
+    // res_data holds the last word while res_valid is low
+    if (outputs_judged && rst_n === 1'b1 && compute_run_cycles >= SETTLE_CYCLES &&
+        res_valid === 1'b0 && res_data !== res_data_last) begin
+      fail($sformatf("res_data changed to %016h with res_valid low at edge %0d", res_data, clk_edges));
+    end
+    res_data_last = res_data;
   end
 
   // hclk-domain monitor
@@ -282,7 +292,7 @@ module pmud_tb;
       prb = $isunknown(word[50:42]) ? 0 : int'(word[50:42]);
       if (last_beat_edge[prb] > 0 && latency_measured_edge[prb] != last_beat_edge[prb]) begin
         int latency;
-        latency = edge_number - (last_beat_edge[prb] + 3 + READ_CYCLES);
+        latency = edge_number - (last_beat_edge[prb] + WRITE_CYCLES + READ_CYCLES);
         latency_measured_edge[prb] = last_beat_edge[prb];
         latency_prbs++;
         if (latency > latency_max) begin
