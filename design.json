@@ -32,18 +32,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8138, "target_ns": 0.8138},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pmud_tb",
-    "files": ["tb/models/fakeram7_64x256.sv", "tb/models/fakeram_256x128.sv", "tb/pmud_tb.sv"],
+    "files": [
+      "tb/models/fakeram7_64x256.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/pmud_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -55,14 +77,29 @@
       "+test=hreset",
       "+test=frame",
       "+test=ahb",
-      "+test=walk"
+      "+test=walk",
+      "+test=boundary"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pmud_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/pmud_func.sdc"]},
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pmud_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -191,16 +191,17 @@ class Case:
                 plan = self.random_tx(fields)
             if plan is None:
                 continue
-            h, j, amplitude = plan
-            offset = pm.HYP_OFFSETS[fields["mode"]][h]
-            vectors = []
-            for half in range(2):
-                k = (fields["m0"] + offset + ncs[l0 + half]) % 12
-                vectors.append([amplitude * scale * base[n] * cmath.exp(2j * math.pi * k * n / 12) for n in range(12)])
-            gains = {}
-            for beam in sorted(set(fields["subsets"][j])):
-                gains[beam] = self.rng.uniform(0.4, 1.0) * cmath.exp(2j * math.pi * self.rng.random())
-            transmitters.append((vectors, gains))
+            for h, j, amplitude in plan if isinstance(plan, list) else [plan]:
+                offset = pm.HYP_OFFSETS[fields["mode"]][h]
+                vectors = []
+                for half in range(2):
+                    k = (fields["m0"] + offset + ncs[l0 + half]) % 12
+                    vectors.append([amplitude * scale * base[n] * cmath.exp(2j * math.pi * k * n / 12)
+                                    for n in range(12)])
+                gains = {}
+                for beam in sorted(set(fields["subsets"][j])):
+                    gains[beam] = self.rng.uniform(0.4, 1.0) * cmath.exp(2j * math.pi * self.rng.random())
+                transmitters.append((vectors, gains))
         sigma = noise * scale
         beats = []
         for i in range(count):
@@ -222,20 +223,22 @@ class Case:
         return words
 
     def send_prb(self, prb, l0=None, gap=0, sync=False, count=128, sideband=None, noise=None,
-                 ready=False, distinct_from=()):
+                 ready=False, distinct_from=(), beats=None):
         """Sends one PRB; the UEs that the model will load transmit as their table
-        entries say, with tx (hypothesis, subset, despread amplitude) or silence.
+        entries say, with tx (hypothesis, subset, despread amplitude), a list of
+        such tuples, or silence. Given beats are sent as they are.
         distinct_from lists parameter sets (shift, threshold, floor) that must give
         other words than the set in force, so that the set applied is visible."""
         if ready:
             self.model.sequence_ready()
         if l0 is None:
             l0 = self.rng.randrange(13)
-        if noise is None:
+        if noise is None and beats is None:
             noise = self.rng.choice((2.0, 4.0, 6.0, 9.0))
         preview = self.model.preview(prb)
+        given = beats
         for _ in range(200):
-            beats = self.prb_signal(preview, l0, count, noise)
+            beats = given or self.prb_signal(preview, l0, count, noise)
             if not distinct_from:
                 break
             own = self.prb_words(preview, l0, beats, preview["shift"], preview["threshold"], preview["floor"])
@@ -513,6 +516,25 @@ def case_noise():
         (50, [u(0, 1, tx=(1, 0, 40.0)), u(3, 0, tx=(0, 1, 40.0)), u(0, 0, tx=None)]),
         (51, [u(0, 0, tx=(1, 2, 40.0)), u(0, 1, tx=(1, 0, 35.0)), u(6, 2, tx=(0, 1, 30.0))]),
         (52, [u(2, 1, tx=(2, 3, 50.0)), u(5, 1, tx=(3, 2, 40.0)), u(8, 1, tx=(0, 0, 40.0)), u(11, 1, tx=None)]),
+    ]
+
+    # masked shifts that outrank the later UE's own: the earlier UE sends both
+    # its hypotheses strongly on beams of the later UE's subsets
+    near = random.Random(4040)
+
+    def masked_pair(earlier_m0, later_m0, later_mode, later_tx, centre):
+        def subsets():
+            return [[(centre + near.randint(-10, 10)) % 64 for _ in range(4)] for _ in range(4)]
+        earlier = u(earlier_m0, 0, tx=[(0, 1, 110.0), (1, 1, 110.0)], subsets=subsets())
+        later = u(later_m0, later_mode, tx=later_tx, subsets=subsets())
+        later["subsets"][later_tx[1] ^ 1] = list(earlier["subsets"][1])
+        return [earlier, later]
+
+    plan += [
+        (60, masked_pair(0, 0, 1, (1, 2, 22.0), 12) + masked_pair(1, 1, 1, (3, 1, 22.0), 44)),
+        (61, masked_pair(3, 0, 1, (0, 3, 22.0), 20) + masked_pair(4, 1, 1, (2, 2, 22.0), 52)),
+        (62, masked_pair(0, 0, 2, (2, 1, 22.0), 28) + masked_pair(1, 1, 2, (3, 3, 22.0), 60)),
+        (63, masked_pair(3, 0, 2, (0, 2, 22.0), 4) + masked_pair(4, 1, 2, (1, 1, 22.0), 36)),
     ]
     entries, by_index = table_from_plan(plan)
     case.write_table(entries)
@@ -877,6 +899,236 @@ def case_walk():
     return case
 
 
+# bins near a rounding boundary
+
+UNITS = [1, -1j, -1, 1j]
+
+
+def dft_parts(z):
+    """Prime-factor sums per k2: X(k1 = 0) = 2048 S, X(k1 = 1) = 1024 U - jKV,
+    X(k1 = 2) = 1024 U + jKV."""
+    parts = []
+    for k2 in range(4):
+        total = center = difference = 0j
+        for n2 in range(4):
+            a, b, c = (complex(*z[(m + 3 * n2) % 12]) for m in (0, 4, 8))
+            w = UNITS[(n2 * k2) % 4]
+            total += (a + b + c) * w
+            center += (2 * a - b - c) * w
+            difference += (b - c) * w
+        parts.append((total, center, difference))
+    return parts
+
+
+def split4(value):
+    """Four complex integers that add up to value."""
+    result = []
+    for part in (value.real, value.imag):
+        part = int(part)
+        base, rest = divmod(part, 4)
+        result.append([base + (1 if n < rest else 0) for n in range(4)])
+    return [complex(re, im) for re, im in zip(*result)]
+
+
+def round_offset(value):
+    """X mod 8192 minus 4096: 0 to 63 just above a rounding boundary, -64 to -1 just below."""
+    return (value % 8192) - 4096
+
+
+# offsets from the boundary in turn: exactly on it and 64 below it are where a
+# fault on bit 6 of K times the difference can act
+BELOW = (-2, -64, -8, -64)
+ABOVE = (0, 4, 0, 2)
+
+
+def boundary_vector(k, quadrant, rising, rng, offsets):
+    """Despread elements whose bin k has X mod 8192 = 4096 + offset on I and Q,
+    the offset being negative (below the rounding boundary) for a positive part
+    when rising is set and for a negative part when it is not. Any error of X up
+    to 64 either way then raises the energy with rising set, or lowers it."""
+    k1, k2 = k % 3, k % 4
+    for _ in range(100):
+        magnitude = rng.uniform(700.0, 1000.0) / 3.0
+        angle = math.pi / 2 * quadrant + math.pi / 4 + rng.uniform(-0.45, 0.45)
+        tone = cmath.rect(magnitude, angle)
+        z = []
+        for n in range(12):
+            value = tone * cmath.exp(2j * math.pi * k * n / 12)
+            z.append((round(value.real), round(value.imag)))
+        signs = (math.cos(angle) > 0, math.sin(angle) > 0)
+        below = [positive == rising for positive in signs]
+        assert all((offset < 0) == low for offset, low in zip(offsets, below))
+        total, center, difference = dft_parts(z)[k2]
+        if k1 == 0:
+            # X = 2048 S, so the part of S mod 4 is 1 below and 2 on the boundary
+            wanted = [1 if low else 2 for low in below]
+            step = [((w - int(v)) + 1) % 4 - 1 for w, v in zip(wanted, (total.real, total.imag))]
+            z[0] = (z[0][0] + step[0], z[0][1] + step[1])
+            expected = [-2048 if low else 0 for low in below]
+        else:
+            # X = 1024 U + K V on each part; move U by up to 4 and V by what is left
+            sign = 1 if k1 == 1 else -1
+            value_i = 1024 * int(center.real) + sign * pm.DFT_K * int(difference.imag)
+            value_q = 1024 * int(center.imag) - sign * pm.DFT_K * int(difference.real)
+            options = []
+            for value, factor, offset in ((value_i, sign, offsets[0]), (value_q, -sign, offsets[1])):
+                found = []
+                for change in range(-400, 401):
+                    rest = (4096 + offset - value - factor * pm.DFT_K * change) % 8192
+                    if rest % 1024 == 0:
+                        found.append(((rest // 1024 + 4) % 8 - 4, change))
+                options.append(found)
+            best = None
+            for center_i_step, difference_i_step in options[0]:
+                for center_q_step, difference_q_step in options[1]:
+                    # U and V have equal parities on each part
+                    if (center_i_step - difference_q_step) % 2 or (center_q_step - difference_i_step) % 2:
+                        continue
+                    cost = abs(difference_i_step) + abs(difference_q_step)
+                    if best is None or cost < best[0]:
+                        best = (cost, complex(center_i_step, center_q_step),
+                                complex(difference_q_step, difference_i_step))
+            if best is None:
+                continue
+            _, center_step, difference_step = best
+            values = [complex(*element) for element in z]
+            pair_sum = 0j
+            for n2, share in enumerate(split4(difference_step)):
+                d = share * UNITS[(-n2 * k2) % 4]
+                b_step = complex(math.ceil(d.real / 2), math.ceil(d.imag / 2))
+                c_step = b_step - d
+                values[(4 + 3 * n2) % 12] += b_step
+                values[(8 + 3 * n2) % 12] += c_step
+                pair_sum -= (b_step + c_step) * UNITS[(n2 * k2) % 4]
+            rest = center_step - pair_sum
+            for n2, share in enumerate(split4(rest / 2)):
+                values[(3 * n2) % 12] += share * UNITS[(-n2 * k2) % 4]
+            z = [(int(v.real), int(v.imag)) for v in values]
+            expected = list(offsets)
+        if any(abs(part) > 500 for element in z for part in element):
+            continue
+        x = pm.dft12(z)[k]
+        bins = [pm.round_bin(part) for part in x]
+        assert [round_offset(part) for part in x] == expected
+        if all((b > 0) == positive and b != 0 for b, positive in zip(bins, signs)):
+            return z, below
+    raise RuntimeError(f"no boundary vector for bin {k}")
+
+
+def elements_for(z, u, shift):
+    """Raw elements that despread to z exactly (shift 1 or more)."""
+    elements = []
+    for n, (zr, zi) in enumerate(z):
+        re, im = zr << shift, zi << shift
+        phi = pm.PHI[u][n]
+        if phi == 1:
+            i, q = (re - im) // 2, (re + im) // 2
+        elif phi == -1:
+            i, q = (re + im) // 2, (im - re) // 2
+        elif phi == 3:
+            i, q = -(re + im) // 2, (re - im) // 2
+        else:
+            i, q = (im - re) // 2, -(re + im) // 2
+        elements.append((i, q))
+    assert pm.despread(elements, u, shift) == z
+    return elements
+
+
+def case_boundary():
+    case = Case("boundary", 1111)
+    rng = case.rng
+    shift, n_id, slot = 1, 321, 6
+    case.set_params(shift=shift, n_id=n_id, hop=1, threshold=0x0100, floor=0)
+    u_group, ncs = pm.slot_sequence(n_id, slot, 1)
+
+    # first symbol and winning shift per PRB, so that every bin is used evenly
+    count = [0] * 12
+    choices = []
+    for index in range(24):
+        options = []
+        for l0 in range(13):
+            for winner in range(12):
+                bins = ((winner + ncs[l0]) % 12, (winner + ncs[l0 + 1]) % 12)
+                score = count[bins[0]] + count[bins[1]] + 2 * (bins[0] == bins[1])
+                score += sum(1 for chosen in choices if chosen[0] == l0)
+                options.append((score, rng.random(), l0, winner, bins))
+        _, _, l0, winner, bins = min(options)
+        for k in bins:
+            count[k] += 1
+        choices.append((l0, winner, bins))
+
+    # three mode-1 UEs own every shift, so the noise floor decides
+    plan = []
+    for index, (l0, winner, bins) in enumerate(choices):
+        beams = rng.sample(range(64), 16)
+        ues = [case.ue(m0, 1, tx=None) for m0 in range(3)]
+        ues[winner % 3]["subsets"] = [beams[4 * j:4 * j + 4] for j in range(4)]
+        plan.append((130 + 5 * index, ues))
+    entries, _ = table_from_plan(plan)
+    case.write_table(entries)
+    case.commit(slot)
+    case.wait_clk(2000)
+
+    # the floor is the winning energy, or one less, and flips on any change of it
+    used = {}
+    seen = {}
+    start = None
+    for index, ((prb, ues), (l0, winner, bins)) in enumerate(zip(plan, choices)):
+        rising = index % 2 == 0
+        subset = rng.randrange(4)
+        chosen = ues[winner % 3]
+        crafted = {}
+        for half, k in enumerate(bins):
+            for position, beam in enumerate(chosen["subsets"][subset]):
+                quadrant = (position + half + index) % 4
+                offsets = []
+                for part, positive in enumerate((quadrant in (0, 3), quadrant in (0, 1))):
+                    turn = used.get((k, part, positive == rising), 0)
+                    used[(k, part, positive == rising)] = turn + 1
+                    offsets.append(BELOW[turn % 4] if positive == rising else ABOVE[turn % 4])
+                z, below = boundary_vector(k, quadrant, rising, rng, offsets)
+                crafted[(half, beam)] = z
+                for part, low in enumerate(below):
+                    seen[(k, part, low)] = seen.get((k, part, low), 0) + 1
+        beats = []
+        for i in range(128):
+            z = crafted.get((i // 64, i % 64))
+            if z is None:
+                beats.append([(round(rng.gauss(0, 3)), round(rng.gauss(0, 3))) for _ in range(12)])
+            else:
+                beats.append(elements_for(z, u_group, shift))
+
+        preview = case.model.preview(prb)
+        assert preview["sequence"] == (u_group, ncs) and preview["shift"] == shift
+        loaded = preview["loaded"]
+        owner, records = pm.build_owners(loaded)
+        acc = pm.combine(pm.prb_vectors(beats, u_group, ncs[l0], ncs[l0 + 1], shift), owner, loaded)
+        record = records[winner % 3]
+        energy = acc[winner][subset]
+        others = [acc[s][j] for s in record["hyp_shift"] for j in range(4) if (s, j) != (winner, subset)]
+        assert not record["noise"] and max(others) * 2 < energy, (prb, energy, max(others))
+        floor = energy if rising else energy - 1
+
+        if start is None:
+            case.set_params(floor=floor)
+            case.wait_clk(200)
+            case.release()
+        else:
+            case.wait_beats(start + 21)
+            case.set_params(floor=floor)
+        start = len(case.beats)
+        case.send_prb(prb, l0=l0, sync=(index == 0), beats=beats)
+        word = case.model.decided[-3 + winner % 3]
+        assert (word >> 31) & 0xF == winner and (word >> 35) & 3 == subset
+        assert (word >> 40) & 1 == (1 if rising else 0)
+    assert min(count) >= 2 and all(seen.get((k, part, low), 0) >= 2
+                                   for k in range(12) for part in range(2) for low in (False, True)), seen
+    case.wait_beats(len(case.beats))
+    case.poll()
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "context": case_context,
@@ -888,6 +1140,7 @@ CASES = {
     "frame": case_frame,
     "ahb": case_ahb,
     "walk": case_walk,
+    "boundary": case_boundary,
 }
 
 

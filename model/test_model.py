@@ -203,6 +203,184 @@ def test_block_framing_and_swap():
     assert block.status() == (1 << 16) | (6 << 4) | 8 | 2
 
 
+def test_dft_parts_match_dft():
+    import gen_cases
+    rng = random.Random(5)
+    for _ in range(50):
+        z = [(rng.randint(-512, 511), rng.randint(-512, 511)) for _ in range(12)]
+        x = pm.dft12(z)
+        for k2, (total, center, difference) in enumerate(gen_cases.dft_parts(z)):
+            sums = {0: 2048 * total, 1: 1024 * center - 1j * pm.DFT_K * difference,
+                    2: 1024 * center + 1j * pm.DFT_K * difference}
+            for k1, value in sums.items():
+                assert complex(*x[(4 * k1 + 9 * k2) % 12]) == value
+
+
+# fault replicas: a case must give other words when one of these faults is present
+
+def _recorded(build):
+    """Builds a case and keeps the context of every PRB that the model decides."""
+    contexts = []
+    original = pm.Pmud._complete
+
+    def complete(self):
+        if self.current["loaded"] and not self.current["late"]:
+            contexts.append(self.current)
+        original(self)
+
+    pm.Pmud._complete = complete
+    try:
+        build()
+    finally:
+        pm.Pmud._complete = original
+    return contexts
+
+
+def _decide_rtl(acc, ue, record, threshold, floor, stuck=()):
+    """Decision as the hardware orders it; a pair (a, b) in stuck no longer lets an
+    unmasked a beat a masked b without comparing."""
+    shifts = record["hyp_shift"] + [record["hyp_shift"][0]] * (4 - len(record["hyp_shift"]))
+    mask = record["hyp_mask"]
+    values = []
+    for s in shifts:
+        best_j = max(range(4), key=lambda j: (acc[s][j], -j))
+        values.append((acc[s][best_j], best_j))
+    winner = None
+    for a in range(4):
+        beats = True
+        for b in range(4):
+            if a == b:
+                continue
+            wins = values[a][0] >= values[b][0] if a < b else values[a][0] > values[b][0]
+            masked = not (mask >> b) & 1 and (a, b) not in stuck
+            beats = beats and bool((mask >> a) & 1) and (masked or wins)
+        if beats:
+            winner = a
+    energy, h, j = (0, 0, 0) if winner is None else (values[winner][0], winner, values[winner][1])
+    noise = sum(acc[s][j] for s in record["noise"])
+    count = len(record["noise"])
+    detected = 256 * energy * count > threshold * noise if count else 256 * energy > threshold * floor
+    harq, sr = pm.HYP_RESULT[ue["mode"]][h] if detected else (0, 0)
+    return detected, harq, sr, j, shifts[h], energy
+
+
+def _prepare(contexts):
+    """Per decided PRB: each vector's beam, n_cs, DFT and prime-factor sums."""
+    import gen_cases
+    prepared = []
+    for context in contexts:
+        u, ncs = context["sequence"]
+        l0 = context["l0"]
+        vectors = []
+        for i, elements in enumerate(context["beats"]):
+            z = pm.despread(elements, u, context["shift"])
+            vectors.append((i % 64, ncs[l0] if i < 64 else ncs[l0 + 1], pm.dft12(z), gen_cases.dft_parts(z)))
+        prepared.append((context, vectors))
+    return prepared
+
+
+def _clean_bins(x, parts):
+    return [[pm.round_bin(part) for part in value] for value in x]
+
+
+def _prb_words(context, vectors, bins_of=_clean_bins, decide=None):
+    decide = decide or _decide_rtl
+    energy_vectors = []
+    for beam, ncs, x, parts in vectors:
+        bins = bins_of(x, parts)
+        energy_vectors.append((beam, [bins[(s + ncs) % 12][0] ** 2 + bins[(s + ncs) % 12][1] ** 2 for s in range(12)]))
+    owner, records = pm.build_owners(context["loaded"])
+    acc = pm.combine(energy_vectors, owner, context["loaded"])
+    words = []
+    for ue, record in zip(context["loaded"], records):
+        detected, harq, sr, j, shift, energy = decide(acc, ue, record, context["threshold"], context["floor"])
+        words.append(pm.result_word(ue["index"], context["slot"], context["prb"], dtx=0 if detected else 1,
+                                    sr=sr, harq=harq, subset=j, shift=shift, metric=(energy >> 14) & 0xFFFF))
+    return words
+
+
+def _fault_seen(prepared, good, **fault):
+    return any(_prb_words(context, vectors, **fault) != words for (context, vectors), words in zip(prepared, good))
+
+
+def test_noise_case_sees_masked_maximum_faults():
+    import gen_cases
+    prepared = _prepare(_recorded(gen_cases.case_noise))
+    good = [_prb_words(context, vectors) for context, vectors in prepared]
+    for (context, _), words in zip(prepared, good):
+        u, ncs = context["sequence"]
+        l0 = context["l0"]
+        assert words == pm.decide_prb(context["beats"], u, ncs[l0], ncs[l0 + 1], context["shift"], context["loaded"],
+                                      context["threshold"], context["floor"], context["prb"], context["slot"])[0]
+    pairs = [(a, b) for a in range(4) for b in range(4) if a != b]
+
+    # only four-hypothesis UEs, whose every mask bit has a real shift behind it
+    def faulty(stuck):
+        def decide(acc, ue, record, threshold, floor):
+            return _decide_rtl(acc, ue, record, threshold, floor, stuck if ue["mode"] else ())
+        return decide
+
+    for stuck in [[pair] for pair in pairs] + [pairs]:
+        assert _fault_seen(prepared, good, decide=faulty(set(stuck))), stuck
+
+
+def _bin_round_rtl(base, difference, negate, fault=None):
+    """pmud_bin_round with an optional fault on the subtracted term:
+    (term, bit 6 value) or an error added to X."""
+    taken = (2048 * difference) if negate else (256 + 16 + 2) * difference
+    added = (256 + 16 + 2) * difference if negate else 2048 * difference
+    if fault is not None and fault[0] == "error":
+        taken -= fault[1]
+    elif fault is not None:
+        term = {"sum": taken, "4": 16 * difference, "1": 2 * difference}[fault[0]]
+        stuck = (term & ~64) | (fault[1] << 6)
+        taken += stuck - term
+    return (1024 * base + added - taken + 4096) >> 13
+
+
+# (k1, part) -> NEGATE of the instance, as the lane connects them
+BIN_ROUND_NEGATE = {(1, 0): False, (1, 1): True, (2, 0): True, (2, 1): False}
+
+
+def _faulty_bins(instances, fault):
+    def bins_of(x, parts):
+        bins = _clean_bins(x, parts)
+        for k2, (_, center, difference) in enumerate(parts):
+            for k1 in (1, 2):
+                for part in (0, 1):
+                    if (k1, k2, part) not in instances:
+                        continue
+                    base = int(center.imag if part else center.real)
+                    d = int(difference.real if part else difference.imag)
+                    negate = BIN_ROUND_NEGATE[(k1, part)]
+                    k = (4 * k1 + 9 * k2) % 12
+                    assert _bin_round_rtl(base, d, negate) == bins[k][part]
+                    bins[k][part] = _bin_round_rtl(base, d, negate, fault)
+        return bins
+    return bins_of
+
+
+def test_boundary_case_sees_bin_rounding_faults():
+    import gen_cases
+    prepared = _prepare(_recorded(gen_cases.case_boundary))
+    good = [_prb_words(context, vectors) for context, vectors in prepared]
+    every = [(k1, k2, part) for k1 in (1, 2) for k2 in range(4) for part in (0, 1)]
+    faults = []
+    for instance in every:
+        negate = BIN_ROUND_NEGATE[(instance[0], instance[2])]
+        kinds = [("error", 64), ("error", -64)]
+        kinds += [("sum", 1)] if negate else [("sum", 0), ("sum", 1), ("4", 0), ("4", 1), ("1", 0), ("1", 1)]
+        faults += [({instance}, kind) for kind in kinds]
+    for negate in (False, True):
+        group = {i for i in every if BIN_ROUND_NEGATE[(i[0], i[2])] == negate}
+        faults += [(group, ("sum", 1)), (group, ("error", 64)), (group, ("error", -64))]
+        if not negate:
+            faults += [(group, ("sum", 0))]
+    missed = [(sorted(instances), fault) for instances, fault in faults
+              if not _fault_seen(prepared, good, bins_of=_faulty_bins(instances, fault))]
+    assert not missed, missed
+
+
 def test_case_files_are_current():
     import tempfile
     import gen_cases
