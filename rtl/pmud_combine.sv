@@ -1,9 +1,9 @@
 // Subset combiner. Every energy vector is added into the 48 accumulators of its
 // context set, shift s and subset j taking the energy when the vector's beam is
-// one of the four beams of subset j of the owner of s. The beam compares are made
-// once per UE and subset, and the owner only selects among their results, so the
-// select runs beside the adders. The last vector's sums go into the copy register
-// at the same edge for the decision.
+// one of the four beams of subset j of the owner of s. The beam compares and the
+// owner select take one stage and register a hit bit for each shift and subset
+// beside the energies; the accumulate follows a cycle later. The last vector's
+// sums go into the copy register at the accumulate edge for the decision.
 module pmud_combine
   import pmud_pkg::*;
 (
@@ -57,63 +57,91 @@ module pmud_combine
     end
   end
 
-  // accumulators
-  logic [ACC_W-1:0] acc [SHIFTS][SUBSETS];
-  logic [ACC_W-1:0] acc_next [SHIFTS][SUBSETS];
-  logic             copy_now;
+  // Entry stage: the beam match and the owner select are registered as one hit
+  // bit per shift and subset, beside the energies, so the accumulate sees
+  // early selects.
+  localparam int ENTRY_W = ENERGY_W + LANES - 1;
 
-  assign copy_now = en_valid & en_last;
+  logic               entry_first;
+  logic               entry_last;
+  logic               entry_set;
+  logic [ENTRY_W-1:0] entry_energy [SHIFTS];
+  logic [SUBSETS-1:0] entry_hit [SHIFTS];
 
-  for (genvar s = 0; s < SHIFTS; s++) begin : g_shift
-    logic [ACC_W-1:0] energy_first;
-    logic [ACC_W-1:0] energy_second;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_first <= 1'b0;
+      entry_last <= 1'b0;
+      entry_set <= 1'b0;
+    end else begin
+      entry_first <= en_valid & en_first;
+      entry_last <= en_valid & en_last;
+      entry_set <= en_set;
+    end
+  end
 
-    assign energy_first = ACC_W'(en_energy[ENERGY_W * s +: ENERGY_W]);
-
+  for (genvar s = 0; s < SHIFTS; s++) begin : g_entry_shift
     if (LANES == 1) begin : g_one_lane
-      assign energy_second = '0;
+      always_ff @(posedge clk) begin
+        entry_energy[s] <= en_energy[ENERGY_W * s +: ENERGY_W];
+      end
     end else begin : g_two_lanes
-      assign energy_second = ACC_W'(en_energy[ENERGY_W * (SHIFTS + s) +: ENERGY_W]);
+      always_ff @(posedge clk) begin
+        entry_energy[s] <= ENTRY_W'(en_energy[ENERGY_W * s +: ENERGY_W]) + ENTRY_W'(en_energy[ENERGY_W * (SHIFTS + s) +: ENERGY_W]);
+      end
     end
 
-    for (genvar j = 0; j < SUBSETS; j++) begin : g_subset
-      logic [2:0]     owner_a;
-      logic [2:0]     owner_b;
-      logic           hit;
-      logic [ACC_W:0] sum;
-      logic [ACC_W-1:0] saturated;
+    for (genvar j = 0; j < SUBSETS; j++) begin : g_entry_subset
+      logic [2:0] owner_a;
+      logic [2:0] owner_b;
 
       // owner of this shift in row j
       assign owner_a = ctx_owner[3 * ((0 * SUBSETS + j) * SHIFTS + s) +: 3];
       assign owner_b = ctx_owner[3 * ((1 * SUBSETS + j) * SHIFTS + s) +: 3];
-      assign hit = en_set ? select_ue(ue_hit[1][j], owner_b) : select_ue(ue_hit[0][j], owner_a);
 
-      // The first-vector select follows the adder, so en_first stays off the carry path.
-      assign sum = (ACC_W + 1)'(acc[s][j]) + (ACC_W + 1)'(energy_first) + (ACC_W + 1)'(energy_second);
-      assign saturated = sum[ACC_W] ? ACC_MAX : sum[ACC_W-1:0];
-
-      always_comb begin
-        case ({en_first, hit})
-          2'b11: acc_next[s][j] = energy_first + energy_second;
-          2'b10: acc_next[s][j] = '0;
-          2'b01: acc_next[s][j] = saturated;
-          default: acc_next[s][j] = acc[s][j];
-        endcase
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          entry_hit[s][j] <= 1'b0;
+        end else begin
+          entry_hit[s][j] <= en_valid & (en_set ? select_ue(ue_hit[1][j], owner_b) : select_ue(ue_hit[0][j], owner_a));
+        end
       end
+    end
+  end
+
+  // accumulators
+  logic [ACC_W-1:0] acc [SHIFTS][SUBSETS];
+  logic             copy_now;
+
+  assign copy_now = entry_last;
+
+  for (genvar s = 0; s < SHIFTS; s++) begin : g_shift
+    for (genvar j = 0; j < SUBSETS; j++) begin : g_subset
+      logic [ACC_W:0]   sum;
+      logic [ACC_W-1:0] saturated;
+      logic [ACC_W-1:0] updated;
+
+      // The hit selects after the adder, so it stays off the carry path.
+      assign sum = (ACC_W + 1)'(acc[s][j]) + (ACC_W + 1)'(entry_energy[s]);
+      assign saturated = sum[ACC_W] ? ACC_MAX : sum[ACC_W-1:0];
+      assign updated = entry_hit[s][j] ? saturated : acc[s][j];
 
       always_ff @(posedge clk) begin
         if (rst) begin
           acc[s][j] <= '0;
-        end else if (en_valid) begin
-          acc[s][j] <= acc_next[s][j];
+        end else if (entry_first) begin
+          acc[s][j] <= entry_hit[s][j] ? ACC_W'(entry_energy[s]) : '0;
+        end else begin
+          acc[s][j] <= updated;
         end
       end
 
+      // The last vector of a PRB is never its first, so the copy takes the update.
       always_ff @(posedge clk) begin
         if (rst) begin
           cpy_acc[ACC_W * (s * SUBSETS + j) +: ACC_W] <= '0;
         end else if (copy_now) begin
-          cpy_acc[ACC_W * (s * SUBSETS + j) +: ACC_W] <= acc_next[s][j];
+          cpy_acc[ACC_W * (s * SUBSETS + j) +: ACC_W] <= updated;
         end
       end
     end
@@ -127,10 +155,10 @@ module pmud_combine
       set_done <= '0;
     end else begin
       cpy_valid <= copy_now;
-      set_done[0] <= copy_now & ~en_set;
-      set_done[1] <= copy_now & en_set;
+      set_done[0] <= copy_now & ~entry_set;
+      set_done[1] <= copy_now & entry_set;
       if (copy_now) begin
-        cpy_set <= en_set;
+        cpy_set <= entry_set;
       end
     end
   end

@@ -1,9 +1,10 @@
 // Decision. At the copy pulse the set's UE records and values are latched, and
-// the valid UEs enter an eight-stage pipeline one a cycle, UE 0 straight from the
-// context in the copy cycle. The 48-way maximum is taken in three steps (pairs
-// of subsets, the best subset of every shift, the best of the UE's hypotheses),
-// and the first two do not depend on the UE. Error words wait in a queue of
-// eight and take the result register in cycles that carry no decided word.
+// from the next cycle on the valid UEs enter an eight-stage pipeline one a cycle
+// from the latched records. The 48-way maximum is taken in three steps (pairs of
+// subsets, the best subset of every shift, the best of the UE's hypotheses). The
+// first two do not depend on the UE, so they run on the copy while the records
+// are latched and UE 0 starts. Error words wait in a queue of eight and take the
+// result register in cycles that carry no decided word.
 module pmud_decide
   import pmud_pkg::*;
 (
@@ -44,8 +45,6 @@ module pmud_decide
     logic [3:0]        noise_count;
   } ue_record_t;
 
-  localparam int PENDING = MAX_UES - 1;
-
   function automatic logic [NOISE_W-1:0] compress_sum(input logic [NOISE_W-1:0] a, input logic [NOISE_W-1:0] b,
                                                       input logic [NOISE_W-1:0] c);
     return a ^ b ^ c;
@@ -75,7 +74,7 @@ module pmud_decide
   end
 
   // valid flags, ungated
-  logic [PENDING-1:0] pending_valid;
+  logic [MAX_UES-1:0] record_valid;
   logic               s1_valid;
   logic               s2_valid;
   logic               s3_valid;
@@ -85,11 +84,11 @@ module pmud_decide
   logic               s7_valid;
   logic               current_valid;
 
-  assign current_valid = cpy_valid ? ctx_rec_valid[MAX_UES * cpy_set] : pending_valid[0];
+  assign current_valid = record_valid[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_valid <= '0;
+      record_valid <= '0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
@@ -99,9 +98,9 @@ module pmud_decide
       s7_valid <= 1'b0;
     end else begin
       if (cpy_valid) begin
-        pending_valid <= ctx_rec_valid[MAX_UES * cpy_set + 1 +: PENDING];
+        record_valid <= ctx_rec_valid[MAX_UES * cpy_set +: MAX_UES];
       end else begin
-        pending_valid <= {1'b0, pending_valid[PENDING-1:1]};
+        record_valid <= {1'b0, record_valid[MAX_UES-1:1]};
       end
       s1_valid <= current_valid;
       s2_valid <= s1_valid;
@@ -117,7 +116,7 @@ module pmud_decide
   logic gclk;
   logic gate_enable;
 
-  assign gate_enable = cpy_valid | (|pending_valid) | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid
+  assign gate_enable = cpy_valid | (|record_valid) | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid
                      | s6_valid | rst;
 
   pmud_clock_gate u_gate (
@@ -128,46 +127,44 @@ module pmud_decide
   );
 
   // records and set values of the PRB in decision
-  ue_record_t  pending_record [PENDING];
+  ue_record_t  record [MAX_UES];
   ue_record_t  current_record;
   logic [8:0]  prb;
   logic [4:0]  slot;
   logic [15:0] threshold;
   logic [29:0] floor;
 
-  assign current_record = cpy_valid ? ctx_record[cpy_set][0] : pending_record[0];
+  assign current_record = record[0];
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      for (int k = 0; k < PENDING; k++) begin
-        pending_record[k] <= '0;
+      for (int k = 0; k < MAX_UES; k++) begin
+        record[k] <= '0;
       end
       prb <= '0;
       slot <= '0;
       threshold <= '0;
       floor <= '0;
     end else if (cpy_valid) begin
-      for (int k = 0; k < PENDING; k++) begin
-        pending_record[k] <= ctx_record[cpy_set][k + 1];
+      for (int k = 0; k < MAX_UES; k++) begin
+        record[k] <= ctx_record[cpy_set][k];
       end
       prb <= ctx_set_prb[9 * cpy_set +: 9];
       slot <= ctx_set_slot[5 * cpy_set +: 5];
       threshold <= ctx_set_threshold[16 * cpy_set +: 16];
       floor <= ctx_set_floor[30 * cpy_set +: 30];
     end else begin
-      for (int k = 0; k < PENDING - 1; k++) begin
-        pending_record[k] <= pending_record[k + 1];
+      for (int k = 0; k < MAX_UES - 1; k++) begin
+        record[k] <= record[k + 1];
       end
-      pending_record[PENDING-1] <= '0;
+      record[MAX_UES-1] <= '0;
     end
   end
 
-  // stage 1, subset pairs and noise rows
+  // best of each subset pair, in the latch cycle
   logic [ACC_W-1:0]   acc [SHIFTS][SUBSETS];
-  logic [ACC_W-1:0]   s1_pair_value [SHIFTS][2];
-  logic               s1_pair_upper [SHIFTS][2];
-  logic [NOISE_W-1:0] s1_noise [SUBSETS][4];
-  ue_record_t         s1_record;
+  logic [ACC_W-1:0]   pair_value [SHIFTS][2];
+  logic               pair_upper [SHIFTS][2];
 
   for (genvar s = 0; s < SHIFTS; s++) begin : g_pair_shift
     for (genvar j = 0; j < SUBSETS; j++) begin : g_acc
@@ -182,15 +179,59 @@ module pmud_decide
 
       always_ff @(posedge gclk) begin
         if (rst) begin
-          s1_pair_value[s][p] <= '0;
-          s1_pair_upper[s][p] <= 1'b0;
+          pair_value[s][p] <= '0;
+          pair_upper[s][p] <= 1'b0;
         end else begin
-          s1_pair_value[s][p] <= upper ? acc[s][2*p+1] : acc[s][2*p];
-          s1_pair_upper[s][p] <= upper;
+          pair_value[s][p] <= upper ? acc[s][2*p+1] : acc[s][2*p];
+          pair_upper[s][p] <= upper;
         end
       end
     end
   end
+
+  // best subset of each shift, beside stage 1
+  logic [ACC_W-1:0] shift_value [SHIFTS];
+  logic [1:0]       shift_subset [SHIFTS];
+
+  for (genvar s = 0; s < SHIFTS; s++) begin : g_shift_best
+    logic upper;
+
+    assign upper = pair_value[s][1] > pair_value[s][0];
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        shift_value[s] <= '0;
+        shift_subset[s] <= '0;
+      end else begin
+        shift_value[s] <= upper ? pair_value[s][1] : pair_value[s][0];
+        shift_subset[s] <= upper ? {1'b1, pair_upper[s][1]} : {1'b0, pair_upper[s][0]};
+      end
+    end
+  end
+
+  // Each subset tree takes the noise mask of the UE in stage 1 from its own
+  // copy of the record's mask, which keeps the mask fanout off the tree.
+  logic [SHIFTS-1:0] noise_mask [SUBSETS];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      for (int j = 0; j < SUBSETS; j++) begin
+        noise_mask[j] <= '0;
+      end
+    end else if (cpy_valid) begin
+      for (int j = 0; j < SUBSETS; j++) begin
+        noise_mask[j] <= ctx_record[cpy_set][0].noise_mask;
+      end
+    end else begin
+      for (int j = 0; j < SUBSETS; j++) begin
+        noise_mask[j] <= record[1].noise_mask;
+      end
+    end
+  end
+
+  // stage 1, noise rows
+  logic [NOISE_W-1:0] s1_noise [SUBSETS][4];
+  ue_record_t         s1_record;
 
   for (genvar j = 0; j < SUBSETS; j++) begin : g_noise_tree
     logic [NOISE_W-1:0] operand [SHIFTS];
@@ -198,7 +239,7 @@ module pmud_decide
     logic [NOISE_W-1:0] level2 [6];
 
     for (genvar s = 0; s < SHIFTS; s++) begin : g_operand
-      assign operand[s] = current_record.noise_mask[s] ? NOISE_W'(acc[s][j]) : '0;
+      assign operand[s] = noise_mask[j][s] ? NOISE_W'(acc[s][j]) : '0;
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_level1
@@ -213,17 +254,14 @@ module pmud_decide
     assign level2[4] = level1[6];
     assign level2[5] = level1[7];
 
+    // No reset here, because the reset gate would sit at the end of the
+    // longest path of the stage. The clock runs during reset and the masks
+    // and the copy are reset, so the rows load zeros then.
     always_ff @(posedge gclk) begin
-      if (rst) begin
-        for (int row = 0; row < 4; row++) begin
-          s1_noise[j][row] <= '0;
-        end
-      end else begin
-        s1_noise[j][0] <= compress_sum(level2[0], level2[1], level2[2]);
-        s1_noise[j][1] <= compress_carry(level2[0], level2[1], level2[2]);
-        s1_noise[j][2] <= compress_sum(level2[3], level2[4], level2[5]);
-        s1_noise[j][3] <= compress_carry(level2[3], level2[4], level2[5]);
-      end
+      s1_noise[j][0] <= compress_sum(level2[0], level2[1], level2[2]);
+      s1_noise[j][1] <= compress_carry(level2[0], level2[1], level2[2]);
+      s1_noise[j][2] <= compress_sum(level2[3], level2[4], level2[5]);
+      s1_noise[j][3] <= compress_carry(level2[3], level2[4], level2[5]);
     end
   end
 
@@ -235,21 +273,11 @@ module pmud_decide
     end
   end
 
-  // stage 2, best subset of each shift and the UE's hypotheses
-  logic [ACC_W-1:0]   shift_value [SHIFTS];
-  logic [1:0]         shift_subset [SHIFTS];
+  // stage 2, the UE's hypotheses and noise totals
   logic [ACC_W-1:0]   s2_value [4];
   logic [1:0]         s2_subset [4];
   logic [NOISE_W-1:0] s2_noise [SUBSETS];
   ue_record_t         s2_record;
-
-  for (genvar s = 0; s < SHIFTS; s++) begin : g_shift_best
-    logic upper;
-
-    assign upper = s1_pair_value[s][1] > s1_pair_value[s][0];
-    assign shift_value[s] = upper ? s1_pair_value[s][1] : s1_pair_value[s][0];
-    assign shift_subset[s] = upper ? {1'b1, s1_pair_upper[s][1]} : {1'b0, s1_pair_upper[s][0]};
-  end
 
   for (genvar h = 0; h < 4; h++) begin : g_candidate
     logic [3:0]       hyp_shift;

@@ -1,4 +1,4 @@
-// Despreader: twelve element slices under one clock gate
+// Despreader: twelve element slices in three stages under one clock gate
 module pmud_despread
   import pmud_pkg::*;
 (
@@ -20,10 +20,11 @@ module pmud_despread
   // The first stage runs on the free clock because no valid of the captured
   // beat reaches this unit before the beat is framed.
   logic gclk;
+  logic middle_valid;
 
   pmud_clock_gate u_clock_gate (
     .clk     (clk),
-    .en      (fr_valid | rst),
+    .en      (fr_valid | middle_valid | rst),
     .test_en (test_en),
     .gclk    (gclk)
   );
@@ -39,15 +40,21 @@ module pmud_despread
     );
   end
 
+  // sideband beside the second and third stages
+  logic [SIDE_W-1:0] middle_side;
+
   always_ff @(posedge gclk) begin
-    dsp_side <= fr_side;
+    middle_side <= fr_side;
+    dsp_side <= middle_side;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      middle_valid <= 1'b0;
       dsp_valid <= 1'b0;
     end else begin
-      dsp_valid <= fr_valid;
+      middle_valid <= fr_valid;
+      dsp_valid <= middle_valid;
     end
   end
 
