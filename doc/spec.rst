@@ -383,14 +383,14 @@ the PRB's last beat is taken.
      - Event
    * - W
      - capture registers load the last beat
-   * - W+1, W+2
-     - despreader stages
-   * - W+3
+   * - W+1 to W+3
+     - despreader: I+Q and I−Q; shift and phase select; round and saturate
+   * - W+4
      - the last beat is written to the buffer macro
-   * - W+4 to W+131
+   * - W+5 to W+132
      - one lane reads the 128 vectors, first symbol then second, beams 0 to 63
-   * - t = W+131
-     - the last vector is read (with two lanes, t = W+67)
+   * - t = W+132
+     - the last vector is read (with two lanes, t = W+68)
    * - t+1
      - read data through the read multiplexer into the lane register
    * - t+2 to t+4
@@ -400,22 +400,27 @@ the PRB's last beat is taken.
    * - t+7
      - hopping rotation of the 12 energies
    * - t+8
+     - combiner entry: the energies and one beam-match bit per accumulator
+   * - t+9
      - accumulate, and copy the final sums
-   * - t+9 to t+11
-     - masked maximum and the per-UE noise sums
-   * - t+12 to t+14
+   * - t+10
+     - the decision latches the records; best of each subset pair
+   * - t+11 to t+13
+     - best subset per shift, noise sums, hypothesis select, winner
+   * - t+14 to t+16
      - threshold multiply
-   * - t+15, t+16
+   * - t+17, t+18
      - compare, format, result register
-   * - t+16
+   * - t+18
      - first result word of the PRB on ``res_valid``
 
-The read start W+4 is fixed: with back-to-back input the next PRB but one
-writes the same pair from W+132 on. The required bound is t+20. The four
-spare cycles are kept for splitting a stage that placed timing shows to be too
-deep. ``latency_cycles`` is the number of edges from ``t`` to the edge after
-which ``res_valid`` is first high for the PRB, and ``prb_cycles`` is the mean
-number of cycles per accepted PRB in the sustained workload.
+The read start W+5 is fixed: with back-to-back input the next PRB but one
+writes the same pair from W+133 on. The required bound is t+20. Two of the
+four spare cycles went to splitting stages that placement showed to be too
+deep (runs r02 and r03), and two are left. ``latency_cycles`` is the number
+of edges from ``t`` to the edge after which ``res_valid`` is first high for
+the PRB, and ``prb_cycles`` is the mean number of cycles per accepted PRB in
+the sustained workload.
 
 Three PRBs are in flight with back-to-back input: one arriving, one being
 combined and one being decided. The context has two sets, and a set tag

@@ -29,7 +29,7 @@ module pmud_tb;
   localparam int BEATS_PER_PRB = 128;
   localparam int READ_CYCLES = BEATS_PER_PRB / LANES;
   // edges from taking a beat to writing it into the buffer (PMUD specification, Schedule and latency)
-  localparam int WRITE_CYCLES = 3;
+  localparam int WRITE_CYCLES = 4;
   localparam int MAX_LATENCY_CYCLES = 20;
   localparam int MAX_PRB_CYCLES = 128;
 
