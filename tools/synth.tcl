@@ -41,7 +41,30 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 read_rtl -top pmud {*}$env(RTL_FILES)
+
+# Synthesis aims 150 ps inside the sign-off clock on clk, so that a stage leaves synthesis with
+# about 500 ps of logic and the tree, the wires and legalization fit in the rest. The port
+# budgets keep their sign-off values: a port path is a flop and a buffer that synthesis can't
+# shorten, and a port that missed by 150 ps would have it relax the whole clock (FLOW-042).
+set margin 150
+proc keep_port_budget {command args} {
+  set clock [lsearch -exact $args -clock]
+  set late [lsearch -exact $args -max]
+  if {$clock >= 0 && $late >= 0 && [lindex $args $clock+1] eq "clk"} {
+    lset args $late+1 [expr {[lindex $args $late+1] - $::margin}]
+  }
+  sdc_$command {*}$args
+}
+rename set_input_delay sdc_set_input_delay
+rename set_output_delay sdc_set_output_delay
+proc set_input_delay {args} {
+  keep_port_budget set_input_delay {*}$args
+}
+proc set_output_delay {args} {
+  keep_port_budget set_output_delay {*}$args
+}
 read_sdc -read_dir /opt/signoff $env(SDC)
+set_clock_uncertainty -setup [expr {25 + $margin}] [get_clocks clk]
 
 synthesize -stages $out/stages
 report_results > $out/results.txt

@@ -11,3 +11,6 @@ EQUIVALENCE = python3 tools/equiv.py
 
 # pictures of a DEF
 VIEWER = openroad -no_init -exit
+
+# four-state simulation of a netlist from X, without the cells' specify blocks
+SIMULATION = poppy sim -nospecify
