@@ -15,16 +15,17 @@ export PLATFORM_DIR THREADS
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FUNC_SDC = constraints/pmud_func.sdc
 SHIFT_SDC = constraints/pmud_shift.sdc
-SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/pmud_clocks.tcl
+LAYOUT_SDC = constraints/pmud_layout.sdc
+SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) constraints/pmud_clocks.tcl
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
 OUT := $(abspath $(BUILD))
 SYNTH = $(OUT)/synth
 stage = python3 scripts/stage.py $(1) --build $(OUT) --env PLATFORM_DIR THREADS
-LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT)
+LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image equiv early check-floorplan \
-	cts route eco ci clean
+	cts route eco gds views signoff own-checks ci clean
 
 all: placed
 
@@ -62,19 +63,73 @@ place: power
 placed: place image
 
 cts: place
-	$(call stage,cts) --in $(OUT)/3_place.odb flow/cts.tcl $(FLOW_COMMON) \
+	$(call stage,cts) --in $(OUT)/3_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) \
 	  --out $(OUT)/4_cts.odb -- \
 	  "STAGE_INPUT=3_place.odb $(LAYOUT_RUN) flow/cts.tcl"
+	@head -3 $(OUT)/reports/cts_slack.txt; head -1 $(OUT)/reports/cts_ports.txt
 
 route: cts
-	$(call stage,route) --in $(OUT)/4_cts.odb flow/route.tcl $(FLOW_COMMON) \
+	$(call stage,route) --in $(OUT)/4_cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON) \
 	  --out $(OUT)/5_route.odb $(OUT)/5_route.def -- \
 	  "STAGE_INPUT=4_cts.odb $(LAYOUT_RUN) flow/route.tcl"
+	@cat $(OUT)/reports/route_global.txt
 
 eco: route
-	$(call stage,eco) --in $(OUT)/5_route.odb flow/eco.tcl $(FLOW_COMMON) \
-	  --out $(OUT)/6_final.odb $(OUT)/6_final.def -- \
+	$(call stage,eco) --in $(OUT)/5_route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON) \
+	  --out $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.sdc -- \
 	  "STAGE_INPUT=5_route.odb $(LAYOUT_RUN) flow/eco.tcl"
+	@head -3 $(OUT)/reports/final_slack.txt
+
+# GDS: the routed DEF with the cells' layouts; the SRAMs have none and stay black boxes
+PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+PLATFORM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+gds: eco
+	$(call stage,gds) --in $(OUT)/6_final.def flow/merge_gds.py --out $(OUT)/6_final.gds -- \
+	  "$(PYTHON_EXE) flow/merge_gds.py $(OUT)/6_final.def $(OUT)/6_final.gds --lef $(PLATFORM_LEF) \
+	  --cells $(PLATFORM_GDS) --black-boxes fakeram7_64x256 fakeram_256x128"
+
+# hand-off views, one session a corner for the timing models
+VIEWS = $(OUT)/views
+views: gds
+	$(call stage,views) --in $(OUT)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES) \
+	  --out $(VIEWS)/pmud.lef $(VIEWS)/pmud.v $(VIEWS)/pmud.spef $(VIEWS)/pmud.sdc -- \
+	  "VIEWS_DIR=$(VIEWS) STAGE_INPUT=6_final.odb BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/views.tcl"
+	$(call stage,view-ss) --in $(OUT)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES) \
+	  --out $(VIEWS)/pmud_ss.lib -- \
+	  "VIEWS_DIR=$(VIEWS) STAGE_INPUT=6_final.odb CORNERS=slow BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/views.tcl"
+	$(call stage,view-ff) --in $(OUT)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES) \
+	  --out $(VIEWS)/pmud_ff.lib -- \
+	  "VIEWS_DIR=$(VIEWS) STAGE_INPUT=6_final.odb CORNERS=fast BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/views.tcl"
+	cp $(OUT)/6_final.gds $(VIEWS)/pmud.gds
+
+# sign-off: every check on the routed layout, then the project's own checks
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) own-checks BUILD=$(BUILD)
+
+# The project's own checks on the final layout; a missing or failing one fails the target.
+OWN_CHECKS = check_scan_shift check_reset_x check_targets
+check_scan_shift_args = $(OUT)/6_final.v
+check_reset_x_args = $(SYNTH)/pmud.v $(OUT)/6_final.v
+check_targets_args = $(OUT)/6_final.v --synth $(SYNTH)/pmud.v
+define own_check
+script=$$(ls scripts/$(1).* 2>/dev/null | head -1); \
+echo "== $(1) $$script"; \
+case "$$script" in \
+  *.py) python3 $$script $($(1)_args) ;; \
+  *.sh) bash $$script $($(1)_args) ;; \
+  "") echo "own-checks: scripts/$(1).* is missing"; false ;; \
+  *) echo "own-checks: no way to run $$script"; false ;; \
+esac || failed="$$failed $(1)";
+endef
+own-checks:
+	@failed=""; \
+	$(foreach check,$(OWN_CHECKS),$(call own_check,$(check))) \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"
 
 # picture of the placed layout
 image: place

@@ -19,5 +19,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driving cell, since a timing model would count
+# it into every arc and the top adds its own drivers.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]

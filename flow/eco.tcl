@@ -1,22 +1,38 @@
-# Final repair on the extracted layout, fill and the final views
+# ECO on the routed layout: repair on extracted wires, incremental routes, fill and the final views
+set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source flow/reports.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set bottom [lindex [split $signal_layers -] 0]
+set top [lindex [split $signal_layers -] 1]
+set rules $platform/rcx_patterns.rules
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+stage_reports routed
+
+# repair
+remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 2
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+check_antennas -report_file $build/reports/antenna_eco.txt
 
-# fill of each threshold implant; decap cells would break spacing to the routed wires
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+# fill; decap cells would break spacing to the routed wires
+filler_placement $fill_cells
 global_connect
 check_placement
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL} $build/6_final.v
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/6_final.v
+write_sdc $build/6_final.sdc
+
+extract_parasitics -ext_model_file $rules
+stage_reports final

@@ -27,8 +27,14 @@ foreach macro {fakeram7_64x256 fakeram_256x128} {
   puts -nonewline $copy $text
   close $copy
 }
-define_corners slow fast
+# A session of one corner (CORNERS=slow or fast) writes that corner's timing view.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
 foreach {corner pvt} {slow SS fast FF} {
+  if {$corner ni $corners} continue
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
@@ -38,6 +44,10 @@ foreach {corner pvt} {slow SS fast FF} {
   }
 }
 foreach macro {fakeram7_64x256 fakeram_256x128} {
-  read_liberty -corner slow $lib_dir/$macro.lib
-  read_liberty -corner fast $build/libs/${macro}_fast.lib
+  if {"slow" in $corners} {
+    read_liberty -corner slow $lib_dir/$macro.lib
+  }
+  if {"fast" in $corners} {
+    read_liberty -corner fast $build/libs/${macro}_fast.lib
+  }
 }

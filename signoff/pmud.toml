@@ -2,12 +2,13 @@ include = "signoff/pmud.limits.toml"
 design = "design.json"
 
 [vars]
+build = "build/pmud"
 layout = "6_final"
 
 [files]
-synth = "build/pmud/synth/pmud.v"
-def = "build/pmud/$layout.def"
-gds = "build/pmud/6_final.gds"
+synth = "$build/synth/pmud.v"
+def = "$build/$layout.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,6 +31,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; with scan_en low each one loads its D input"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave accepts and ignores the burst and protection signals, and takes an address phase on htrans[1] alone, which marks NONSEQ and SEQ (PMUD interface, AHB-Lite slave)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[31]"]
+reason = "no fabric register uses bit 31, which reads as zero (PMUD interface, registers)"
 
 [[crossing]]
 scheme = "reset"
@@ -64,3 +75,49 @@ reason = "the status payload holds still while status_request is up, and hstatus
 
 [power]
 workload = "test=workload"
+# Feed points: 16 um bumps at 43.2 um on each rail, VDD and VSS staggered by 21.6 um, each
+# bump joined to the one M9 strap of its net under it, at five points along 16 um of that strap.
+sources.VDD = [
+  ["M9", 7.36, 13.6], ["M9", 7.36, 17.6], ["M9", 7.36, 21.6], ["M9", 7.36, 25.6], ["M9", 7.36, 29.6],
+  ["M9", 7.36, 56.8], ["M9", 7.36, 60.8], ["M9", 7.36, 64.8], ["M9", 7.36, 68.8], ["M9", 7.36, 72.8],
+  ["M9", 7.36, 100.0], ["M9", 7.36, 104.0], ["M9", 7.36, 108.0], ["M9", 7.36, 112.0], ["M9", 7.36, 116.0],
+  ["M9", 7.36, 143.2], ["M9", 7.36, 147.2], ["M9", 7.36, 151.2], ["M9", 7.36, 155.2], ["M9", 7.36, 159.2],
+  ["M9", 7.36, 186.4], ["M9", 7.36, 190.4], ["M9", 7.36, 194.4], ["M9", 7.36, 198.4], ["M9", 7.36, 202.4],
+  ["M9", 50.56, 13.6], ["M9", 50.56, 17.6], ["M9", 50.56, 21.6], ["M9", 50.56, 25.6], ["M9", 50.56, 29.6],
+  ["M9", 50.56, 56.8], ["M9", 50.56, 60.8], ["M9", 50.56, 64.8], ["M9", 50.56, 68.8], ["M9", 50.56, 72.8],
+  ["M9", 50.56, 100.0], ["M9", 50.56, 104.0], ["M9", 50.56, 108.0], ["M9", 50.56, 112.0], ["M9", 50.56, 116.0],
+  ["M9", 50.56, 143.2], ["M9", 50.56, 147.2], ["M9", 50.56, 151.2], ["M9", 50.56, 155.2], ["M9", 50.56, 159.2],
+  ["M9", 50.56, 186.4], ["M9", 50.56, 190.4], ["M9", 50.56, 194.4], ["M9", 50.56, 198.4], ["M9", 50.56, 202.4],
+  ["M9", 93.76, 13.6], ["M9", 93.76, 17.6], ["M9", 93.76, 21.6], ["M9", 93.76, 25.6], ["M9", 93.76, 29.6],
+  ["M9", 93.76, 56.8], ["M9", 93.76, 60.8], ["M9", 93.76, 64.8], ["M9", 93.76, 68.8], ["M9", 93.76, 72.8],
+  ["M9", 93.76, 100.0], ["M9", 93.76, 104.0], ["M9", 93.76, 108.0], ["M9", 93.76, 112.0], ["M9", 93.76, 116.0],
+  ["M9", 93.76, 143.2], ["M9", 93.76, 147.2], ["M9", 93.76, 151.2], ["M9", 93.76, 155.2], ["M9", 93.76, 159.2],
+  ["M9", 93.76, 186.4], ["M9", 93.76, 190.4], ["M9", 93.76, 194.4], ["M9", 93.76, 198.4], ["M9", 93.76, 202.4],
+  ["M9", 136.96, 13.6], ["M9", 136.96, 17.6], ["M9", 136.96, 21.6], ["M9", 136.96, 25.6], ["M9", 136.96, 29.6],
+  ["M9", 136.96, 56.8], ["M9", 136.96, 60.8], ["M9", 136.96, 64.8], ["M9", 136.96, 68.8], ["M9", 136.96, 72.8],
+  ["M9", 136.96, 100.0], ["M9", 136.96, 104.0], ["M9", 136.96, 108.0], ["M9", 136.96, 112.0], ["M9", 136.96, 116.0],
+  ["M9", 136.96, 143.2], ["M9", 136.96, 147.2], ["M9", 136.96, 151.2], ["M9", 136.96, 155.2], ["M9", 136.96, 159.2],
+  ["M9", 136.96, 186.4], ["M9", 136.96, 190.4], ["M9", 136.96, 194.4], ["M9", 136.96, 198.4], ["M9", 136.96, 202.4],
+]
+sources.VSS = [
+  ["M9", 25.76, 35.2], ["M9", 25.76, 39.2], ["M9", 25.76, 43.2], ["M9", 25.76, 47.2], ["M9", 25.76, 51.2],
+  ["M9", 25.76, 78.4], ["M9", 25.76, 82.4], ["M9", 25.76, 86.4], ["M9", 25.76, 90.4], ["M9", 25.76, 94.4],
+  ["M9", 25.76, 121.6], ["M9", 25.76, 125.6], ["M9", 25.76, 129.6], ["M9", 25.76, 133.6], ["M9", 25.76, 137.6],
+  ["M9", 25.76, 164.8], ["M9", 25.76, 168.8], ["M9", 25.76, 172.8], ["M9", 25.76, 176.8], ["M9", 25.76, 180.8],
+  ["M9", 25.76, 208.0], ["M9", 25.76, 212.0], ["M9", 25.76, 216.0], ["M9", 25.76, 220.0], ["M9", 68.96, 35.2],
+  ["M9", 68.96, 39.2], ["M9", 68.96, 43.2], ["M9", 68.96, 47.2], ["M9", 68.96, 51.2], ["M9", 68.96, 78.4],
+  ["M9", 68.96, 82.4], ["M9", 68.96, 86.4], ["M9", 68.96, 90.4], ["M9", 68.96, 94.4], ["M9", 68.96, 121.6],
+  ["M9", 68.96, 125.6], ["M9", 68.96, 129.6], ["M9", 68.96, 133.6], ["M9", 68.96, 137.6], ["M9", 68.96, 164.8],
+  ["M9", 68.96, 168.8], ["M9", 68.96, 172.8], ["M9", 68.96, 176.8], ["M9", 68.96, 180.8], ["M9", 68.96, 208.0],
+  ["M9", 68.96, 212.0], ["M9", 68.96, 216.0], ["M9", 68.96, 220.0], ["M9", 112.16, 35.2], ["M9", 112.16, 39.2],
+  ["M9", 112.16, 43.2], ["M9", 112.16, 47.2], ["M9", 112.16, 51.2], ["M9", 112.16, 78.4], ["M9", 112.16, 82.4],
+  ["M9", 112.16, 86.4], ["M9", 112.16, 90.4], ["M9", 112.16, 94.4], ["M9", 112.16, 121.6], ["M9", 112.16, 125.6],
+  ["M9", 112.16, 129.6], ["M9", 112.16, 133.6], ["M9", 112.16, 137.6], ["M9", 112.16, 164.8], ["M9", 112.16, 168.8],
+  ["M9", 112.16, 172.8], ["M9", 112.16, 176.8], ["M9", 112.16, 180.8], ["M9", 112.16, 208.0], ["M9", 112.16, 212.0],
+  ["M9", 112.16, 216.0], ["M9", 112.16, 220.0], ["M9", 155.36, 35.2], ["M9", 155.36, 39.2], ["M9", 155.36, 43.2],
+  ["M9", 155.36, 47.2], ["M9", 155.36, 51.2], ["M9", 155.36, 78.4], ["M9", 155.36, 82.4], ["M9", 155.36, 86.4],
+  ["M9", 155.36, 90.4], ["M9", 155.36, 94.4], ["M9", 155.36, 121.6], ["M9", 155.36, 125.6], ["M9", 155.36, 129.6],
+  ["M9", 155.36, 133.6], ["M9", 155.36, 137.6], ["M9", 155.36, 164.8], ["M9", 155.36, 168.8], ["M9", 155.36, 172.8],
+  ["M9", 155.36, 176.8], ["M9", 155.36, 180.8], ["M9", 155.36, 208.0], ["M9", 155.36, 212.0], ["M9", 155.36, 216.0],
+  ["M9", 155.36, 220.0],
+]
