@@ -35,8 +35,8 @@ set_output_delay {*}$fabric -min 0 $ahb_out
 
 # scan outputs
 # A zero delay makes each chain output an endpoint on its own clock, so the false path below can name it.
-set_output_delay {*}$compute 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
-set_output_delay {*}$fabric 0 [get_ports {scan_out[22] scan_out[23]}]
+set_output_delay {*}$compute 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25]}]
+set_output_delay {*}$fabric 0 [get_ports {scan_out[26] scan_out[27]}]
 # In function the chain outputs carry no meaning (PMUD interface, Ports) and nothing samples them.
 set_false_path -to [get_ports {scan_out[*]}]
 

@@ -5,5 +5,5 @@ source constraints/pmud_func.sdc
 # Function mode holds the chain inputs low, so their hold checks, which shift mode keeps, would
 # get no repair. The layout times them free, with the shift mode's earliest arrival and no setup bound.
 unset_case_analysis [get_ports {scan_in[*]}]
-set_input_delay {*}$compute -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[22] scan_in[23]}]
+set_input_delay {*}$compute -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[26] scan_in[27]}]

@@ -112,10 +112,10 @@ Ports
      - scan shift enable, low in function
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24
+     - 28
      -
      - south
-     - scan chains 0 to 21 on ``clk``, 22 and 23 on ``hclk``
+     - scan chains 0 to 25 on ``clk``, 26 and 27 on ``hclk``
 
 ``res_valid`` and ``res_data`` come straight from flops. There is no
 back-pressure on results. While ``res_valid`` is low, ``res_data`` holds the

@@ -638,5 +638,5 @@ Scan
 
 Scan chains are kept per clock domain, balanced by flop count, no longer than
 600 flops, and stitched by location after the first global placement.
-``pmud_pkg::SCAN_CHAINS`` fixes the port width at 24: 22 chains on ``clk`` and
-2 on ``hclk``. No chain ends on a synchronizer's first stage.
+``pmud_pkg::SCAN_CHAINS`` fixes the port width at 28: 26 chains on ``clk``
+(about 580 flops each) and 2 on ``hclk``. No chain ends on a synchronizer's first stage.

@@ -39,8 +39,10 @@ set_io_pin_constraint -pin_names {hclk hresetn res_valid res_data[*] ahb_*} -reg
 set_io_pin_constraint -pin_names {scan_en scan_in[*] scan_out[*]} -region bottom:*
 place_pins -hor_layers $edge_pin_layers -ver_layers $south_pin_layers
 
-# a buffer at every switching port
-buffer_ports
+# A buffer at every switching port. With no direction given, the AHB ports were left
+# without one, so each direction is asked for on its own.
+buffer_ports -inputs
+buffer_ports -outputs
 
 global_placement -timing_driven -density $place_density
 write_db $build/3_1_global.odb

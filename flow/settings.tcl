@@ -42,11 +42,9 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R F
 
 # placement
 set place_density 0.62
-set scan_clk_chains 22
+set scan_clk_chains 26
 set scan_hclk_chains 2
-# The PMUD specification (Scan) asks for chains of 600 flops at most, but 22 chains can't hold the
-# 15,000 or so flops on clk, so the limit follows the flop count.
-set scan_chain_limit 700
+set scan_chain_limit 600
 
 # clock tree
 set clock_wire_layer M5

@@ -2,8 +2,8 @@ package pmud_pkg;
 
   // sizing
   localparam int LANES = 1;
-  localparam int SCAN_CHAINS = 24;
-  localparam int SCAN_CLK_CHAINS = 22;
+  localparam int SCAN_CHAINS = 28;
+  localparam int SCAN_CLK_CHAINS = 26;
 
   // widths
   localparam int RE_COUNT = 12;

@@ -292,7 +292,7 @@ def main():
     parser.add_argument("netlist", nargs="?", default=latest_netlist(),
                         help="placed or final netlist (default: 6_final.v, else 3_place.v)")
     parser.add_argument("--top", default="pmud")
-    parser.add_argument("--chains", type=int, default=24)
+    parser.add_argument("--chains", type=int, default=28)
     parser.add_argument("--limit", type=int, default=600, help="most flops in one chain")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--work", help="folder for the models, the build and the logs (default: a temporary one, kept on failure)")

@@ -3,7 +3,7 @@
 
 module scan_shift_tb;
 
-  parameter int CHAINS = 24;
+  parameter int CHAINS = 28;
   parameter int MAX_CYCLES = 4096;
 
   localparam real HALF_PERIOD_NS = 5.0;
