@@ -34,6 +34,12 @@ def strip_netlist(source, target):
     if not count:
         text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
     text = re.sub(r"^\s*TAPCELL_\w+\s+\S+\s*\(\s*\);\n", "", text, flags=re.M)
+    # output buffers of the scan outputs now drive nets of their own
+    cut = sorted(set(re.findall(r"\bscan_out\[(\d+)\]", text)), key=int)
+    text = re.sub(r"\bscan_out\[(\d+)\]", r"scan_out_cut_\1", text)
+    if cut:
+        wires = "".join(f" wire scan_out_cut_{bit};\n" for bit in cut)
+        text = re.sub(r"(\);\n)", lambda match: match.group(1) + wires, text, count=1)
     if re.search(r"\bscan_out\b", text):
         sys.exit("equiv: scan_out is still named in the netlist copy")
     open(target, "w").write(text)
