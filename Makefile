@@ -138,8 +138,13 @@ image: place
 	  "QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) IMAGE_DEF=$(OUT)/3_place.def \
 	  IMAGE_PNG=$(OUT)/pmud_placed.png $(VIEWER) flow/image.tcl"
 
-doc-image: image
-	cp $(OUT)/pmud_placed.png doc/pmud_placed.png
+# small picture of the routed layout for the README, committed with this target as its generator
+doc-image: eco
+	$(call stage,doc-image) --in $(OUT)/6_final.def flow/image.tcl \
+	  --out $(OUT)/pmud_layout.png -- \
+	  "QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) IMAGE_DEF=$(OUT)/6_final.def \
+	  IMAGE_WIDTH=420 IMAGE_PNG=$(OUT)/pmud_layout.png $(VIEWER) flow/image.tcl"
+	cp $(OUT)/pmud_layout.png doc/pmud_layout.png
 
 # checks
 equiv: place

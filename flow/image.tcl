@@ -1,4 +1,4 @@
-# Picture of a placed DEF
+# Picture of a placed or routed DEF
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -13,4 +13,8 @@ set options {}
 foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 V9 Pad} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1400 {*}$options $::env(IMAGE_PNG)
+set width 1400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$options $::env(IMAGE_PNG)

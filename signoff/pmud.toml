@@ -121,3 +121,7 @@ sources.VSS = [
   ["M9", 155.36, 176.8], ["M9", 155.36, 180.8], ["M9", 155.36, 208.0], ["M9", 155.36, 212.0], ["M9", 155.36, 216.0],
   ["M9", 155.36, 220.0],
 ]
+
+[[retimed]]
+registers = ["u_context.rec_valid", "u_decide.s1_valid", "u_decide.record_valid"]
+reason = "their next state reads registers that synthesis merged or rebuilt (the decision's four noise-mask copies and the s1_noise rows, which have no partner in the netlist), so a register-by-register comparison sees free inputs; the equivalence checker proves the layout netlist equal to the RTL (make equiv), and the bench passes on both netlists in gate simulation"
