@@ -48,3 +48,35 @@ Each run has a record beside this file.
      -
      -
      - coverage and mutation bars met
+   * - r05 synthesis margin
+     - global placement
+     - −69.6
+     - −1.2
+     -
+     - not routed
+     -
+     - 75,556 synthesized cells
+   * - r06 first routed, whole sign-off
+     - GDS, SIGNOFF FAIL
+     - +16.8 (sign-off)
+     - 0
+     - −60.8 (shift, sign-off)
+     - none real
+     - 0 router, 21 deck markers
+     - 86,866 cells, 59.5% utilization
+   * - r07 retimed layout
+     - GDS, timing checks
+     - +31.7 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - none real
+     - 0 router
+     - 87,027 cells
+   * - r08 final layout
+     - GDS, partial sign-off
+     - +8.6 (flow), slack check passed
+     - 0
+     - +15.0 (flow), slack check passed
+     - none real
+     - 0 router; deck not rerun
+     - 86,788 cells, 60% utilization, SLVT 6.2%
