@@ -396,7 +396,7 @@ def main():
     check("scan chains", not problems and len(chains) == clk_chains + hclk_chains,
           f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
           f"{len(chained)} of {len(flops)} scan flops chained, {len(plain)} plain flops left out; "
-          + ("; ".join(problems[:4]) or "clk chains 0 to 21, hclk chains 22 and 23"))
+          + ("; ".join(problems[:4]) or f"clk chains 0 to {clk_chains - 1}, hclk chains {clk_chains} and {clk_chains + 1}"))
 
     print(f"{len(failures)} failed" if failures else "all floorplan and scan targets met")
     sys.exit(1 if failures else 0)
