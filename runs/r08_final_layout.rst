@@ -39,8 +39,10 @@ Checks run on this layout:
 
 * ``signoff run --only structure,slack,electrical,clocks,rtl``: structure 7
   of 7, electrical 13 of 13 (every port buffered), slack 45 of 45 in both
-  modes at every corner, rtl 7 of 7 with the retimed registers listed. The
-  clocks check had not finished when this record was written.
+  modes at every corner, rtl 7 of 7 with the retimed registers listed. The clocks check
+  passed 14 of 16 items: the clock-pin slew at TT was 62.7 ps at 3 pins
+  (``u_buffer.read_select``) against 60 ps, down from 84.7 ps at 58 pins in
+  r07.
 * equivalence of the placed netlist with the RTL: proved.
 * own checks: scan shift through all 28 chains of the final netlist (pass),
   reset from X on the synthesized and final netlists (pass), SLVT share,
