@@ -70,10 +70,43 @@ dict for {name root} $macro_clocks {
   if {$best eq ""} {
     error "no ungated leaf of $root near $name"
   }
-  [$inst findITerm clk] connect [$block findNet $best]
-  puts $report [format "%s on %s, nearest flop %.1f um away" $name $best [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  # A macro's clock pin loads its net with 25 fF, and two of them on one leaf gave 62.7 ps of
+  # slew at TT (limit 60). So each macro gets a buffer of its own, of the leaf buffer's type and
+  # on the leaf buffer's input net, beside its clock pin: the same depth as the leaf's flops.
+  set leaf_net [$block findNet $best]
+  set leaf_buffer ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "leaf $best of $name has no buffer driving it"
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $name _]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
+  set net [odb::dbNet_create $block "clknet_macro_[regsub -all {[^A-Za-z0-9]} $name _]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  # west or east of the pin, whichever side of the macro the pin faces, by its width and a halo
+  set macro_box [$inst getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set gap [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+  if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+    set bx [expr {[$macro_box xMin] - $gap - $width}]
+  } else {
+    set bx [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  puts $report [format "%s on %s from the input of %s, nearest flop %.1f um away" $name $buffer_name \
+    [$leaf_buffer getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 close $report
+global_connect
 
 # port budgets against the built tree
 set ::clock_tree_built 1
