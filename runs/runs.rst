@@ -80,3 +80,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; deck not rerun
      - 86,788 cells, 60% utilization, SLVT 6.2%
+   * - r09 SRAM clock buffers
+     - GDS; DRC sample on r08 only
+     - +6.6 (flow)
+     - 0
+     - +15.0 (flow)
+     - none real
+     - 0 router; r08 deck sample clean
+     - 60% utilization
