@@ -78,7 +78,8 @@
       "+test=frame",
       "+test=ahb",
       "+test=walk",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=status"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,9 +28,22 @@ OP_DRAIN = 0x0A
 OP_POLL = 0x0B
 OP_RELEASE = 0x0C
 OP_AHBBACK = 0x0D
+OP_STATUS_ALLOW = 0x0E
+OP_STATUS_FROM = 0x0F
+OP_STATUS_WATCH = 0x10
 
 BIT_FRAME_ERROR = 1 << 16
 BIT_COMMIT_LATE = 1 << 18
+
+# Bounds for STATUS to show the last compute-side value, in hclk cycles. After
+# the beat that makes the last change: 4 clk for the compute side to hold it,
+# 2 clk to launch, one handshake still in flight (3 hclk, 3 clk, 3 hclk, 3 clk),
+# 3 hclk for the new copy and 1 hclk for the read, 12 clk + 10 hclk = 34.8 ns.
+# A command adds 5 clk to reach the compute side after its write completes.
+# An isolated change on an idle channel needs 6 clk + 4 hclk = 14.9 ns.
+STATUS_BOUND_BEAT = 14
+STATUS_BOUND_COMMAND = 15
+STATUS_BOUND_ISOLATED = 6
 
 
 class Case:
@@ -44,15 +57,18 @@ class Case:
         self.releases = 0
         self.signal_shift = 7
         self.tx_plan = {}
+        self.watch = None
 
     # program
     def op(self, code, a=0, b=0, c=0):
         self.program.append((code, a & 0xFFFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF))
 
-    def write(self, addr, data, expect=pm.OKAY):
+    def write(self, addr, data, expect=pm.OKAY, early=False, before_beat=None):
+        before = self.model.status()
         response = self.model.ahb_write(addr, data)
         assert response == expect, (self.name, hex(addr), response)
         self.op(OP_WRITE, addr, data, response)
+        self.note_command(before, early, before_beat)
 
     def write_size(self, addr, data, size, expect):
         response = self.model.ahb_write(addr, data, size)
@@ -131,8 +147,8 @@ class Case:
         if len(entries) < pm.BANK_ENTRIES:
             self.write_entry(len(entries), 0)
 
-    def commit(self, slot, expect=pm.OKAY):
-        self.write(pm.ADDR_COMMIT, slot, expect)
+    def commit(self, slot, expect=pm.OKAY, early=False):
+        self.write(pm.ADDR_COMMIT, slot, expect, early=early)
 
     def finish(self):
         assert self.syncs == self.releases, (self.name, self.syncs, self.releases)
@@ -252,7 +268,7 @@ class Case:
                 side_prb, side_symbol, side_beam = sideband[i]
             flags = 1 if (sync and i == 0) else 0
             self.beats.append((flags, gap if i == 0 else 0, side_prb, side_symbol, side_beam, elements))
-            self.model.beat(side_prb, side_symbol, side_beam, elements)
+            self.model_beat(side_prb, side_symbol, side_beam, elements)
         if sync:
             self.syncs += 1
         return preview
@@ -263,8 +279,70 @@ class Case:
         for i in range(first, 128):
             elements = [(clamp16(round(self.rng.gauss(0, 300))), clamp16(round(self.rng.gauss(0, 300)))) for _ in range(12)]
             self.beats.append((0, 0, prb, l0 + i // 64, i % 64, elements))
-            self.model.beat(prb, l0 + i // 64, i % 64, elements)
+            self.model_beat(prb, l0 + i // 64, i % 64, elements)
         return 128 - first
+
+    # STATUS watch
+    def model_beat(self, prb, symbol, beam, elements):
+        before = self.model.status()
+        self.model.beat(prb, symbol, beam, elements)
+        after = self.model.status()
+        if self.watch is not None and after != before:
+            self.watch["beats"].append((len(self.beats) - 1, before ^ after, after & (before ^ after)))
+
+    def note_command(self, before, early, before_beat):
+        after = self.model.status()
+        if self.watch is None or after == before:
+            return
+        change = (before ^ after, after & (before ^ after))
+        if early:
+            self.watch["early"].append(change)
+        else:
+            self.watch["commands"].append(change + (before_beat,))
+
+    def open_watch(self):
+        """Collects the STATUS changes of beats and command writes from here on.
+        Early commands reach the compute side before any of these beats; the
+        others land at any point among them, or before a given beat."""
+        self.watch = {"start": self.model.status(), "early": [], "beats": [], "commands": [], "at": None}
+
+    def watch_here(self):
+        self.watch["at"] = len(self.program)
+
+    def close_watch(self, beat_bound=STATUS_BOUND_BEAT, command_bound=0, reads=8):
+        """Places the reads of STATUS at watch_here: every value read must be one
+        that some order of the changes gives, and once the bounds have passed
+        after the last beat change and the watch's start, the final one."""
+        watch = self.watch
+        self.watch = None
+        beats = watch["beats"]
+        commands = watch["commands"]
+        assert beats or command_bound, self.name
+        start = watch["start"]
+        for mask, bits in watch["early"]:
+            start = (start & ~mask) | bits
+        values = set()
+        finals = set()
+
+        def follow(value, beat, command):
+            values.add(value)
+            if beat == len(beats) and command == len(commands):
+                finals.add(value)
+            if beat < len(beats):
+                index, mask, bits = beats[beat]
+                if not any(limit is not None and limit <= index for _, _, limit in commands[command:]):
+                    follow((value & ~mask) | bits, beat + 1, command)
+            if command < len(commands):
+                mask, bits, _ = commands[command]
+                follow((value & ~mask) | bits, beat, command + 1)
+
+        follow(start, 0, 0)
+        assert finals == {self.model.status()}, (self.name, [hex(v) for v in finals])
+        final = finals.pop()
+        ops = [(OP_STATUS_ALLOW, value, 0, 0) for value in sorted(values)]
+        ops.append((OP_STATUS_FROM, beats[-1][0] if beats else 0xFFFFFFFF, 0, 0))
+        ops.append((OP_STATUS_WATCH, final, 0xFFFFFFFF, beat_bound | (command_bound << 8) | (reads << 16)))
+        self.program[watch["at"]:watch["at"]] = ops
 
     # files
     def write_files(self, folder):
@@ -1129,6 +1207,101 @@ def case_boundary():
     return case
 
 
+def case_status():
+    case = Case("status", 1212)
+    rng = case.rng
+    case.set_params(shift=7, n_id=523, hop=1, threshold=0x0500, floor=4000)
+
+    def slot_plan(prbs):
+        return [(prb, case.random_ues(rng.randint(1, 3))) for prb in prbs]
+
+    def wrong_beam(prb, l0, position):
+        return {position: (prb, l0 + position // 64, (position + 5) % 64)}
+
+    def clear_frame_error():
+        case.wait_beats(len(case.beats))
+        case.write(pm.ADDR_STATUS_CLEAR, BIT_FRAME_ERROR)
+        case.poll()
+
+    # slot 1 in force; PRB 21 runs on it after the late commit
+    entries1, index1 = table_from_plan(slot_plan([10, 11, 21]))
+    case.write_table(entries1)
+    case.commit(1)
+    case.wait_clk(2000)
+    case.release()
+    install_tx(case, index1)
+    case.send_prb(10, sync=True)
+    case.send_prb(11)
+    case.wait_beats(len(case.beats))
+    case.poll()
+    entries2, index2 = table_from_plan(slot_plan([23]))
+    case.write_table(entries2)
+
+    # commit_late at a PRB start, frame_error three beats later
+    case.commit(2)
+    case.wait_clk(60)
+    case.open_watch()
+    case.release()
+    case.watch_here()
+    case.send_prb(20, l0=2, count=4, sync=True, sideband=wrong_beam(20, 2, 3))
+    case.send_prb(21, l0=2)
+    case.close_watch()
+
+    # commit_late cleared while a PRB start swaps and a beat three later damages it
+    clear_frame_error()
+    case.wait_clk(2000)
+    case.open_watch()
+    case.write(pm.ADDR_STATUS_CLEAR, BIT_COMMIT_LATE)
+    case.release()
+    case.watch_here()
+    install_tx(case, index2)
+    case.send_prb(22, l0=4, count=4, sync=True, sideband=wrong_beam(22, 4, 3))
+    case.send_prb(23, l0=4)
+    case.close_watch(command_bound=STATUS_BOUND_COMMAND)
+
+    # a commit withdrawn at about the time a beat damages the PRB in progress
+    clear_frame_error()
+    case.open_watch()
+    case.release()
+    start = len(case.beats)
+    case.send_prb(24, l0=6, count=53, sync=True, sideband=wrong_beam(24, 6, 52))
+    case.wait_beats(start + 8)
+    case.commit(3, early=True)
+    case.write(pm.ADDR_WITHDRAW, 1)
+    case.watch_here()
+    case.close_watch(command_bound=STATUS_BOUND_COMMAND)
+
+    # frame_error cleared while a start swaps, and set again 40 beats later
+    case.wait_beats(len(case.beats))
+    entries4, index4 = table_from_plan(slot_plan([26, 28]))
+    case.write_table(entries4)
+    case.commit(4)
+    case.wait_clk(2000)
+    case.open_watch()
+    start = len(case.beats)
+    case.write(pm.ADDR_STATUS_CLEAR, BIT_FRAME_ERROR, before_beat=start + 40)
+    case.release()
+    case.watch_here()
+    install_tx(case, index4)
+    case.send_prb(25, l0=8, count=41, sync=True, sideband=wrong_beam(25, 8, 40))
+    case.send_prb(26, l0=8)
+    case.close_watch(command_bound=STATUS_BOUND_COMMAND)
+
+    # one change on an idle channel
+    clear_frame_error()
+    case.wait_hclk(20)
+    case.open_watch()
+    case.release()
+    case.watch_here()
+    case.send_prb(27, l0=10, count=6, sync=True, sideband=wrong_beam(27, 10, 5))
+    case.send_prb(28, l0=10)
+    case.close_watch(beat_bound=STATUS_BOUND_ISOLATED)
+    case.wait_beats(len(case.beats))
+    case.poll()
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "context": case_context,
@@ -1141,6 +1314,7 @@ CASES = {
     "ahb": case_ahb,
     "walk": case_walk,
     "boundary": case_boundary,
+    "status": case_status,
 }
 
 

@@ -10,6 +10,7 @@ module pmud_tb;
   localparam int MAX_BEATS = 40000;
   localparam int MAX_OPERATIONS = 4096;
   localparam int MAX_WORDS = 8192;
+  localparam int MAX_STATUS_VALUES = 64;
   localparam int PRB_NUMBERS = 512;
 
   // bench timing
@@ -24,6 +25,7 @@ module pmud_tb;
   localparam int DRAIN_DEFAULT_CYCLES = 400;
   localparam int WATCHDOG_BASE_CYCLES = 200000;
   localparam int ERROR_LIMIT = 20;
+  localparam int STATUS_WATCH_READS = 4000;
 
   // performance bounds
   localparam int BEATS_PER_PRB = 128;
@@ -48,6 +50,9 @@ module pmud_tb;
   localparam logic [31:0] OP_POLL = 32'h0B;
   localparam logic [31:0] OP_RELEASE = 32'h0C;
   localparam logic [31:0] OP_AHBBACK = 32'h0D;
+  localparam logic [31:0] OP_STATUS_ALLOW = 32'h0E;
+  localparam logic [31:0] OP_STATUS_FROM = 32'h0F;
+  localparam logic [31:0] OP_STATUS_WATCH = 32'h10;
 
   // AHB-Lite codes
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
@@ -165,10 +170,17 @@ module pmud_tb;
   int releases = 0;
   int releases_used = 0;
   int taken_edge [0:MAX_BEATS-1];
+  real taken_time [0:MAX_BEATS-1];
   int prb_position = 0;
   int previous_prb = -1;
   int last_beat_edge [0:PRB_NUMBERS-1];
   int latency_measured_edge [0:PRB_NUMBERS-1];
+
+  // STATUS watch
+  logic [31:0] status_allowed [0:MAX_STATUS_VALUES-1];
+  int status_allowed_count = 0;
+  int status_reference_beat = -1;
+  int status_watches = 0;
 
   // figures
   int latency_max = -1;
@@ -391,6 +403,7 @@ module pmud_tb;
     int prb;
     prb = int'(beats[index][404:396]);
     taken_edge[index] = edge_number;
+    taken_time[index] = $realtime;
     if (beats[index][389:384] == 6'd0 && prb != previous_prb) begin
       prb_position = 0;
     end else begin
@@ -537,6 +550,123 @@ module pmud_tb;
     end
   endtask
 
+  // STATUS watch
+  function automatic bit status_allowed_value(input logic [31:0] value, input logic [31:0] mask);
+    for (int index = 0; index < status_allowed_count; index++) begin
+      if (((value ^ status_allowed[index]) & mask) === 32'h0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit status_final_due(input real address_time, input real start_time, input int beat_bound,
+                                          input int command_bound);
+    if (status_reference_beat >= 0) begin
+      if (beats_taken <= status_reference_beat) begin
+        return 1'b0;
+      end
+      if (address_time < taken_time[status_reference_beat] + beat_bound * HCLK_PERIOD_NS) begin
+        return 1'b0;
+      end
+    end
+    return address_time >= start_time + command_bound * HCLK_PERIOD_NS;
+  endfunction
+
+  // Reads STATUS with an address phase in every hclk cycle. Every value read
+  // must be one of the allowed values, and every read whose address phase comes
+  // both bounds after the reference beat was taken and after the watch started
+  // must show the final value.
+  task automatic status_watch(input logic [31:0] final_value, input logic [31:0] mask,
+                              input logic [31:0] limits);
+    real start_time;
+    real address_time;
+    real read_time;
+    real settled_time;
+    real reference_time;
+    int beat_bound;
+    int command_bound;
+    int reads_wanted;
+    int reads_due;
+    int reads;
+    logic response;
+    logic [31:0] read_data;
+    bit last;
+    string reference_text;
+    string settled_text;
+
+    beat_bound = int'(limits[7:0]);
+    command_bound = int'(limits[15:8]);
+    reads_wanted = int'(limits[31:16]);
+    status_watches++;
+    start_time = $realtime;
+    settled_time = -1.0;
+    reads = 0;
+    reads_due = 0;
+    last = 1'b0;
+
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+    ahb_address(1'b0, STATUS_ADDRESS, HSIZE_WORD);
+    ahb_wait_address(STATUS_ADDRESS);
+    address_time = $realtime;
+    while (!last) begin
+      read_time = address_time;
+      last = reads_due >= reads_wanted || reads >= STATUS_WATCH_READS;
+      if (last) begin
+        #(DRIVE_DELAY_NS);
+        ahb_htrans = HTRANS_IDLE;
+      end
+
+      // the next address phase is taken at the edge that ends this data phase
+      ahb_wait_data(STATUS_ADDRESS, response, read_data);
+      address_time = $realtime;
+      reads++;
+
+      if (response !== 1'b0) begin
+        fail($sformatf("STATUS watch %0d: read at %0.3f ns got ERROR", status_watches, read_time));
+      end else begin
+        if (!status_allowed_value(read_data, mask)) begin
+          fail($sformatf("STATUS watch %0d: read at %0.3f ns gave %08h, which the compute side never held",
+                         status_watches, read_time, read_data));
+        end
+        if (status_final_due(read_time, start_time, beat_bound, command_bound)) begin
+          reads_due++;
+          if (((read_data ^ final_value) & mask) !== 32'h0) begin
+            fail($sformatf("STATUS watch %0d: read at %0.3f ns gave %08h, expected the final %08h by then",
+                           status_watches, read_time, read_data, final_value));
+          end
+        end
+        if (((read_data ^ final_value) & mask) !== 32'h0) begin
+          settled_time = -1.0;
+        end else if (settled_time < 0.0) begin
+          settled_time = read_time;
+        end
+      end
+    end
+
+    if (status_reference_beat >= 0 && beats_taken > status_reference_beat) begin
+      reference_time = taken_time[status_reference_beat];
+      reference_text = $sformatf("beat %0d", status_reference_beat);
+    end else begin
+      reference_time = start_time;
+      reference_text = "the watch's start";
+    end
+    if (reads_due < reads_wanted) begin
+      fail($sformatf("STATUS watch %0d: %0d reads after the bounds, %0d wanted (%0d beats taken)",
+                     status_watches, reads_due, reads_wanted, beats_taken));
+    end
+    if (settled_time < 0.0) begin
+      settled_text = "never read";
+    end else begin
+      settled_text = $sformatf("read from %0.2f ns after %s", settled_time - reference_time, reference_text);
+    end
+    $display("STATUS watch %0d: %0d reads, final %08h %s (bounds %0d and %0d hclk cycles)",
+             status_watches, reads, final_value, settled_text, beat_bound, command_bound);
+    status_allowed_count = 0;
+    status_reference_beat = -1;
+  endtask
+
   // resets driven by operations
   task automatic compute_reset(input int cycles, input int delay_ps);
     @(posedge clk);
@@ -639,6 +769,20 @@ module pmud_tb;
         end
         OP_AHBBACK: begin
           ahb_back_to_back(a, b, c);
+        end
+        OP_STATUS_ALLOW: begin
+          if (status_allowed_count >= MAX_STATUS_VALUES) begin
+            fail($sformatf("more than %0d STATUS values at operation %0d", MAX_STATUS_VALUES, index));
+          end else begin
+            status_allowed[status_allowed_count] = a;
+            status_allowed_count++;
+          end
+        end
+        OP_STATUS_FROM: begin
+          status_reference_beat = (a == 32'hFFFFFFFF) ? -1 : int'(a);
+        end
+        OP_STATUS_WATCH: begin
+          status_watch(a, b, c);
         end
         default: begin
           fail($sformatf("unknown operation %08h at operation %0d", code, index));
