@@ -205,7 +205,9 @@ module pmud_ahb
 
   // Host status and commit tracking. The compute side flips STATUS bit 31
   // when a commit ends, so we keep the bit seen at the COMMIT write and clear
-  // commit_pending on the first copy where it differs.
+  // commit_pending on the first copy where it differs. The register clears
+  // one hclk after that copy lands, so a STATUS read in that cycle masks the
+  // bit with commit_ended: the word read is always one the compute side held.
   logic commit_ended;
 
   assign commit_ended = hstatus_fresh & (hstatus[31] != commit_mark);
@@ -300,7 +302,7 @@ module pmud_ahb
         REG_CARRIER: ahb_hrdata = {15'd0, group_hop_en, 2'd0, n_id, shift};
         REG_THRESHOLD: ahb_hrdata = {16'd0, threshold};
         REG_NOISE_FLOOR: ahb_hrdata = {2'd0, noise_floor};
-        REG_STATUS: ahb_hrdata = {13'd0, hstatus[18:16], 7'd0, hstatus[8:1], commit_pending};
+        REG_STATUS: ahb_hrdata = {13'd0, hstatus[18:16], 7'd0, hstatus[8:1], commit_pending & ~commit_ended};
         REG_HOST_STATUS: ahb_hrdata = {30'd0, compute_in_reset, compute_reset_seen};
         default: ahb_hrdata = 32'd0;
       endcase
