@@ -258,7 +258,20 @@ pending bit stuck. A bank's valid bit is set when the bank is swapped in and
 cleared only by a compute reset.
 
 ``STATUS`` is a copy on the fabric side that the compute side refreshes after
-every change. A change is seen there within about 10 ns.
+every change, over a four-phase handshake. A change on an idle channel is seen
+there within 6 ``clk`` + 4 ``hclk`` cycles (14.9 ns) of the cycle that makes
+it. A change that comes while a refresh is still in flight waits for it, up
+to 12 ``clk`` + 10 ``hclk`` cycles (34.8 ns). A change made by a command takes
+5 ``clk`` cycles more after the command write completes. These figures are
+derived from the handshake's cycle count; the bench case ``status`` reads
+``STATUS`` back to back through bursts of changes and fails if a read gives a
+value the compute side never held, or if the last value is not seen within
+the bounds it sets (14 ``hclk`` cycles after the beat that makes the last
+change, 15 after a command write, 6 for an isolated change). In its run on
+the RTL the last value was first read 8.5 to 22.8 ns after the beat that
+made it. ``commit_pending`` reads 0 in the first read that shows the
+swap or withdraw that ended the commit. That case does not exercise
+``error_overflow``.
 
 Meeting cases
 ~~~~~~~~~~~~~
