@@ -973,8 +973,89 @@ def case_walk():
     case.send_prb(75, gap=400)
     case.wait_beats(len(case.beats))
     case.poll()
+    rewrite_behind_walk(case)
     case.finish()
     return case
+
+
+# Table words sent into the old bank while a PRB that started there still walks
+# it. The swap falls at the first of the short PRBs 100 to 104 that finds the
+# slot 19 sequence ready: no sooner than 480 cycles after the commit write, as
+# the generator steps eight positions a cycle up to index 3,839, and no later
+# than about 1,044. Each round moves PRBs 100 to 103 (58 cycles apart) further
+# along that range, so in one round the swap falls among them. The walk of PRB
+# 100 skips 250 entries and so outlasts such a swap by 80 cycles or more, time
+# enough for STATUS to clear commit_pending and for the held entry's word 3.
+WALK_COMMIT_SLOT = 19
+WALK_FIRST_STARTS = (476, 646, 816, 986)
+WALK_START_SPACING = 58
+WALK_SHORT_BEATS = 4
+
+
+def rewrite_behind_walk(case):
+    rng = case.rng
+    u = case.ue
+    check_prbs = (1, 2, 3, 4, 5)
+    fillers = [(10 + index // 6, u(rng.randrange(12), rng.randrange(3), tx=None)) for index in range(253)]
+
+    def check_plan(prb):
+        return [(prb, case.random_ues(3))] + [(prb_number, [ue]) for prb_number, ue in fillers]
+
+    # bank 0: three UEs on PRB 1, then fillers below the short PRBs to the last entry
+    entries, by_index = table_from_plan(check_plan(check_prbs[0]))
+    assert len(entries) == pm.BANK_ENTRIES
+    case.write_table(entries)
+    case.commit(18)
+    case.wait_clk(2000)
+    case.release()
+    install_tx(case, by_index)
+    case.send_prb(check_prbs[0], sync=True, gap=300)
+    case.wait_beats(len(case.beats))
+    case.poll()
+
+    for round_index, first_start in enumerate(WALK_FIRST_STARTS):
+        entries, by_index = table_from_plan(check_plan(check_prbs[round_index + 1]))
+
+        # words 0 to 2 of entry 0 wait on the fabric side
+        for word in range(3):
+            case.write(pm.ADDR_TABLE + 4 * word, (entries[0] >> (32 * word)) & 0xFFFFFFFF)
+
+        # bank 1 still holds the walk table, whose PRBs are all below 100
+        case.commit(WALK_COMMIT_SLOT)
+        case.wait_clk(first_start)
+        case.release()
+
+        # The model swaps at PRB 100. Neither bank has entries for the short
+        # PRBs, so wherever the swap really falls, no word changes.
+        for index in range(4):
+            case.send_prb(100 + index, sync=(index == 0), ready=(index == 0), count=WALK_SHORT_BEATS,
+                          gap=0 if index == 0 else WALK_START_SPACING - WALK_SHORT_BEATS)
+
+        # PRB 104 comes after the walk of PRB 100 and surely after the sequence is ready
+        late_start = max(270, 1070 - first_start)
+        case.send_prb(104, count=WALK_SHORT_BEATS,
+                      gap=late_start - 3 * WALK_START_SPACING - WALK_SHORT_BEATS)
+
+        # word 3 as soon as the swap has cleared commit_pending, then the rest
+        case.poll(mask=1)
+        case.write(pm.ADDR_TABLE + 12, entries[0] >> 96)
+        for index in range(1, 3):
+            case.write_entry(index, entries[index])
+
+        # the short PRBs set frame_error, and commit_late when one met the sequence unready
+        case.wait_beats(len(case.beats))
+        case.write(pm.ADDR_STATUS_CLEAR, BIT_FRAME_ERROR | BIT_COMMIT_LATE)
+        case.poll()
+
+        # bank 0 back in: PRB check_prbs[round_index + 1] finds all three new entries
+        case.commit(5 + round_index)
+        case.wait_clk(2000)
+        case.release()
+        install_tx(case, by_index)
+        preview = case.send_prb(check_prbs[round_index + 1], sync=True, gap=300)
+        assert [fields["index"] for fields in preview["loaded"]] == [0, 1, 2]
+        case.wait_beats(len(case.beats))
+        case.poll()
 
 
 # bins near a rounding boundary
