@@ -302,6 +302,12 @@ Meeting cases
        the table
    * - fabric reset while a UE-table command is on the channel
      - the entry is written whole or not at all
+   * - UE-table write into the old bank after a swap, while a PRB that
+       started before the swap still walks that bank
+     - the entry waits until the walk ends (one cycle per entry, so up to
+       about 256 ``clk`` cycles) and is then written; the next command
+       write is held with ``ahb_hreadyout`` low meanwhile (bench case
+       ``walk``)
    * - first AHB access in the cycle after ``hresetn`` rises
      - taken; a command write waits with ``ahb_hreadyout`` low until the
        channel has finished its own reset
