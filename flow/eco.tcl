@@ -11,13 +11,20 @@ set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
 set rules $platform/rcx_patterns.rules
 
+# timing keeps the global-route estimates until the extraction is read back
 extract_parasitics -ext_model_file $rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
 stage_reports routed
 
 # repair
 remove_fillers
 global_route -start_incremental
+# Function mode holds scan_en constant, which hides its tree's slew from the repair, so the
+# constant is lifted for the slew and load repair and set again before the timing repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -35,4 +42,6 @@ write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/6_final.v
 write_sdc $build/6_final.sdc
 
 extract_parasitics -ext_model_file $rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 stage_reports final
