@@ -105,10 +105,12 @@ views: gds
 	  "VIEWS_DIR=$(VIEWS) STAGE_INPUT=6_final.odb CORNERS=fast BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/views.tcl"
 	cp $(OUT)/6_final.gds $(VIEWS)/pmud.gds
 
-# sign-off: every check on the routed layout, then the project's own checks
+# sign-off: every check on the routed layout, then the project's own checks even if it failed
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS)
-	$(MAKE) own-checks BUILD=$(BUILD)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
+	exit $$status
 
 # The project's own checks on the final layout; a missing or failing one fails the target.
 OWN_CHECKS = check_scan_shift check_reset_x check_targets
