@@ -14,8 +14,8 @@ if {[info exists ::env(CORNERS)]} {
   set pvt [dict get {slow ss fast ff} $::env(CORNERS)]
 
   # the timing model sees the wires only once the extraction is read back
-  write_spef $views/extracted_$pvt.spef
-  read_spef $views/extracted_$pvt.spef
+  write_spef $build/views_extracted_$pvt.spef
+  read_spef $build/views_extracted_$pvt.spef
   write_timing_model -corner $::env(CORNERS) -library_name pmud_$pvt -cell_name pmud $views/pmud_$pvt.lib
 } else {
   write_abstract_lef -bloat_occupied_layers $views/pmud.lef
