@@ -88,3 +88,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; r08 deck sample clean
      - 60% utilization
+   * - r10 STATUS fix, ECO on extracted wires
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +20.8 (sign-off)
+     - 0
+     - +14.5 (sign-off)
+     - none real
+     - 0 router; 0 beyond stock rules on 83 of 414 windows
+     - 88,632 cells, 60.3% utilization, SLVT 7.3%
