@@ -53,6 +53,7 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database: GDS, LEF,
-Liberty at SS and FF, the netlist, SPEF and the SDC of each mode. The macro's
+Liberty at SS and FF, the netlist, SPEF and the SDC of each mode. Each
+corner's Liberty is written in a session of its own from the extracted wires. The macro's
 supply pins are M9 straps. Signals use M1 to M7, so the SoC may route over the
 block on M8 and above only where its own grid leaves room.
