@@ -72,3 +72,9 @@ max = 128
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 20
+
+# outline frozen with the RTL: 1.3 tall:wide at 53% starting utilization (die of 38,276 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 38250
+max = 38300
