@@ -76,27 +76,37 @@ module pmud_context
     return wrapped[3:0];
   endfunction
 
-  // free shift rank modulo the number of UEs
-  function automatic logic [2:0] deal_owner(input logic [3:0] rank, input logic [2:0] count);
-    logic [3:0] owner;
-    case (count)
-      3'd2: owner = rank % 4'd2;
-      3'd3: owner = rank % 4'd3;
-      3'd4: owner = rank % 4'd4;
-      3'd5: owner = rank % 4'd5;
-      3'd6: owner = rank % 4'd6;
-      default: owner = 4'd0;
-    endcase
-    return owner[2:0];
+  // free shift rank modulo the number of UEs, as a table so that no divider sits behind the rank sum
+  typedef logic [15:0][2:0] deal_row_t;
+  typedef deal_row_t [7:0] deal_table_t;
+
+  function automatic deal_table_t deal_table();
+    deal_table_t table_value;
+    for (int count = 0; count < 8; count++) begin
+      for (int rank = 0; rank < 16; rank++) begin
+        table_value[count][rank] = (count >= 2 && count <= 6) ? 3'(rank % count) : 3'd0;
+      end
+    end
+    return table_value;
   endfunction
 
+  localparam deal_table_t DEAL = deal_table();
+
+  function automatic logic [2:0] deal_owner(input logic [3:0] rank, input logic [2:0] count);
+    return DEAL[count][rank];
+  endfunction
+
+  // ones in three-bit groups, then pairs of groups, to keep the sum four adders deep
   function automatic logic [3:0] count_ones(input logic [SHIFTS-1:0] bits);
-    logic [3:0] total;
-    total = 4'd0;
-    for (int s = 0; s < SHIFTS; s++) begin
-      total = total + {3'd0, bits[s]};
+    logic [1:0] group_sum [4];
+    logic [2:0] pair_sum [2];
+    for (int g = 0; g < 4; g++) begin
+      group_sum[g] = {1'b0, bits[3 * g]} + {1'b0, bits[3 * g + 1]} + {1'b0, bits[3 * g + 2]};
     end
-    return total;
+    for (int p = 0; p < 2; p++) begin
+      pair_sum[p] = {1'b0, group_sum[2 * p]} + {1'b0, group_sum[2 * p + 1]};
+    end
+    return {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
   endfunction
 
   // walk jobs
