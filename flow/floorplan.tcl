@@ -1,4 +1,4 @@
-# Floorplan: outline from the netlist's cell area, macros, capture column and taps
+# Floorplan: the frozen outline, macros, capture column and taps
 source flow/setup.tcl
 read_verilog $::env(SYNTH_NETLIST)
 link_design pmud
@@ -20,11 +20,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set site_width 0.054
-set row_height 0.27
-set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_aspect * $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 file mkdir $build/reports
@@ -135,6 +131,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "capture column: $captured flops within $capture_depth um of the west edge"
+# result and host strip: the result flops and the AHB slave east of the UE-table macros
+set strip_left [expr {$table_x + $table_width + $macro_halo}]
+set strip [odb::dbRegion_create $block host_strip]
+$strip setRegionType INCLUSIVE
+odb::dbBox_create $strip [expr {round($strip_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set strip_group [odb::dbGroup_create $strip host_strip]
+set result_flops 0
+set host_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_decide\.res_(valid|data)} $name] && [string match DFF* [[$inst getMaster] getName]]} {
+    $strip_group addInst $inst
+    incr result_flops
+  } elseif {[string first u_ahb. $name] == 0} {
+    $strip_group addInst $inst
+    incr host_cells
+  }
+}
+puts $report [format "host strip: %d result flops and %d AHB slave cells east of x = %.3f um" \
+  $result_flops $host_cells $strip_left]
 close $report
 
 # taps, with rows cut to the halo around each macro

@@ -6,8 +6,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_R SDF*_SL DFF*_R DFF*_SL ICG* DHL* DLL* DFFL* DFFHQx4*}
 
 # floorplan
-set core_utilization 0.53
-set core_aspect 1.3
+# The outline froze with the RTL: the first layouts sized the core at 53% utilization and 1.3
+# times as tall as wide, which gave this core on the frozen netlist.
+set core_width 167.724
+set core_height 218.160
 set core_margin 2.16
 set macro_halo 2.0
 set buffer_channel 10.0

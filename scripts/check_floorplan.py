@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed pmud DEF and the layout settings to the floorplan and scan targets.
 
-Checked: starting utilization and aspect ratio of the core, macro places and orientations,
+Checked: the frozen core outline, macro places and orientations,
 halos and channel blockages, the flush-or-clear rule at the core edges, the capture column, pin sides and layers,
 routing and supply layers, and the scan chains (count, clock domain, length, balance, ends).
 Exit 1 if any check fails.
@@ -165,13 +165,10 @@ def main():
             else:
                 cell_area += w * h
     utilization = (cell_area + macro_area) / (width * height)
-    target = settings["core_utilization"]
-    check("utilization", abs(utilization - target) <= 0.005,
-          f"{100 * utilization:.2f}% of {width:.2f} x {height:.2f} um from {cell_area:.0f} um2 of cells "
-          f"and {macro_area:.0f} um2 of macros, target {100 * target:.0f}%")
-    aspect = height / width
-    check("aspect", abs(aspect - settings["core_aspect"]) <= 0.005,
-          f"height / width {aspect:.4f}, target {settings['core_aspect']}")
+    check("outline", abs(width - settings["core_width"]) < TOLERANCE and abs(height - settings["core_height"]) < TOLERANCE,
+          f"core {width:.3f} x {height:.3f} um, frozen at {settings['core_width']} x {settings['core_height']}; "
+          f"{100 * utilization:.2f}% starting utilization from {cell_area:.0f} um2 of cells "
+          f"and {macro_area:.0f} um2 of macros")
 
     # macros
     macros = {}
