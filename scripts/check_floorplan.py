@@ -2,7 +2,7 @@
 """Holds a placed pmud DEF and the layout settings to the floorplan and scan targets.
 
 Checked: the frozen core outline, macro places and orientations,
-halos and channel blockages, the flush-or-clear rule at the core edges, the capture column, pin sides and layers,
+halos and channel blockages, the flush-or-clear rule at the core edges, the capture column, the result and host strip, pin sides and layers,
 routing and supply layers, and the scan chains (count, clock domain, length, balance, ends).
 Exit 1 if any check fails.
 """
@@ -261,6 +261,17 @@ def main():
     check("capture column", capture and not far,
           f"{len(capture) - len(far)} of {len(capture)} capture flops within {depth} um of the west edge"
           + (f", such as {far[0]} outside" if far else ""))
+
+    # result flops and AHB slave in the strip east of the UE-table macros
+    table_east = max((m["box"][2] for m in macros.values() if m["master"] == "fakeram_256x128"), default=None)
+    host = [(name, entry) for name, entry in layout.components.items() if entry["placed"] and (
+        name.startswith("u_ahb.") or (re.match(r"u_decide\.res_(valid|data)", name)
+                                      and entry["master"].startswith(("DFF", "SDF"))))]
+    west_of = [name for name, entry in host if table_east is None or entry["x"] < table_east + settings["macro_halo"] - TOLERANCE]
+    results = sum(1 for name, _ in host if name.startswith("u_decide."))
+    check("host strip", table_east is not None and results > 0 and len(host) > results and not west_of,
+          f"{len(host) - len(west_of)} of {len(host)} result flops ({results}) and AHB slave cells east of the UE tables"
+          + (f", such as {west_of[0]} west of them" if west_of else ""))
 
     # pins by side and layer
     die = layout.die
