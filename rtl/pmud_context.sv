@@ -243,6 +243,7 @@ module pmud_context
 
   // dealing of the free shifts
   logic [3:0]       free_rank [2][SHIFTS];
+  logic [3:0]       free_rank_q [2][SHIFTS];
   logic [2:0]       free_owner [2][SHIFTS];
   logic [1:0]       fin_start;
 
@@ -258,7 +259,13 @@ module pmud_context
 
         assign free_rank[set_index][s] = count_ones(~taken[set_index] & BELOW);
       end
-      assign free_owner[set_index][s] = deal_owner(free_rank[set_index][s], rec_count[set_index]);
+      assign free_owner[set_index][s] = deal_owner(free_rank_q[set_index][s], rec_count[set_index]);
+
+      always_ff @(posedge clk) begin
+        if (fin_start[set_index]) begin
+          free_rank_q[set_index][s] <= free_rank[set_index][s];
+        end
+      end
     end
   end
 
@@ -533,9 +540,14 @@ module pmud_context
           set_frozen[x] <= 1'b1;
         end
 
-        // free shifts dealt, then the noise counts
+        // Free shifts ranked, then dealt, then the noise counts. The rank takes a
+        // cycle of its own because the count and the modulo did not fit one stage;
+        // the owners are still in place long before the PRB's first energy arrives.
         if (fin_start[x]) begin
           fin_stage[x] <= 2'd1;
+        end
+        if (fin_stage[x] == 2'd1) begin
+          fin_stage[x] <= 2'd2;
           for (int s = 0; s < SHIFTS; s++) begin
             if (!taken[x][s]) begin
               for (int row = 0; row < SUBSETS; row++) begin
@@ -549,8 +561,8 @@ module pmud_context
             end
           end
         end
-        if (fin_stage[x] == 2'd1) begin
-          fin_stage[x] <= 2'd2;
+        if (fin_stage[x] == 2'd2) begin
+          fin_stage[x] <= 2'd3;
           for (int u = 0; u < MAX_UES; u++) begin
             rec_noise_count[x][u] <= count_ones(rec_noise_mask[x][u]);
           end
