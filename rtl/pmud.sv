@@ -119,7 +119,7 @@ module pmud
   logic              frame_error;
   logic              fr_valid;
   logic [SIDE_W-1:0] fr_side;
-  logic [3:0]        fr_shift;
+  logic [RE_COUNT*4-1:0] fr_shift;
   logic [23:0]       fr_phase;
 
   pmud_framer u_framer (
@@ -190,7 +190,7 @@ module pmud
   // correlator lanes
   logic                              en_valid;
   logic [LANES*SHIFTS*ENERGY_W-1:0]  en_energy;
-  logic [5:0]                        en_beam;
+  logic [SUBSETS*6-1:0]              en_beam;
   logic                              en_first;
   logic                              en_last;
   logic                              en_set;

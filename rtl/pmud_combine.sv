@@ -12,7 +12,7 @@ module pmud_combine
 
   input  logic                              en_valid,
   input  logic [LANES*SHIFTS*ENERGY_W-1:0]  en_energy,
-  input  logic [5:0]                        en_beam,
+  input  logic [SUBSETS*6-1:0]              en_beam,
   input  logic                              en_first,
   input  logic                              en_last,
   input  logic                              en_set,
@@ -49,7 +49,7 @@ module pmud_combine
 
         for (genvar k = 0; k < 4; k++) begin : g_beam
           localparam int BEAM_AT = 6 * (((set_index * MAX_UES + ue) * SUBSETS + j) * 4 + k);
-          assign beam_equal[k] = ctx_beams[BEAM_AT +: 6] == en_beam;
+          assign beam_equal[k] = ctx_beams[BEAM_AT +: 6] == en_beam[6*j +: 6];
         end
 
         assign ue_hit[set_index][j][ue] = |beam_equal;

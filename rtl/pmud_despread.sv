@@ -8,7 +8,7 @@ module pmud_despread
 
   input  logic              fr_valid,
   input  logic [SIDE_W-1:0] fr_side,
-  input  logic [3:0]        fr_shift,
+  input  logic [RE_COUNT*4-1:0] fr_shift,
   input  logic [23:0]       fr_phase,
   input  logic [383:0]      cap_data,
 
@@ -35,7 +35,7 @@ module pmud_despread
       .gclk        (gclk),
       .element_in  (cap_data[32*n +: 32]),
       .phase       (fr_phase[2*n +: 2]),
-      .shift       (fr_shift),
+      .shift       (fr_shift[4*n +: 4]),
       .element_out (dsp_data[2*DSP_W*n +: 2*DSP_W])
     );
   end

@@ -29,7 +29,7 @@ module pmud_framer
 
   output logic              fr_valid,
   output logic [SIDE_W-1:0] fr_side,
-  output logic [3:0]        fr_shift,
+  output logic [RE_COUNT*4-1:0] fr_shift,
   output logic [23:0]       fr_phase
 );
 
@@ -125,9 +125,22 @@ module pmud_framer
       symbol_second <= symbol_next;
       ncs_first <= ncs_of(force_ncs, cap_symbol);
       ncs_second <= ncs_of(force_ncs, symbol_next);
-      fr_shift <= force_shift;
       fr_phase <= base_phase(force_u);
     end
+  end
+
+  // The shift reaches every element of all twelve despreader slices, so each
+  // slice takes its own copy, placed beside it.
+  for (genvar n = 0; n < RE_COUNT; n++) begin : g_shift_copy
+    logic [3:0] shift_copy;
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        shift_copy <= force_shift;
+      end
+    end
+
+    assign fr_shift[4*n +: 4] = shift_copy;
   end
 
   // pulses

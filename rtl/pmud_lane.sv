@@ -21,7 +21,7 @@ module pmud_lane
 
   output logic                             en_valid,
   output logic [LANES*SHIFTS*ENERGY_W-1:0] en_energy,
-  output logic [5:0]                       en_beam,
+  output logic [SUBSETS*6-1:0]             en_beam,
   output logic                             en_first,
   output logic                             en_last,
   output logic                             en_set
@@ -31,7 +31,7 @@ module pmud_lane
 
   // sideband pipeline, index 1 is the lane register at t+1
   logic [STAGES:1]    valid_pipe;
-  logic [5:0]         beam_pipe [STAGES:1];
+  logic [5:0]         beam_pipe [STAGES-1:1];
   logic [STAGES:1]    first_pipe;
   logic [STAGES:1]    last_pipe;
   logic [STAGES:1]    set_pipe;
@@ -53,7 +53,7 @@ module pmud_lane
     ncs_pipe[1] <= rd_ncs;
   end
 
-  for (genvar stage = 2; stage <= STAGES; stage++) begin : g_beam
+  for (genvar stage = 2; stage < STAGES; stage++) begin : g_beam
     always_ff @(posedge clk) begin
       beam_pipe[stage] <= beam_pipe[stage-1];
     end
@@ -66,7 +66,18 @@ module pmud_lane
   end
 
   assign en_valid = valid_pipe[STAGES];
-  assign en_beam = beam_pipe[STAGES];
+  // The last beam register feeds the beam compares of every UE and subset, so
+  // each subset row of the combiner takes its own copy.
+  for (genvar j = 0; j < SUBSETS; j++) begin : g_beam_copy
+    logic [5:0] beam_copy;
+
+    always_ff @(posedge clk) begin
+      beam_copy <= beam_pipe[STAGES-1];
+    end
+
+    assign en_beam[6*j +: 6] = beam_copy;
+  end
+
   assign en_first = first_pipe[STAGES];
   assign en_last = last_pipe[STAGES];
   assign en_set = set_pipe[STAGES];
