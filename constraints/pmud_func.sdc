@@ -44,8 +44,11 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Both resets are asynchronous and reach only their synchronizers, so the wire is bounded to one period of the receiving clock.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to [get_clocks clk]
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to [get_clocks hclk]
-# The synchronizers release the resets, so hold on the raw inputs means nothing.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# The synchronizers release the resets, so hold on the raw inputs means nothing in function. The
+# layout keeps the check, because shift mode times the resets' removal at the synchronizers.
+if {![info exists ::layout_constraints] || !$::layout_constraints} {
+  set_false_path -hold -from [get_ports {rst_n hresetn}]
+}
 
 # crossings between clk and hclk
 # The clocks are asynchronous and every crossing ends in a synchronizer or a held payload, so each is bounded to one destination period.

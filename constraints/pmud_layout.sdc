@@ -1,5 +1,12 @@
 # Layout: the function constraints, with the hold budgets of the chain inputs from shift mode (ps, fF)
+set ::layout_constraints 1
 source constraints/pmud_func.sdc
+
+# resets
+# Shift mode gives the resets the earliest arrival at the mean clock arrival, and the synchronizers
+# beside their pins missed removal by 14 ps, so the layout repairs hold on them with that arrival.
+set_input_delay {*}$compute -min 0 [get_ports rst_n]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # scan inputs
 # Function mode holds the chain inputs low, so their hold checks, which shift mode keeps, would
