@@ -64,9 +64,10 @@ proc trace_sinks {net} {
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT"} continue
         lassign [$bterm getFirstPinLocation] found x y
-        if {$found} {
-          lappend sinks [list $x $y]
+        if {!$found} {
+          error "port [$bterm getName] has no pin"
         }
+        lappend sinks [list $x $y]
       }
     }
     set nets $next
