@@ -25,7 +25,7 @@ stage = python3 scripts/stage.py $(1) --build $(OUT) --env PLATFORM_DIR THREADS
 LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image equiv early check-floorplan \
-	cts route eco gds views signoff own-checks ci clean
+	cts route eco gds views stage-table signoff own-checks ci clean
 
 all: placed
 
@@ -79,6 +79,16 @@ eco: route
 	  --out $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.sdc -- \
 	  "STAGE_INPUT=5_route.odb $(LAYOUT_RUN) flow/eco.tcl"
 	@head -3 $(OUT)/reports/final_slack.txt
+
+# worst path of each pipeline stage on the routed layout, committed as doc/stage_table.rst
+STAGE_MAP ?= scripts/stage_map.tsv
+STAGE_RUN ?= commit $(shell git rev-parse --short HEAD)
+stage-table: eco
+	$(call stage,stage-paths) --in $(OUT)/6_final.odb $(OUT)/6_final.spef flow/stage_paths.tcl flow/load.tcl \
+	  flow/setup.tcl flow/settings.tcl $(SDC_FILES) --out $(OUT)/reports/stage_paths.tsv -- \
+	  "STAGE_INPUT=6_final.odb BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/stage_paths.tcl"
+	python3 scripts/stage_table.py $(OUT)/reports/stage_paths.tsv --map $(STAGE_MAP) --run "$(STAGE_RUN)" \
+	  --out doc/stage_table.rst
 
 # GDS: the routed DEF with the cells' layouts; the SRAMs have none and stay black boxes
 PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -1,0 +1,322 @@
+#!/usr/bin/env python3
+"""Worst path of each pipeline stage, from the endpoint paths of the routed layout, as doc/stage_table.rst."""
+
+import argparse
+import csv
+import re
+import sys
+
+COLUMNS = ["endpoint", "end_clock", "group", "kind", "startpoint", "start_clock", "slack", "arrival", "launch",
+           "start_arrival"]
+CELL_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]*_(?=/|$)")
+CLOCKS = [("clk", "Compute clock"), ("hclk", "Fabric clock")]
+
+# Budgets (ps) from the PMUD specification, Timing budget, and the clock table for the bounds.
+PLACED_STAGE = 580.0
+WEST_EDGE = 813.8 - 530.0
+RESULTS = 813.8 - 370.0
+AHB = 2500.0 - 1100.0
+PERIODS = {"clk": 813.8, "hclk": 2500.0}
+
+# name, work, budget, bounded: a bounded stage takes the paths that set_max_delay times
+# (crossings and reset inputs), every other stage the paths timed on a clock edge.
+STAGES = [
+    ("input ports", "``bs_*`` ports into the capture registers (edge W)", "west", False),
+    ("W", "capture: the taken-beat flag", "stage", False),
+    ("framer", "framing state, sideband and parameters latched at a start (W+1)", "stage", False),
+    ("W+1", "despreader: I+Q and I−Q", "stage", False),
+    ("W+2", "despreader: shift and phase select", "stage", False),
+    ("W+3", "despreader: round and saturate", "stage", False),
+    ("W+4", "buffer macro inputs: the write of the last beat, and the read addresses", "stage", False),
+    ("read", "read schedule and read sideband (W+4 to t)", "stage", False),
+    ("t+1", "read multiplexer into the lane register", "stage", False),
+    ("t+2", "3-point DFTs", "stage", False),
+    ("t+3", "4-point DFTs", "stage", False),
+    ("t+4", "bin rounding", "stage", False),
+    ("t+5", "squarer partial products", "stage", False),
+    ("t+6", "squarer sum", "stage", False),
+    ("t+7", "hopping rotation of the energies", "stage", False),
+    ("t+8", "combiner entry: energies and beam-match bits", "stage", False),
+    ("t+9", "accumulate, and copy the final sums", "stage", False),
+    ("t+10", "decision latches the records; best of each subset pair", "stage", False),
+    ("t+11", "best subset per shift, noise rows", "stage", False),
+    ("t+12", "hypothesis select, noise totals", "stage", False),
+    ("t+13", "winner", "stage", False),
+    ("t+14", "threshold multiply: slice products", "stage", False),
+    ("t+15", "threshold multiply: pair sums", "stage", False),
+    ("t+16", "threshold multiply: product", "stage", False),
+    ("t+17", "compare", "stage", False),
+    ("t+18", "format and result register", "stage", False),
+    ("result ports", "result registers to ``res_*``", "results", False),
+    ("error queue", "error words waiting for a free result cycle", "stage", False),
+    ("table walk", "walk jobs, table reads and the entry registers", "stage", False),
+    ("UE table", "UE-table macro inputs and the read bank select", "stage", False),
+    ("context", "sets, shift owners, per-UE records and error words", "stage", False),
+    ("control", "parameters in force, commit, banks and status", "stage", False),
+    ("sequence", "sequence generator", "stage", False),
+    ("AHB address phase", "address-phase decode into the data-phase registers", "ahb", False),
+    ("fabric registers", "parameter, table-word and commit registers", "ahb", False),
+    ("AHB outputs", "data-phase registers to ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp``", "ahb", False),
+    ("channel", "command and status handshake, this clock's half", "stage", False),
+    ("command payload", "held command into ``cmd_data`` (crossing)", "bound", True),
+    ("status payload", "held status into ``hstatus`` (crossing)", "bound", True),
+    ("synchronizers", "first flop of each handshake synchronizer (crossing)", "bound", True),
+    ("reset inputs", "``rst_n`` and ``hresetn`` into the reset synchronizers", "bound", True),
+    ("reset", "reset release flops and ``bs_ready``'s run flop", "stage", False),
+    ("bs_ready port", "run flop to ``bs_ready``", "west", False),
+    ("clock gates", "enables of the despreader, lane and decision clock gates", "stage", False),
+    ("scan", "scan inputs (SI) of the chains, timed though function mode holds ``scan_en`` low", "stage", False),
+]
+
+
+class StageError(Exception):
+    pass
+
+
+def short_name(name):
+    return CELL_SUFFIX.sub("", name)
+
+
+def glob_regex(pattern):
+    return re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+
+
+def read_map(path):
+    known = {stage[0] for stage in STAGES}
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#") or line == "pattern\tstage":
+                continue
+            fields = line.split("\t")
+            if len(fields) != 2 or not fields[0] or fields[1] not in known:
+                raise StageError(f"{path}:{number}: not a pattern and a known stage: {line!r}")
+            rows.append((fields[0], glob_regex(fields[0]), fields[1]))
+    if not rows:
+        raise StageError(f"{path}: no patterns")
+    return rows
+
+
+def read_paths(path):
+    paths = []
+    seen = set()
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, None)
+        if header != COLUMNS:
+            raise StageError(f"{path}: header {header} is not {COLUMNS}")
+        for number, fields in enumerate(reader, 2):
+            if len(fields) != len(COLUMNS):
+                raise StageError(f"{path}:{number}: {len(fields)} fields, {len(COLUMNS)} expected")
+            record = dict(zip(COLUMNS, fields))
+            try:
+                for key in ("slack", "arrival", "launch", "start_arrival"):
+                    record[key] = float(record[key])
+            except ValueError as error:
+                raise StageError(f"{path}:{number}: {error}")
+            if record["end_clock"] not in PERIODS:
+                raise StageError(f"{path}:{number}: endpoint clock {record['end_clock']} is neither clk nor hclk")
+            record["bounded"] = record["kind"] == "bounded"
+            key = (record["endpoint"], record["bounded"])
+            if key in seen:
+                raise StageError(f"{path}:{number}: {record['endpoint']} appears twice")
+            seen.add(key)
+            record["name"] = short_name(record["endpoint"])
+            record["delay"] = record["arrival"] - record["launch"]
+            paths.append(record)
+    if not paths:
+        raise StageError(f"{path}: no endpoint paths")
+    return paths
+
+
+def assign(paths, patterns):
+    bounded = {stage[0]: stage[3] for stage in STAGES}
+    used = set()
+    unclaimed = []
+    doubled = []
+    for record in paths:
+        claims = set()
+        for text, regex, stage in patterns:
+            if bounded[stage] == record["bounded"] and regex.fullmatch(record["name"]):
+                claims.add(stage)
+                used.add(text)
+        if len(claims) == 1:
+            record["stage"] = claims.pop()
+        elif claims:
+            doubled.append(f"{record['endpoint']}: {', '.join(sorted(claims))}")
+        else:
+            unclaimed.append(record["endpoint"])
+    stale = [text for text, _, _ in patterns if text not in used]
+    problems = []
+    if unclaimed:
+        problems.append(f"{len(unclaimed)} endpoint paths claimed by no stage:")
+        problems.extend("  " + name for name in sorted(unclaimed))
+    if doubled:
+        problems.append(f"{len(doubled)} endpoint paths claimed by two stages:")
+        problems.extend("  " + line for line in sorted(doubled))
+    if stale:
+        problems.append(f"{len(stale)} patterns claim no endpoint:")
+        problems.extend("  " + text for text in stale)
+    if problems:
+        raise StageError("\n".join(problems))
+
+
+def budget_of(kind, clock):
+    return {
+        "stage": PLACED_STAGE if clock == "clk" else None,
+        "west": WEST_EDGE,
+        "results": RESULTS,
+        "ahb": AHB,
+        "bound": PERIODS[clock],
+    }[kind]
+
+
+def summarize(paths):
+    rows = []
+    for clock, _ in CLOCKS:
+        for name, work, kind, _ in STAGES:
+            members = [record for record in paths if record["stage"] == name and record["end_clock"] == clock]
+            if not members:
+                continue
+            longest = max(members, key=lambda record: record["delay"])
+            rows.append({
+                "clock": clock,
+                "stage": name,
+                "work": work,
+                "count": len(members),
+                "delay": longest["delay"],
+                "clock_to_q": longest["start_arrival"] - longest["launch"],
+                "slack": min(record["slack"] for record in members),
+                "start": short_name(longest["startpoint"]),
+                "end": longest["name"],
+                "budget": budget_of(kind, clock),
+            })
+    return rows
+
+
+def over(row):
+    return row["budget"] is not None and row["delay"] > row["budget"]
+
+
+def verdict(row):
+    if row["budget"] is None:
+        return "no budget"
+    return f"{'over' if over(row) else 'under'} by {abs(row['delay'] - row['budget']):.1f}"
+
+
+def table(rows):
+    lines = [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Stage",
+        "     - Work",
+        "     - Endpoints",
+        "     - Longest delay (ps)",
+        "     - Budget (ps)",
+        "     - Against budget",
+        "     - Worst slack (ps)",
+        "     - Startpoint of the longest path",
+        "     - Endpoint of the longest path",
+    ]
+    for row in rows:
+        budget = "none" if row["budget"] is None else f"{row['budget']:.1f}"
+        lines += [
+            f"   * - {row['stage']}",
+            f"     - {row['work']}",
+            f"     - {row['count']:,}",
+            f"     - {row['delay']:.1f}",
+            f"     - {budget}",
+            f"     - {verdict(row)}",
+            f"     - {row['slack']:.1f}",
+            f"     - ``{row['start']}``",
+            f"     - ``{row['end']}``",
+        ]
+    return lines
+
+
+def document(paths, rows, run):
+    endpoints = len({record["endpoint"] for record in paths})
+    worst = min(paths, key=lambda record: record["slack"])
+    late = [row for row in rows if over(row)]
+    lines = [
+        f".. Generated by ``make stage-table`` from the routed database of {run}; edit scripts/stage_map.tsv"
+        " or the scripts, not this file.",
+        "",
+        "Worst path per pipeline stage",
+        "=============================",
+        "",
+        "Each row below is one pipeline stage of the schedule (PMUD specification, Schedule and",
+        "latency), or one unit that the schedule leaves out, with the longest path that ends in it",
+        f"and the worst slack among its endpoints. The figures come from the routed database of {run}",
+        "with the wires that the ECO stage extracted, timed in function mode at the slow corner (SS,",
+        "setup). One search of the layout tool gave the worst path of every endpoint in every path",
+        f"group: {len(paths):,} paths to {endpoints:,} endpoints. The worst slack is {worst['slack']:.1f} ps, at",
+        f"``{worst['name']}``.",
+        "",
+        "We take the delay of a path as its data arrival less the time at which it leaves its",
+        "startpoint. A register launches at the clock arrival on its clock pin, so clock-to-Q is part",
+        "of the delay. An input port launches at its own arrival, so the external input delay is not.",
+        "Crossings and reset inputs launch at the ideal clock edge, because",
+        "``set_max_delay -ignore_clock_latency`` times them without clock latency. Every delay",
+        "includes the 5% late derate.",
+        "",
+        "Register stages on ``clk`` are compared with the 580 ps that a stage may take after placement",
+        "(PMUD specification, Timing budget). That budget leaves out clock-to-Q (about 73 ps) and the",
+        "derate, so a routed stage can be over it and still meet the clock, and the slack column tells",
+        "which. From the same section, the west-edge ports are compared with 283.8 ps, which must also",
+        "cover the capture flop's setup, the result ports with 443.8 ps and the AHB ports with 1.4 ns.",
+        "Crossings and reset inputs are compared with their bound, one period of the receiving clock.",
+        "The specification sets no budget for the register stages of ``hclk``.",
+        "",
+        "Each endpoint is put in its stage by the name patterns of ``scripts/stage_map.tsv``. The",
+        "target stops when a path is claimed by no stage or by two, or when a pattern claims nothing.",
+        "An endpoint that a crossing reaches is listed twice: in the crossing's row, and in the row of",
+        "its own clock for the enable that qualifies it. Names are shown without the register cell",
+        "suffix (``$_DFF_P_`` and the like).",
+        "",
+    ]
+    for clock, title in CLOCKS:
+        heading = f"{title} (``{clock}``)"
+        lines += [heading, "-" * len(heading), ""]
+        lines += table([row for row in rows if row["clock"] == clock])
+        lines.append("")
+    lines += ["Over budget", "-----------", ""]
+    if late:
+        lines += [f"{len(late)} stages are over their budget. Each longest path is given with its clock-to-Q,",
+                  "which the budget leaves out.", ""]
+        for row in late:
+            lines.append(f"* {row['stage']} on ``{row['clock']}``: {row['delay']:.1f} ps, {row['clock_to_q']:.1f} ps of it "
+                         f"clock-to-Q, from ``{row['start']}`` to ``{row['end']}``, worst slack {row['slack']:.1f} ps.")
+    else:
+        lines.append("No stage is over its budget.")
+    lines += [
+        "",
+        "Hold, the fast corner and shift mode are not covered.",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("paths", help="endpoint paths written by flow/stage_paths.tcl")
+    parser.add_argument("--map", required=True, help="pattern and stage of each endpoint")
+    parser.add_argument("--run", required=True, help="run or commit of the layout, for the document")
+    parser.add_argument("--out", required=True, help="document to write")
+    args = parser.parse_args()
+    try:
+        paths = read_paths(args.paths)
+        assign(paths, read_map(args.map))
+    except (OSError, StageError) as error:
+        sys.exit(f"stage_table: {error}")
+    rows = summarize(paths)
+    with open(args.out, "w") as handle:
+        handle.write(document(paths, rows, args.run))
+    for row in rows:
+        print(f"{row['clock']:5} {row['stage']:18} {row['count']:6} {row['delay']:8.1f} {verdict(row):15} "
+              f"{row['slack']:8.1f}  {row['start']} -> {row['end']}")
+
+
+if __name__ == "__main__":
+    main()
