@@ -91,22 +91,26 @@ gds: eco
 	  "$(PYTHON_EXE) flow/merge_gds.py $(OUT)/6_final.def $(OUT)/6_final.gds --lef $(PLATFORM_LEF) \
 	  --cells $(PLATFORM_GDS) --black-boxes fakeram7_64x256 fakeram_256x128"
 
-# hand-off views, one session a corner for the timing models
+# hand-off views, one session a view and a corner; the LEF and the Liberty are also committed under views/
 VIEWS = $(OUT)/views
+VIEWS_INPUTS = $(OUT)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+VIEWS_RUN = VIEWS_DIR=$(VIEWS) SCRATCH_DIR=$(OUT)/views_scratch STAGE_INPUT=6_final.odb BUILD_DIR=$(OUT)
 views: gds
-	$(call stage,views) --in $(OUT)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES) \
-	  --out $(VIEWS)/pmud.lef $(VIEWS)/pmud.v $(VIEWS)/pmud.spef $(VIEWS)/pmud.sdc -- \
-	  "VIEWS_DIR=$(VIEWS) STAGE_INPUT=6_final.odb BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/views.tcl"
-	$(call stage,view-ss) --in $(OUT)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES) \
-	  --out $(VIEWS)/pmud_ss.lib -- \
-	  "VIEWS_DIR=$(VIEWS) STAGE_INPUT=6_final.odb CORNERS=slow BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/views.tcl"
-	$(call stage,view-ff) --in $(OUT)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES) \
-	  --out $(VIEWS)/pmud_ff.lib -- \
-	  "VIEWS_DIR=$(VIEWS) STAGE_INPUT=6_final.odb CORNERS=fast BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/views.tcl"
+	$(call stage,views) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud.lef $(VIEWS)/pmud.v $(VIEWS)/pmud.spef -- \
+	  "VIEW=abstract $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
+	$(call stage,view-func) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud_func.sdc -- \
+	  "VIEW=constraints SDC=$(FUNC_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
+	$(call stage,view-shift) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud_shift.sdc -- \
+	  "VIEW=constraints SDC=$(SHIFT_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
+	$(call stage,view-ss) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud_ss.lib -- \
+	  "VIEW=liberty CORNERS=slow SDC=$(FUNC_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
+	$(call stage,view-ff) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud_ff.lib -- \
+	  "VIEW=liberty CORNERS=fast SDC=$(FUNC_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
 	cp $(OUT)/6_final.gds $(VIEWS)/pmud.gds
+	cp $(VIEWS)/pmud.lef $(VIEWS)/pmud_ss.lib $(VIEWS)/pmud_ff.lib views/
 
 # sign-off: every check on the routed layout, then the project's own checks even if it failed
-signoff: gds
+signoff: views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \

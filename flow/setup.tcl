@@ -16,14 +16,19 @@ read_lef $platform/lef/fakeram_256x128.lef
 
 # corners: SS for setup, FF for hold
 # The macros have one typical view, which is read again under a library name of its own
-# for the fast corner, since one name can stand in one corner only.
-file mkdir $build/libs
+# for the fast corner, since one name can stand in one corner only. A session that reads a
+# finished build gives SCRATCH_DIR, so the copies never land in that build.
+set scratch $build
+if {[info exists ::env(SCRATCH_DIR)]} {
+  set scratch $::env(SCRATCH_DIR)
+}
+file mkdir $scratch/libs
 foreach macro {fakeram7_64x256 fakeram_256x128} {
   set source [open $lib_dir/$macro.lib]
   set text [read $source]
   close $source
   regsub "library\\s*\\(\\s*$macro\\s*\\)" $text "library(${macro}_fast)" text
-  set copy [open $build/libs/${macro}_fast.lib w]
+  set copy [open $scratch/libs/${macro}_fast.lib w]
   puts -nonewline $copy $text
   close $copy
 }
@@ -48,6 +53,6 @@ foreach macro {fakeram7_64x256 fakeram_256x128} {
     read_liberty -corner slow $lib_dir/$macro.lib
   }
   if {"fast" in $corners} {
-    read_liberty -corner fast $build/libs/${macro}_fast.lib
+    read_liberty -corner fast $scratch/libs/${macro}_fast.lib
   }
 }

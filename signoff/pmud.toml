@@ -73,6 +73,18 @@ from = ["u_cdc.status_hold"]
 to = ["u_cdc.hstatus"]
 reason = "the status payload holds still while status_request is up, and hstatus loads only on the synchronized request"
 
+[[rebuilt]]
+committed = "views/pmud.lef"
+built = "$build/views/pmud.lef"
+
+[[rebuilt]]
+committed = "views/pmud_ss.lib"
+built = "$build/views/pmud_ss.lib"
+
+[[rebuilt]]
+committed = "views/pmud_ff.lib"
+built = "$build/views/pmud_ff.lib"
+
 [power]
 workload = "test=workload"
 # Feed points: 16 um bumps at 43.2 um on each rail, VDD and VSS staggered by 21.6 um, each
