@@ -25,7 +25,7 @@ stage = python3 scripts/stage.py $(1) --build $(OUT) --env PLATFORM_DIR THREADS
 LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image equiv early check-floorplan \
-	cts route eco gds views signoff own-checks ci clean
+	cts route eco gds views views-report signoff own-checks ci clean
 
 all: placed
 
@@ -108,6 +108,11 @@ views: gds
 	  "VIEW=liberty CORNERS=fast SDC=$(FUNC_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
 	cp $(OUT)/6_final.gds $(VIEWS)/pmud.gds
 	cp $(VIEWS)/pmud.lef $(VIEWS)/pmud_ss.lib $(VIEWS)/pmud_ff.lib views/
+
+# pin map, supplies, obstructions, port arcs against their budgets and clock latency of the views
+views-report: views
+	python3 scripts/read_views.py --lef $(VIEWS)/pmud.lef --ss $(VIEWS)/pmud_ss.lib --ff $(VIEWS)/pmud_ff.lib \
+	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
 # sign-off: every check on the routed layout, then the project's own checks even if it failed
 signoff: views
