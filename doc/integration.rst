@@ -3,7 +3,42 @@ Integration notes
 
 These notes are for the team that places ``pmud`` in the baseband SoC. The
 SoC carries two copies, one per 100 MHz carrier, and each copy is a hard
-macro with its own AHB-Lite slave and its own result stream.
+macro of 172.044 µm by 222.480 µm with its own AHB-Lite slave and its own
+result stream. Figures come from the r10 views, read by ``make
+views-report``, unless another source is named.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed database into
+``build/pmud/views/``. Each Liberty file is written in a session of its own
+from the extracted wires, because with both corners loaded the fast view
+takes the slow clock-to-output times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``pmud.gds``
+     - layout, with the SRAMs as empty black boxes
+   * - ``pmud.lef``
+     - abstract: pins, supply straps and obstructions
+   * - ``pmud_ss.lib``, ``pmud_ff.lib``
+     - timing model in function mode at SS (0.63 V, 100 °C) and FF
+   * - ``pmud.v``
+     - routed netlist, without taps and fillers
+   * - ``pmud.spef``
+     - extracted wires of the routed netlist
+   * - ``pmud_func.sdc``, ``pmud_shift.sdc``
+     - the block's constraints of each mode as signed off, with port budgets
+       resolved to numbers
+
+The LEF and both Liberty files are also committed under ``views/``, and the
+sign-off holds them equal to the ones just built. The timing models are
+written without the inputs' driving cell, which the model would otherwise
+count into every arc, so the SoC's own drivers apply. The SDC files keep it,
+as the block was signed off with it.
 
 Clocks and resets
 -----------------
@@ -16,6 +51,36 @@ together. A reset must stay low for at least four cycles of its own clock.
 What each reset alone does is tabled in the PMUD specification, "What each
 reset alone does".
 
+The Liberty views give the clock insertion from each clock pin to the
+block's registers as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+At 20 ps of transition on the clock pin, r10 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, earliest to latest
+     - FF, earliest to latest
+   * - ``clk``
+     - 248.2 to 304.0 ps
+     - 148.7 to 188.9 ps
+   * - ``hclk``
+     - 75.3 to 88.0 ps
+     - 47.7 to 56.2 ps
+
+The SoC's tree must treat each copy's ``clk`` pin as a sink with this
+insertion, so that the beamformer's launching flops and the result
+receiver's capturing flops are clocked together with the block's port
+registers. The port budgets were signed off from the mean arrival at those
+registers, which lies inside the range above. Each copy needs its own
+balancing, since the two copies sit at different distances from the root.
+
+Both resets are asynchronous and enter only their synchronizers. The
+Liberty views carry setup arcs from ``rst_n`` and ``hresetn`` to both
+clocks, because the timing model cannot carry the block's one-period
+``set_max_delay`` on them. The SoC should constrain them the same way: at
+most one period of the receiving clock, latency ignored, and no hold check.
+
 Ports and budgets
 -----------------
 
@@ -24,14 +89,151 @@ launches from across the die: 530 ps of the 813.8 ps cycle are spent outside
 the block, on data, valid and sideband and on ``bs_ready``. Results leave on
 the east edge with 370 ps left outside. The AHB-Lite slave, on the east edge,
 has 1.1 ns outside in each direction. All inputs were timed with a
-``BUFx4_ASAP7_75t_R`` driver and all outputs with 5 fF. The port budgets count
-from the mean clock arrival at the block's port registers, so the SoC's clock
-tree must bring ``clk`` to the macro's pin with the latency given in the
-Liberty views.
+``BUFx4_ASAP7_75t_R`` driver and all outputs with 5 fF. Every setup budget
+also loses the clock's setup uncertainty (25 ps on ``clk``, 60 ps on
+``hclk``), and every hold check has 8 ps of hold uncertainty.
+
+``make views-report`` reads the worst pin of each group from the Liberty
+views at 20 ps transitions and 5 fF outside each output, with these budgets
+taken from the SDC written with them. The model's arc is counted with the
+insertion that hurts it: the latest for an input's setup and an output's
+hold, the earliest for an output's setup and an input's hold. An input's
+setup plus the latest insertion must stay within the period less the outside
+delay and the uncertainty (813.8 − 530 − 25 = 258.8 ps on the west edge). An
+output's clock-to-output less the earliest insertion must stay within
+813.8 − 370 − 25 = 418.8 ps for results and 2,500 − 1,100 − 60 = 1,340 ps for
+AHB-Lite. On the r10 views it printed:
+
+.. code-block:: text
+
+   Liberty pmud_ss (SS)
+     clk insertion: 248.2 ps earliest, 304.0 ps latest
+     hclk insertion: 75.3 ps earliest, 88.0 ps latest
+     setup at the ports, worst pin of each group, counted with the clock insertion that hurts
+     group           clock  pins  worst pin         arc (ps)  insertion  need (ps)  margin (ps)
+     bs_* inputs     clk     404  bs_data[377]        -54.1      304.0      258.8          8.9
+     bs_ready        clk       1  bs_ready            397.8      248.2      258.8        109.2
+     res_* outputs   clk      65  res_data[44]        553.8      248.2      418.8        113.2
+     ahb_* inputs    hclk     52  ahb_haddr[11]       457.9       88.0     1340.0        794.1
+     ahb_* outputs   hclk     33  ahb_hreadyout       544.6       75.3     1340.0        870.6
+
+   Liberty pmud_ff (FF)
+     clk insertion: 148.7 ps earliest, 188.9 ps latest
+     hclk insertion: 47.7 ps earliest, 56.2 ps latest
+     hold at the ports, worst pin of each group, counted with the clock insertion that hurts
+     group           clock  pins  worst pin         arc (ps)  insertion  need (ps)  margin (ps)
+     bs_* inputs     clk     404  bs_data[83]         118.3      148.7       -8.0         22.4
+     bs_ready        clk       1  bs_ready            218.7      188.9        8.0         21.8
+     res_* outputs   clk      65  res_data[29]        216.1      188.9        8.0         19.2
+     ahb_* inputs    hclk     52  ahb_hwdata[0]        17.5       47.7       -8.0         22.2
+     ahb_* outputs   hclk     33  ahb_hresp           126.5       56.2        8.0         62.3
+
+   FAIL obstruction on M9, which only the supply pins may use
+   read_views: failed, 1 findings
+
+The one failure is the r10 LEF's obstruction on M9 (see "Routing over the
+block"). The views now in ``views/`` were written by the current flow from a
+later layout, rebuilt after r10 and not signed off. Read the same way, they
+pass, with the west inputs at 12.7 ps of SS setup margin and every hold
+margin at 21.1 ps or more. Both the views and these figures must be written
+again from the final layout.
+
+The west inputs are tight only if the SoC balances to the latest insertion.
+The block's sign-off times them from the mean arrival at the port registers
+and passed. The eight unread AHB inputs (``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]``) and the constant ``ahb_hrdata[31]`` have no arcs. The
+Liberty views model function mode only. Scan inputs and ``scan_en`` have no
+arcs there, and the ``scan_out`` arcs, which the block's false path would
+drop, are meaningless in function mode. Shift mode at the SoC must be timed
+on the netlist and SPEF with ``pmud_shift.sdc``.
 
 The block never stalls the beamformer: ``bs_ready`` is low only during a
 compute reset. Results carry no back-pressure, so the receiver must take one
 word in every cycle in which ``res_valid`` is high.
+
+Pin map
+-------
+
+All signal pins are 84 nm deep and sit on the routing tracks of their layer
+when the block's origin is on a multiple of 0.192 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Placement
+   * - West
+     - M4, M6 alternating
+     - 407: ``bs_*``, ``clk``, ``rst_n``
+     - spread evenly over 37.25 to 185.21 µm (the middle two thirds), north
+       to south: ``bs_data[0:191]``, ``clk``, ``rst_n``, ``bs_valid``,
+       ``bs_ready``, ``bs_beam[0:5]``, ``bs_symbol[0:3]``, ``bs_prb[0:8]``,
+       ``bs_data[192:383]``
+   * - East
+     - M4, M6
+     - 161: ``res_*``, ``ahb_*``, ``hclk``, ``hresetn``
+     - where the placement wants them, so the order changes with the layout;
+       ``make views-report`` lists each bus's span
+   * - South
+     - M5, M7
+     - 57: ``scan_in[0:27]``, ``scan_out[0:27]``, ``scan_en``
+     - where the placement wants them
+
+In r10 the east pins lie between 199 and 221.7 µm, except ``ahb_hrdata``
+(from 103.2 µm) and the unread ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]`` at the south-east corner.
+
+Supplies and the SoC grid
+-------------------------
+
+The block's grid runs from M1 and M2 rails through M5, M6 and M7 straps to a
+mesh of M8 and M9 straps, each 1.6 µm wide with 1.6 µm between a VSS strap
+and its VDD partner, on a pitch of 21.6 µm. The M9 straps are the supply
+pins: eight VSS straps centred at x = 4.16 + 21.6·k µm and eight VDD straps
+at x = 7.36 + 21.6·k µm (k = 0 to 7), running from y = 2.151 µm to 220.33 µm
+(VDD) and 220.96 µm (VSS).
+
+The SoC feeds them from above. The IR figure holds for the feed that the
+sign-off assumed: 16 µm bumps on a 43.2 µm pitch on each rail, VDD over every
+second VDD strap (x = 7.36, 50.56, 93.76 and 136.96 µm, bumps centred at
+y = 21.6 + 43.2·j µm) and VSS over every second VSS strap (x = 25.76, 68.96,
+112.16 and 155.36 µm, y = 43.2 + 43.2·j µm), each joined to its strap at five
+points along 16 µm. With that feed r10 measured 1.62% on the worse rail at
+66.5 mW, within the 2% budget per rail (14 mV at 0.7 V). A sparser feed or
+SoC straps that join the block's only at its edges will raise the drop, and
+the SoC's own drop comes on top.
+
+Routing over the block
+----------------------
+
+The LEF blocks M1 to M8 over the whole block. The block routes its signals on
+M2 to M7 everywhere, and its M8 straps run east to west across all of it. M9 carries only the supply
+straps, so the SoC may route north to south on M9 in the gaps between them:
+16.8 µm between one pair and the next, 1.6 µm inside a pair, 3.36 µm at the
+west edge and 12.68 µm at the east edge. The block has nothing above M9.
+
+The r10 LEF, written before this was fixed, also blocked all of M9, over its
+own supply pins. ``make views-report`` fails on it for that reason.
+
+Two copies
+----------
+
+Both copies should be placed unmirrored (R0). Their origins must be on a
+multiple of 0.192 µm in x and y, so that every pin lands on the SoC's tracks
+(assuming the SoC's tracks start where the block's do), and on the feed
+pattern above. Side by side, an x step that is a multiple of 43.2 µm (for
+example 172.8 µm) keeps both.
+
+A mirrored copy cannot keep all its pins on track. Mirrored north to south,
+M4 pins land 24 nm and M6 pins 48 nm off their tracks, and no vertical shift
+fixes both, because the pitches are 48 and 64 nm. Mirrored east to west, the
+beamspace pins face away from the beamformer, the scan pins on M5 and M7 fall
+36 and 44 nm off track, and VDD and VSS swap sides within each pair of
+straps, so the SoC's straps over that copy would need a pattern of their own.
+These figures were computed from the LEF pins and the layout's tracks. No
+top-level route or DRC was run with either orientation.
 
 Programming sequence
 --------------------
@@ -49,11 +251,17 @@ Programming sequence
 6. After a compute reset, ``HOST_STATUS.compute_reset_seen`` is set. Clear it,
    then write the whole table again and commit.
 
-Views
------
+What sign-off did not cover
+---------------------------
 
-``make views`` builds the hand-off views from the routed database: GDS, LEF,
-Liberty at SS and FF, the netlist, SPEF and the SDC of each mode. Each
-corner's Liberty is written in a session of its own from the extracted wires. The macro's
-supply pins are M9 straps. Signals use M1 to M7, so the SoC may route over the
-block on M8 and above only where its own grid leaves room.
+* The SRAMs have typical timing views only, which stand in for both corners
+  with a 10% derate, so every path through them is an estimate.
+* DRC ran on 83 of the die's 414 windows.
+* LVS traced metal and vias to the cells' pins. No device was extracted.
+* The SRAMs are empty black boxes in the GDS, so the SoC's merge must bring
+  their layouts, and DRC and LVS saw them only at their LEF pins.
+* The timing models leave out path exceptions with ``-through`` or ``-to``,
+  so the reset and ``scan_out`` ports get plain arcs where the block's
+  constraints have a bound or a false path.
+* No top-level run has read these views, and the models were not compared
+  with flat timing of the netlist and SPEF.
