@@ -47,8 +47,19 @@ def register_name(instance):
     return CELL_SUFFIX.sub("", name, count=1)
 
 
+# RTL copies in generate blocks of their own, with the register that they replace
+COPY_BLOCKS = [
+    (re.compile(r"u_framer\.g_shift_copy\[(?P<copy>\d+)\]\.shift_copy(?P<index>\[\d+\])"), "u_framer.fr_shift"),
+    (re.compile(r"u_lane\.g_beam_copy\[(?P<copy>\d+)\]\.beam_copy(?P<index>\[\d+\])"), "u_lane.beam_pipe[7]"),
+]
+
+
 def clone_of(register):
     """(original, copy number) of a cloned register bit, or None for any other register."""
+    for rule, original in COPY_BLOCKS:
+        match = rule.fullmatch(register)
+        if match:
+            return original + match["index"], int(match["copy"])
     for rule in CLONE_RULES:
         match = rule.fullmatch(register)
         if match:
