@@ -584,10 +584,13 @@ Outline
 ~~~~~~~
 
 The six macros cover 4 × 33.25 × 46.8 + 2 × 16.72 × 84.0 = 9,033 µm². The
-core area is (cell area + 9,033 µm²) / 0.53, as tall as 1.3 times its width,
-so the core width is :math:`\sqrt{A/1.3}`. With 7,500 µm² of cells that is
-31,200 µm², 155 µm by 201.5 µm. The first synthesis fixes the figure, which
-``flow/floorplan.tcl`` computes from the netlist.
+outline was sized once, when the RTL froze, at 53% starting utilization and
+1.3 times as tall as wide. That netlist had 10,349 µm² of cells, so the core
+is (10,349 + 9,033) / 0.53 = 36,570 µm², and :math:`\sqrt{A/1.3}` on the
+0.054 µm site grid with the height on the 0.27 µm row grid gives a core of
+167.724 µm by 218.160 µm. A 2.16 µm margin on each side makes the die
+172.044 µm by 222.480 µm (38,276 µm²). The layout settings fix these figures,
+so a later netlist changes the utilization and never the die.
 
 Floorplan
 ~~~~~~~~~
@@ -609,11 +612,46 @@ The data flows west to east.
   one in each half, pins facing west.
 * ``res_*``, ``ahb_*``, ``hclk`` and ``hresetn`` are on the east edge, with
   the result flops and the AHB slave in the strip east of the UE-table macros.
+  A region holds them there, as another holds the capture column.
   Scan pins are on the south edge.
 
 Macros get a 2 µm halo and soft blockages in narrow channels, and sit flush
 with a core edge or at least 14 µm from it so that no short row loses its
 taps.
+
+Broadcast registers
+~~~~~~~~~~~~~~~~~~~
+
+A register that feeds a whole array of slices or accumulators is copied in
+the RTL, one copy per consumer group, and synthesis keeps every copy, so that
+each copy is placed beside its group. We copy in the RTL rather than in a
+layout step because the copies then stand alike in the RTL, both netlists and
+the equivalence check, and the scan stitching takes them like any other flop.
+The groups were chosen from the broadcast-register report on the layouts of
+run r10 (``make broadcast-registers``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - r10 fanout and sink spread
+     - Copies
+   * - per-carrier shift (framer)
+     - 519 to 987 loads a bit over 110 µm of the slice stack, 16 to 28
+       repeaters
+     - 12, one per despreader slice
+   * - beam index of the vector (lane, last stage)
+     - 385 loads a bit over 78 × 49 µm, placed slack down to −35.6 ps
+     - 4, one per subset row of the combiner
+
+The shift owners already have one register per subset row. The other
+registers on the report were left single, because their sinks lie close
+together or their slack is large: the lane's n_cs register (sinks within
+55 µm), the buffer's read selects (a 10 µm channel, +229 ps placed), the
+combiner's first and last flags (+64 ps placed) and the compute reset
+synchronizer, whose output is buffered as a reset tree. The cloned-register
+list, which ``make cloned-registers`` writes from the routed layout, gives
+every copy with its fanout and slack before and after.
 
 Power grid
 ~~~~~~~~~~
