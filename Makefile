@@ -25,7 +25,8 @@ stage = python3 scripts/stage.py $(1) --build $(OUT) --env PLATFORM_DIR THREADS
 LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image equiv early check-floorplan \
-	cts route eco gds views signoff own-checks ci clean
+	check-floorplan-only cts route eco gds views signoff own-checks check-scan-shift check-reset-x \
+	check-targets ci clean
 
 all: placed
 
@@ -112,24 +113,25 @@ signoff: gds
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
-# The project's own checks on the final layout; a missing or failing one fails the target.
-OWN_CHECKS = check_scan_shift check_reset_x check_targets
-check_scan_shift_args = $(OUT)/6_final.v
-check_reset_x_args = $(SYNTH)/pmud.v $(OUT)/6_final.v
-check_targets_args = $(OUT)/6_final.v --synth $(SYNTH)/pmud.v
-define own_check
-script=$$(ls scripts/$(1).* 2>/dev/null | head -1); \
-echo "== $(1) $$script"; \
-case "$$script" in \
-  *.py) python3 $$script $($(1)_args) ;; \
-  *.sh) bash $$script $($(1)_args) ;; \
-  "") echo "own-checks: scripts/$(1).* is missing"; false ;; \
-  *) echo "own-checks: no way to run $$script"; false ;; \
-esac || failed="$$failed $(1)";
-endef
+# The project's own checks on the final layout. They have no prerequisites, so that they judge
+# the built files as they stand (also in a copied build, whose stamps would remake every stage).
+check-scan-shift:
+	python3 scripts/check_scan_shift.py $(OUT)/6_final.v
+
+check-reset-x:
+	python3 scripts/check_reset_x.py $(SYNTH)/pmud.v $(OUT)/6_final.v
+
+check-targets:
+	python3 scripts/check_targets.py $(OUT)/6_final.v --synth $(SYNTH)/pmud.v
+
+# all three, each run even after another failed; a missing or failing one fails the target
+OWN_CHECKS = check-scan-shift check-reset-x check-targets
 own-checks:
 	@failed=""; \
-	$(foreach check,$(OWN_CHECKS),$(call own_check,$(check))) \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
@@ -156,9 +158,15 @@ equiv: place
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(OUT)/3_place.def
 
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(OUT)/3_place.def --netlist $(SYNTH)/pmud.v \
+	--settings flow/settings.tcl --platform $(PLATFORM_DIR)
+
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(OUT)/3_place.def --netlist $(SYNTH)/pmud.v \
-	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+	$(FLOORPLAN_CHECK)
+
+# the same check on the placed DEF as it stands
+check-floorplan-only:
+	$(FLOORPLAN_CHECK)
 
 ci: placed equiv early check-floorplan
 
