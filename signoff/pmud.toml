@@ -125,3 +125,36 @@ sources.VSS = [
 [[retimed]]
 registers = ["u_context.rec_valid", "u_decide.s1_valid", "u_decide.record_valid"]
 reason = "their next state reads registers that synthesis merged or rebuilt (the decision's four noise-mask copies and the s1_noise rows, which have no partner in the netlist), so a register-by-register comparison sees free inputs; the equivalence checker proves the layout netlist equal to the RTL (make equiv), and the bench passes on both netlists in gate simulation"
+
+# Faults of the project's own checks. Each build script damages the copy's own files by relative
+# path, and each make target has no prerequisite, so that no layout stage runs in the copy.
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/cut_scan_enable.py build/pmud/6_final.v"
+command = "make check-scan-shift"
+says = "the pattern does not come out"
+needs = ["build/pmud/6_final.v"]
+release = true
+
+[[fault]]
+name = "output_undriven"
+build = "python3 tests/faults/float_output.py build/pmud/6_final.v"
+command = "make check-reset-x"
+says = "res_valid x"
+needs = ["build/pmud/synth/pmud.v", "build/pmud/6_final.v"]
+release = true
+
+[[fault]]
+name = "clock_buffer_rvt"
+build = "python3 tests/faults/rvt_clock_buffer.py build/pmud/6_final.v build/pmud/6_final.def"
+command = "make check-targets"
+says = "FAIL  clock buffers LVT"
+needs = ["build/pmud/synth/pmud.v", "build/pmud/6_final.v", "build/pmud/6_final.def"]
+release = true
+
+[[fault]]
+name = "capture_flop_moved"
+build = "python3 tests/faults/capture_flop_moved.py build/pmud/3_place.def"
+command = "make check-floorplan-only"
+says = "FAIL  capture column"
+needs = ["build/pmud/synth/pmud.v", "build/pmud/3_place.def"]
