@@ -615,6 +615,63 @@ Macros get a 2 µm halo and soft blockages in narrow channels, and sit flush
 with a core edge or at least 14 µm from it so that no short row loses its
 taps.
 
+The picture below is the routed layout of run r10 with each unit in its own
+colour. ``make unit-image`` draws it from the routed DEF into
+``doc/pmud_units.png``, so it is generated again with every final layout. A
+cell takes the colour of the unit whose instance name it starts with, and the
+six macros are outlined.
+
+.. image:: pmud_units.png
+   :width: 420
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - Unit
+     - Instances
+   * - red
+     - Input capture and framing
+     - ``u_capture``, ``u_framer``
+   * - orange
+     - Despreader
+     - ``u_despread``
+   * - brown
+     - Despread buffer, macros and logic
+     - ``u_buffer``
+   * - yellow
+     - Correlator lane
+     - ``u_lane``
+   * - green
+     - Subset combiner
+     - ``u_combine``
+   * - teal
+     - UE context
+     - ``u_context``
+   * - blue
+     - Decision
+     - ``u_decide``
+   * - mauve
+     - UE table, macros and logic
+     - ``u_uetable``
+   * - pink
+     - Compute control, with the sequence generator
+     - ``u_control``
+   * - indigo
+     - Host interface and reset synchronizers
+     - ``u_ahb``, ``u_cdc``, ``u_reset_*``
+   * - grey
+     - Clock tree, repair, hold and port buffers, and the top level's own gates
+     - all other cells
+
+In r10 the data can be followed from west to east. The capture flops (red)
+line the west edge with the despreader (orange) just east of them, and the
+despread words go into the buffer block (brown). The lane (yellow) fills the
+band south of the block, while the combiner (green), the decision (blue) and
+the context (teal) share the east half around the UE-table column (mauve),
+the strip east of it included. Control (pink) and the host interface (indigo)
+lie along the north edge.
+
 Power grid
 ~~~~~~~~~~
 
