@@ -91,11 +91,11 @@ def floorplan_result(layout, synthesized, settings, platform):
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     lines = {}
     for line in result.stdout.splitlines():
-        match = re.match(r"^(PASS|FAIL)\s+(utilization|aspect): (.*)$", line)
+        match = re.match(r"^(PASS|FAIL)\s+(outline): (.*)$", line)
         if match:
             lines[match.group(2)] = (match.group(1) == "PASS", match.group(3))
-    if set(lines) != {"utilization", "aspect"}:
-        raise CheckError(f"the floorplan check gave no utilization and aspect (exit {result.returncode}): "
+    if set(lines) != {"outline"}:
+        raise CheckError(f"the floorplan check gave no outline (exit {result.returncode}): "
                          + (result.stderr.strip().splitlines() or ["no output"])[-1])
     return lines
 
@@ -173,10 +173,11 @@ def main():
 
         # outline, from the floorplan check
         outline = floorplan_result(layout, args.synth, args.settings, args.platform)
-        for name, wanted in (("utilization", "53%"), ("aspect", "1.3")):
-            ok, detail = outline[name]
-            target(f"starting {name}" if name == "utilization" else "aspect ratio", wanted, detail.split(",")[0]
-                   if name == "aspect" else detail.split(" of ")[0], ok)
+        ok, detail = outline["outline"]
+        size = re.match(r"core ([\d.]+ x [\d.]+) um", detail)
+        start = re.search(r"([\d.]+)% starting utilization", detail)
+        target("core outline", "frozen", f"{size.group(1)} um, {start.group(1)}% used at the start"
+               if size and start else detail, ok and bool(size and start))
     except (CheckError, OSError, subprocess.TimeoutExpired) as error:
         failures.append(f"could not run: {error}")
 
