@@ -64,6 +64,41 @@ the block never stalls the beamformer.
 ``LANES`` in ``pmud_pkg`` sets the number of correlator lanes (1 or 2). With
 one lane a PRB is combined in 128 cycles, with two in 64.
 
+SRAM macros
+~~~~~~~~~~~
+
+All six macros are single-port memories with a synchronous read, and we take
+their behaviour from the kit's model of the 256x128 macro. The kit has no
+model of the 64x256 macro, so the same behaviour is assumed for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ce_in``, ``we_in`` at the rising edge
+     - Memory
+     - ``rd_out`` after the edge
+   * - 1, 0
+     - unchanged
+     - the word at ``addr_in``
+   * - 1, 1
+     - ``wd_in`` written at ``addr_in``
+     - the old word at ``addr_in``
+   * - 1, unknown, or ``addr_in`` unknown
+     - every word unknown
+     - the old word at ``addr_in`` (unknown if ``addr_in`` is)
+   * - 0, any
+     - unchanged
+     - unknown
+
+The read word is therefore valid only in the cycle after the edge that read
+it, and the design registers it there whenever it is needed later. For
+example, the buffer's read multiplexer masks each macro's output with the
+registered read select, so the unknown word of an idle macro never reaches the
+lane. The kit's model ORs a written word into the old one, which no SRAM does,
+so our testbench models replace the word. In two-state simulation their
+unknown output becomes a random word that stays fixed for the run, not the
+word last read.
+
 Arithmetic
 ----------
 
