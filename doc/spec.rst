@@ -654,10 +654,9 @@ Macros get a 2 µm halo and soft blockages in narrow channels, and sit flush
 with a core edge or at least 14 µm from it so that no short row loses its
 taps.
 
-The picture below is the routed layout of run r10 with each unit in its own
-colour. ``make unit-image`` draws it from the routed DEF into
-``doc/pmud_units.png``, so it is generated again with every final layout. A
-cell takes the colour of the unit whose instance name it starts with, and the
+The picture below is the routed layout with each unit in its own colour.
+``make unit-image`` draws it from the routed DEF, so it is generated again
+with every final layout. A cell takes the colour of the unit whose instance name it starts with, and the
 six macros are outlined.
 
 .. image:: pmud_units.png
@@ -703,13 +702,15 @@ six macros are outlined.
      - Clock tree, repair, hold and port buffers, and the top level's own gates
      - all other cells
 
-In r10 the data can be followed from west to east. The capture flops (red)
-line the west edge with the despreader (orange) just east of them, and the
-despread words go into the buffer block (brown). The lane (yellow) fills the
-band south of the block, while the combiner (green), the decision (blue) and
-the context (teal) share the east half around the UE-table column (mauve),
-the strip east of it included. Control (pink) and the host interface (indigo)
-lie along the north edge.
+In the final layout the data can be followed around the buffer block. The
+capture flops (red) line the west edge with the despreader (orange) just
+east of them, and the despread words go into the buffer block (brown). The
+lane (yellow) fills the band south of the block, the combiner (green) the
+band north of it, and the decision (blue) lies north and east of the block
+towards the UE-table column (mauve). The context (teal) fills the south-east
+corner and the space beside the tables, with control (pink) and the
+crossing and reset synchronizers (indigo) in the gap between the two tables.
+The AHB slave and the result flops stand in the strip east of the tables.
 
 Broadcast registers
 ~~~~~~~~~~~~~~~~~~~
