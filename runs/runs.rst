@@ -96,3 +96,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; 0 beyond stock rules on 83 of 414 windows
      - 88,632 cells, 60.3% utilization, SLVT 7.3%
+   * - r11 closure: rank stage, copies, frozen outline, host strip
+     - GDS, whole sign-off; all passed but ``record`` (not recorded)
+     - +39.6 (sign-off); placement −25.6
+     - 0
+     - +12.6 (sign-off)
+     - none real
+     - 0 router; 0 beyond stock rules on 83 of 414 windows
+     - 90,406 cells, 61.0% utilization, SLVT 5.6%
