@@ -4,8 +4,8 @@ Integration notes
 These notes are for the team that places ``pmud`` in the baseband SoC. The
 SoC carries two copies, one per 100 MHz carrier, and each copy is a hard
 macro of 172.044 µm by 222.480 µm with its own AHB-Lite slave and its own
-result stream. Figures come from the r10 views, read by ``make
-views-report``, unless another source is named.
+result stream. Figures come from the views of the release layout (run r12),
+read by ``make views-report``, unless another source is named.
 
 Views
 -----
@@ -53,7 +53,7 @@ reset alone does".
 
 The Liberty views give the clock insertion from each clock pin to the
 block's registers as ``min_clock_tree_path`` and ``max_clock_tree_path``.
-At 20 ps of transition on the clock pin, r10 gives:
+At 20 ps of transition on the clock pin, the release views give:
 
 .. list-table::
    :header-rows: 1
@@ -62,11 +62,11 @@ At 20 ps of transition on the clock pin, r10 gives:
      - SS, earliest to latest
      - FF, earliest to latest
    * - ``clk``
-     - 248.2 to 304.0 ps
-     - 148.7 to 188.9 ps
+     - 249.4 to 309.5 ps
+     - 149.3 to 183.7 ps
    * - ``hclk``
-     - 75.3 to 88.0 ps
-     - 47.7 to 56.2 ps
+     - 70.4 to 82.8 ps
+     - 44.9 to 51.4 ps
 
 The SoC's tree must treat each copy's ``clk`` pin as a sink with this
 insertion, so that the beamformer's launching flops and the result
@@ -102,41 +102,33 @@ setup plus the latest insertion must stay within the period less the outside
 delay and the uncertainty (813.8 − 530 − 25 = 258.8 ps on the west edge). An
 output's clock-to-output less the earliest insertion must stay within
 813.8 − 370 − 25 = 418.8 ps for results and 2,500 − 1,100 − 60 = 1,340 ps for
-AHB-Lite. On the r10 views it printed:
+AHB-Lite. On the release views it printed:
 
 .. code-block:: text
 
    Liberty pmud_ss (SS)
-     clk insertion: 248.2 ps earliest, 304.0 ps latest
-     hclk insertion: 75.3 ps earliest, 88.0 ps latest
+     clk insertion: 249.4 ps earliest, 309.5 ps latest
+     hclk insertion: 70.4 ps earliest, 82.8 ps latest
      setup at the ports, worst pin of each group, counted with the clock insertion that hurts
      group           clock  pins  worst pin         arc (ps)  insertion  need (ps)  margin (ps)
-     bs_* inputs     clk     404  bs_data[377]        -54.1      304.0      258.8          8.9
-     bs_ready        clk       1  bs_ready            397.8      248.2      258.8        109.2
-     res_* outputs   clk      65  res_data[44]        553.8      248.2      418.8        113.2
-     ahb_* inputs    hclk     52  ahb_haddr[11]       457.9       88.0     1340.0        794.1
-     ahb_* outputs   hclk     33  ahb_hreadyout       544.6       75.3     1340.0        870.6
+     bs_* inputs     clk     404  bs_data[372]        -70.0      309.5      258.8         19.4
+     bs_ready        clk       1  bs_ready            416.1      249.4      258.8         92.0
+     res_* outputs   clk      65  res_data[32]        460.2      249.4      418.8        207.9
+     ahb_* inputs    hclk     52  ahb_haddr[11]       361.2       82.8     1340.0        896.0
+     ahb_* outputs   hclk     33  ahb_hrdata[6]       596.6       70.4     1340.0        813.8
 
    Liberty pmud_ff (FF)
-     clk insertion: 148.7 ps earliest, 188.9 ps latest
-     hclk insertion: 47.7 ps earliest, 56.2 ps latest
+     clk insertion: 149.3 ps earliest, 183.7 ps latest
+     hclk insertion: 44.9 ps earliest, 51.4 ps latest
      hold at the ports, worst pin of each group, counted with the clock insertion that hurts
      group           clock  pins  worst pin         arc (ps)  insertion  need (ps)  margin (ps)
-     bs_* inputs     clk     404  bs_data[83]         118.3      148.7       -8.0         22.4
-     bs_ready        clk       1  bs_ready            218.7      188.9        8.0         21.8
-     res_* outputs   clk      65  res_data[29]        216.1      188.9        8.0         19.2
-     ahb_* inputs    hclk     52  ahb_hwdata[0]        17.5       47.7       -8.0         22.2
-     ahb_* outputs   hclk     33  ahb_hresp           126.5       56.2        8.0         62.3
+     bs_* inputs     clk     404  bs_data[14]         129.8      149.3       -8.0         11.4
+     bs_ready        clk       1  bs_ready            226.3      183.7        8.0         34.7
+     res_* outputs   clk      65  res_data[52]        220.2      183.7        8.0         28.5
+     ahb_* inputs    hclk     52  ahb_haddr[6]         16.6       44.9       -8.0         20.4
+     ahb_* outputs   hclk     33  ahb_hresp           116.1       51.4        8.0         56.7
 
-   FAIL obstruction on M9, which only the supply pins may use
-   read_views: failed, 1 findings
-
-The one failure is the r10 LEF's obstruction on M9 (see "Routing over the
-block"). The views now in ``views/`` were written by the current flow from a
-later layout, rebuilt after r10 and not signed off. Read the same way, they
-pass, with the west inputs at 12.7 ps of SS setup margin and every hold
-margin at 21.1 ps or more. Both the views and these figures must be written
-again from the final layout.
+   read_views: every pin and arc found, budgets met
 
 The west inputs are tight only if the SoC balances to the latest insertion.
 The block's sign-off times them from the mean arrival at the port registers
@@ -181,9 +173,11 @@ when the block's origin is on a multiple of 0.192 µm.
      - 57: ``scan_in[0:27]``, ``scan_out[0:27]``, ``scan_en``
      - where the placement wants them
 
-In r10 the east pins lie between 199 and 221.7 µm, except ``ahb_hrdata``
-(from 103.2 µm) and the unread ``ahb_hburst``, ``ahb_hprot`` and
-``ahb_htrans[0]`` at the south-east corner.
+In the release layout the east pins face the strip that holds the result
+flops and the AHB slave: ``res_data`` spreads over 90.5 to 218.3 µm, and the
+AHB pins, ``hclk`` and ``hresetn`` lie between 105.3 and 127.4 µm, except the
+unread ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` at the south-east
+corner.
 
 Supplies and the SoC grid
 -------------------------
@@ -200,8 +194,8 @@ sign-off assumed: 16 µm bumps on a 43.2 µm pitch on each rail, VDD over every
 second VDD strap (x = 7.36, 50.56, 93.76 and 136.96 µm, bumps centred at
 y = 21.6 + 43.2·j µm) and VSS over every second VSS strap (x = 25.76, 68.96,
 112.16 and 155.36 µm, y = 43.2 + 43.2·j µm), each joined to its strap at five
-points along 16 µm. With that feed r10 measured 1.62% on the worse rail at
-66.5 mW, within the 2% budget per rail (14 mV at 0.7 V). A sparser feed or
+points along 16 µm. With that feed the release run measured 1.49% on the
+worse rail at 67.3 mW, within the 2% budget per rail (14 mV at 0.7 V). A sparser feed or
 SoC straps that join the block's only at its edges will raise the drop, and
 the SoC's own drop comes on top.
 
@@ -214,8 +208,8 @@ straps, so the SoC may route north to south on M9 in the gaps between them:
 16.8 µm between one pair and the next, 1.6 µm inside a pair, 3.36 µm at the
 west edge and 12.68 µm at the east edge. The block has nothing above M9.
 
-The r10 LEF, written before this was fixed, also blocked all of M9, over its
-own supply pins. ``make views-report`` fails on it for that reason.
+``make views-report`` fails on a LEF that blocks M9, which an earlier
+version of the views did over the block's own supply pins.
 
 Two copies
 ----------
