@@ -104,3 +104,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; 0 beyond stock rules on 83 of 414 windows
      - 90,406 cells, 61.0% utilization, SLVT 5.6%
+   * - r12 whole sign-off from an empty build, recorded
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +39.6 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - none real
+     - 0 router; 0 beyond stock rules on 83 of 414 windows
+     - 90,406 cells, 61.0% utilization, SLVT 5.6%
