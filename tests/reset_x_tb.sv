@@ -19,7 +19,7 @@ module reset_x_tb;
   logic        ahb_hreadyout;
   logic [31:0] ahb_hrdata;
   logic        ahb_hresp;
-  logic [23:0] scan_out;
+  logic [27:0] scan_out;
   logic        released = 1'b0;
   int          clk_checks = 0;
   int          hclk_checks = 0;
