@@ -112,3 +112,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; 0 beyond stock rules on 83 of 414 windows
      - 90,406 cells, 61.0% utilization, SLVT 5.6%
+   * - r13 release sign-off
+     - GDS, whole sign-off with the release bars, SIGNOFF PASS, nothing open
+     - +39.6 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - none real
+     - 0 router; 0 beyond stock rules on 83 of 414 windows
+     - 90,406 cells, 61.0% utilization, SLVT 5.6%
