@@ -25,7 +25,7 @@ stage = python3 scripts/stage.py $(1) --build $(OUT) --env PLATFORM_DIR THREADS
 LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
-	check-floorplan-only cts route eco gds views views-report stage-table signoff own-checks check-scan-shift \
+	check-floorplan-only cts route eco gds views update-views views-report stage-table signoff own-checks check-scan-shift \
 	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers
 
 all: placed
@@ -102,7 +102,7 @@ gds: eco
 	  "$(PYTHON_EXE) flow/merge_gds.py $(OUT)/6_final.def $(OUT)/6_final.gds --lef $(PLATFORM_LEF) \
 	  --cells $(PLATFORM_GDS) --black-boxes fakeram7_64x256 fakeram_256x128"
 
-# hand-off views, one session a view and a corner; the LEF and the Liberty are also committed under views/
+# hand-off views, one session a view and a corner, under the build folder only
 VIEWS = $(OUT)/views
 VIEWS_INPUTS = $(OUT)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 VIEWS_RUN = VIEWS_DIR=$(VIEWS) SCRATCH_DIR=$(OUT)/views_scratch STAGE_INPUT=6_final.odb BUILD_DIR=$(OUT)
@@ -118,6 +118,10 @@ views: gds
 	$(call stage,view-ff) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud_ff.lib -- \
 	  "VIEW=liberty CORNERS=fast SDC=$(FUNC_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
 	cp $(OUT)/6_final.gds $(VIEWS)/pmud.gds
+
+# The committed LEF and Liberty under views/ are the hand-off copies that the sign-off holds equal to
+# the built ones. Only this target writes them, after a layout change, for a commit of their own.
+update-views: views
 	cp $(VIEWS)/pmud.lef $(VIEWS)/pmud_ss.lib $(VIEWS)/pmud_ff.lib views/
 
 # pin map, supplies, obstructions, port arcs against their budgets and clock latency of the views
