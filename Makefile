@@ -25,7 +25,7 @@ stage = python3 scripts/stage.py $(1) --build $(OUT) --env PLATFORM_DIR THREADS
 LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
-	check-floorplan-only cts route eco gds views views-report stage-table signoff own-checks check-scan-shift \
+	check-floorplan-only cts route eco gds views views-report stage-table stage-table-cases signoff own-checks check-scan-shift \
 	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers
 
 all: placed
@@ -90,6 +90,14 @@ stage-table: eco
 	  "STAGE_INPUT=6_final.odb BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/stage_paths.tcl"
 	python3 scripts/stage_table.py $(OUT)/reports/stage_paths.tsv --map $(STAGE_MAP) --run "$(STAGE_RUN)" \
 	  --out doc/stage_table.rst
+
+# the table script must refuse each damaged path list under tests/cases/stage_table
+stage-table-cases:
+	@for case in tests/cases/stage_table/*.tsv; do \
+	  if python3 scripts/stage_table.py $$case --map $(STAGE_MAP) --run test --out /dev/null; then \
+	    echo "stage-table-cases: $$case was accepted"; exit 1; \
+	  fi; \
+	done; echo "stage-table-cases: every damaged list refused"
 
 # GDS: the routed DEF with the cells' layouts; the SRAMs have none and stay black boxes
 PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

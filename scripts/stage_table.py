@@ -5,23 +5,28 @@ import argparse
 import csv
 import re
 import sys
+import textwrap
 
 COLUMNS = ["endpoint", "end_clock", "group", "kind", "startpoint", "start_clock", "slack", "arrival", "launch",
            "start_arrival"]
 CELL_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]*_(?=/|$)")
 CLOCKS = [("clk", "Compute clock"), ("hclk", "Fabric clock")]
 
-# Budgets (ps) from the PMUD specification, Timing budget, and the clock table for the bounds.
+# Register stage budget (ps) after placement, from the PMUD specification, Timing budget. It
+# counts the data path after clock-to-Q without derate, and routing may add the growth on top.
 PLACED_STAGE = 580.0
-WEST_EDGE = 813.8 - 530.0
-RESULTS = 813.8 - 370.0
-AHB = 2500.0 - 1100.0
+ROUTING_GROWTH = 40.0
 PERIODS = {"clk": 813.8, "hclk": 2500.0}
 
+# Every data path cell and wire carries this late derate (constraints/pmud_clocks.tcl). The
+# macros' own 1.10 sits on their clock-to-output arc, which the data path leaves out.
+LATE_DERATE = 1.05
+
 # name, work, budget, bounded: a bounded stage takes the paths that set_max_delay times
-# (crossings and reset inputs), every other stage the paths timed on a clock edge.
+# (crossings and reset inputs), every other stage the paths timed on a clock edge. Ports and
+# crossings have their budget in the constraints, so their slack is the margin against it.
 STAGES = [
-    ("input ports", "``bs_*`` ports into the capture registers (edge W)", "west", False),
+    ("input ports", "``bs_*`` ports into the capture registers (edge W)", "constraint", False),
     ("W", "capture: the taken-beat flag", "stage", False),
     ("framer", "framing state, sideband and parameters latched at a start (W+1)", "stage", False),
     ("W+1", "despreader: I+Q and I−Q", "stage", False),
@@ -47,23 +52,23 @@ STAGES = [
     ("t+16", "threshold multiply: product", "stage", False),
     ("t+17", "compare", "stage", False),
     ("t+18", "format and result register", "stage", False),
-    ("result ports", "result registers to ``res_*``", "results", False),
+    ("result ports", "result registers to ``res_*``", "constraint", False),
     ("error queue", "error words waiting for a free result cycle", "stage", False),
     ("table walk", "walk jobs, table reads and the entry registers", "stage", False),
     ("UE table", "UE-table macro inputs and the read bank select", "stage", False),
     ("context", "sets, shift owners, per-UE records and error words", "stage", False),
     ("control", "parameters in force, commit, banks and status", "stage", False),
     ("sequence", "sequence generator", "stage", False),
-    ("AHB address phase", "address-phase decode into the data-phase registers", "ahb", False),
-    ("fabric registers", "parameter, table-word and commit registers", "ahb", False),
-    ("AHB outputs", "data-phase registers to ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp``", "ahb", False),
+    ("AHB address phase", "address-phase decode into the data-phase registers", "constraint", False),
+    ("fabric registers", "parameter, table-word and commit registers", "stage", False),
+    ("AHB outputs", "data-phase registers to ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp``", "constraint", False),
     ("channel", "command and status handshake, this clock's half", "stage", False),
-    ("command payload", "held command into ``cmd_data`` (crossing)", "bound", True),
-    ("status payload", "held status into ``hstatus`` (crossing)", "bound", True),
-    ("synchronizers", "first flop of each handshake synchronizer (crossing)", "bound", True),
-    ("reset inputs", "``rst_n`` and ``hresetn`` into the reset synchronizers", "bound", True),
+    ("command payload", "held command into ``cmd_data`` (crossing)", "constraint", True),
+    ("status payload", "held status into ``hstatus`` (crossing)", "constraint", True),
+    ("synchronizers", "first flop of each handshake synchronizer (crossing)", "constraint", True),
+    ("reset inputs", "``rst_n`` and ``hresetn`` into the reset synchronizers", "constraint", True),
     ("reset", "reset release flops and ``bs_ready``'s run flop", "stage", False),
-    ("bs_ready port", "run flop to ``bs_ready``", "west", False),
+    ("bs_ready port", "run flop to ``bs_ready``", "constraint", False),
     ("clock gates", "enables of the despreader, lane and decision clock gates", "stage", False),
     ("scan", "scan inputs (SI) of the chains, timed though function mode holds ``scan_en`` low", "stage", False),
 ]
@@ -122,8 +127,10 @@ def read_paths(path):
             if key in seen:
                 raise StageError(f"{path}:{number}: {record['endpoint']} appears twice")
             seen.add(key)
+            if not record["launch"] <= record["start_arrival"] <= record["arrival"]:
+                raise StageError(f"{path}:{number}: launch, start and arrival out of order")
             record["name"] = short_name(record["endpoint"])
-            record["delay"] = record["arrival"] - record["launch"]
+            record["data"] = (record["arrival"] - record["start_arrival"]) / LATE_DERATE
             paths.append(record)
     if not paths:
         raise StageError(f"{path}: no endpoint paths")
@@ -163,13 +170,9 @@ def assign(paths, patterns):
 
 
 def budget_of(kind, clock):
-    return {
-        "stage": PLACED_STAGE if clock == "clk" else None,
-        "west": WEST_EDGE,
-        "results": RESULTS,
-        "ahb": AHB,
-        "bound": PERIODS[clock],
-    }[kind]
+    if kind == "constraint":
+        return "constraint"
+    return PLACED_STAGE if clock == "clk" else None
 
 
 def summarize(paths):
@@ -179,14 +182,13 @@ def summarize(paths):
             members = [record for record in paths if record["stage"] == name and record["end_clock"] == clock]
             if not members:
                 continue
-            longest = max(members, key=lambda record: record["delay"])
+            longest = max(members, key=lambda record: record["data"])
             rows.append({
                 "clock": clock,
                 "stage": name,
                 "work": work,
                 "count": len(members),
-                "delay": longest["delay"],
-                "clock_to_q": longest["start_arrival"] - longest["launch"],
+                "data": longest["data"],
                 "slack": min(record["slack"] for record in members),
                 "start": short_name(longest["startpoint"]),
                 "end": longest["name"],
@@ -195,14 +197,20 @@ def summarize(paths):
     return rows
 
 
+def has_budget(row):
+    return isinstance(row["budget"], float)
+
+
 def over(row):
-    return row["budget"] is not None and row["delay"] > row["budget"]
+    return has_budget(row) and row["data"] > row["budget"]
 
 
 def verdict(row):
+    if row["budget"] == "constraint":
+        return "see slack"
     if row["budget"] is None:
         return "no budget"
-    return f"{'over' if over(row) else 'under'} by {abs(row['delay'] - row['budget']):.1f}"
+    return f"{'over' if over(row) else 'under'} by {abs(row['data'] - row['budget']):.1f}"
 
 
 def table(rows):
@@ -213,7 +221,7 @@ def table(rows):
         "   * - Stage",
         "     - Work",
         "     - Endpoints",
-        "     - Longest delay (ps)",
+        "     - Longest data path (ps)",
         "     - Budget (ps)",
         "     - Against budget",
         "     - Worst slack (ps)",
@@ -221,12 +229,12 @@ def table(rows):
         "     - Endpoint of the longest path",
     ]
     for row in rows:
-        budget = "none" if row["budget"] is None else f"{row['budget']:.1f}"
+        budget = f"{row['budget']:.1f}" if has_budget(row) else ("constraints" if row["budget"] else "none")
         lines += [
             f"   * - {row['stage']}",
             f"     - {row['work']}",
             f"     - {row['count']:,}",
-            f"     - {row['delay']:.1f}",
+            f"     - {row['data']:.1f}",
             f"     - {budget}",
             f"     - {verdict(row)}",
             f"     - {row['slack']:.1f}",
@@ -240,6 +248,40 @@ def document(paths, rows, run):
     endpoints = len({record["endpoint"] for record in paths})
     worst = min(paths, key=lambda record: record["slack"])
     late = [row for row in rows if over(row)]
+    budgeted = [row for row in rows if has_budget(row)]
+    closest = max(budgeted, key=lambda row: row["data"] - row["budget"])
+    paragraphs = [
+        "Each row below is one pipeline stage of the schedule (PMUD specification, Schedule and latency), or one"
+        " unit that the schedule leaves out. It gives the longest data path that ends in the stage and the worst"
+        " slack among its endpoints. The data path is measured on the basis of the specification's stage budget:"
+        " from the output of the launching register, so after clock-to-Q, to the endpoint, and without the 5%"
+        f" late derate. Each register stage on ``clk`` is compared with the {PLACED_STAGE:.0f} ps that a stage may"
+        " take after placement (PMUD specification, Timing budget). That budget keeps"
+        f" {ROUTING_GROWTH:.0f} ps for the growth from placement to routing, so a routed stage between"
+        f" {PLACED_STAGE:.0f} and {PLACED_STAGE + ROUTING_GROWTH:.0f} ps is over the placed budget but still"
+        " inside the period. The slack column is the exact check, with the real clock-to-Q, setup, skew and"
+        " derate of each path.",
+
+        f"The figures come from the routed database of {run} with the wires that the ECO stage extracted, timed"
+        " in function mode at the slow corner (SS, setup). One search of the layout tool gave the worst path of"
+        f" every endpoint in every path group: {len(paths):,} paths to {endpoints:,} endpoints. The worst slack"
+        f" is {worst['slack']:.1f} ps, at ``{worst['name']}``. The register stage"
+        f" {'furthest over' if over(closest) else 'closest to'} its budget is {closest['stage']} on ``{closest['clock']}``, {closest['data']:.1f} ps against"
+        f" {closest['budget']:.0f} ps, with {closest['slack']:.1f} ps of slack.",
+
+        "The ports and the crossings have their budget in the constraints: 530 ps of outside delay on the west"
+        " edge, 370 ps on the results, 1.1 ns each way on AHB, and one period of the receiving clock on a"
+        " crossing or a reset input. Their slack is the margin against that budget, so the table makes no second"
+        " comparison for them. For an input port the data path starts at the port, after the outside delay and"
+        " the driving cell. The specification sets no budget for the register stages of ``hclk``. The data path"
+        f" is the timed one divided by the derate ({LATE_DERATE}), which every cell and wire on it carries.",
+
+        "Each endpoint is put in its stage by the name patterns of ``scripts/stage_map.tsv``. The target stops"
+        " when a path is claimed by no stage or by two, or when a pattern claims nothing. An endpoint that a"
+        " crossing reaches is listed twice: in the crossing's row, and in the row of its own clock for the"
+        " enable that qualifies it. Names are shown without the register cell suffix (``$_DFF_P_`` and the"
+        " like).",
+    ]
     lines = [
         f".. Generated by ``make stage-table`` from the routed database of {run}; edit scripts/stage_map.tsv"
         " or the scripts, not this file.",
@@ -247,36 +289,9 @@ def document(paths, rows, run):
         "Worst path per pipeline stage",
         "=============================",
         "",
-        "Each row below is one pipeline stage of the schedule (PMUD specification, Schedule and",
-        "latency), or one unit that the schedule leaves out, with the longest path that ends in it",
-        f"and the worst slack among its endpoints. The figures come from the routed database of {run}",
-        "with the wires that the ECO stage extracted, timed in function mode at the slow corner (SS,",
-        "setup). One search of the layout tool gave the worst path of every endpoint in every path",
-        f"group: {len(paths):,} paths to {endpoints:,} endpoints. The worst slack is {worst['slack']:.1f} ps, at",
-        f"``{worst['name']}``.",
-        "",
-        "We take the delay of a path as its data arrival less the time at which it leaves its",
-        "startpoint. A register launches at the clock arrival on its clock pin, so clock-to-Q is part",
-        "of the delay. An input port launches at its own arrival, so the external input delay is not.",
-        "Crossings and reset inputs launch at the ideal clock edge, because",
-        "``set_max_delay -ignore_clock_latency`` times them without clock latency. Every delay",
-        "includes the 5% late derate.",
-        "",
-        "Register stages on ``clk`` are compared with the 580 ps that a stage may take after placement",
-        "(PMUD specification, Timing budget). That budget leaves out clock-to-Q (about 73 ps) and the",
-        "derate, so a routed stage can be over it and still meet the clock, and the slack column tells",
-        "which. From the same section, the west-edge ports are compared with 283.8 ps, which must also",
-        "cover the capture flop's setup, the result ports with 443.8 ps and the AHB ports with 1.4 ns.",
-        "Crossings and reset inputs are compared with their bound, one period of the receiving clock.",
-        "The specification sets no budget for the register stages of ``hclk``.",
-        "",
-        "Each endpoint is put in its stage by the name patterns of ``scripts/stage_map.tsv``. The",
-        "target stops when a path is claimed by no stage or by two, or when a pattern claims nothing.",
-        "An endpoint that a crossing reaches is listed twice: in the crossing's row, and in the row of",
-        "its own clock for the enable that qualifies it. Names are shown without the register cell",
-        "suffix (``$_DFF_P_`` and the like).",
-        "",
     ]
+    for paragraph in paragraphs:
+        lines += textwrap.wrap(paragraph, 96, break_on_hyphens=False) + [""]
     for clock, title in CLOCKS:
         heading = f"{title} (``{clock}``)"
         lines += [heading, "-" * len(heading), ""]
@@ -284,13 +299,17 @@ def document(paths, rows, run):
         lines.append("")
     lines += ["Over budget", "-----------", ""]
     if late:
-        lines += [f"{len(late)} stages are over their budget. Each longest path is given with its clock-to-Q,",
-                  "which the budget leaves out.", ""]
+        beyond = [row for row in late if row["data"] > row["budget"] + ROUTING_GROWTH]
+        summary = (f"{len(late)} register stages are over the {PLACED_STAGE:.0f} ps placed budget. "
+                   + ("All are within the routing growth that the budget keeps."
+                      if not beyond else f"{len(beyond)} are beyond the routing growth as well."))
+        lines += textwrap.wrap(summary, 96) + [""]
         for row in late:
-            lines.append(f"* {row['stage']} on ``{row['clock']}``: {row['delay']:.1f} ps, {row['clock_to_q']:.1f} ps of it "
-                         f"clock-to-Q, from ``{row['start']}`` to ``{row['end']}``, worst slack {row['slack']:.1f} ps.")
+            lines.append(f"* {row['stage']} on ``{row['clock']}``: {row['data']:.1f} ps, over by "
+                         f"{row['data'] - row['budget']:.1f} ps, from ``{row['start']}`` to ``{row['end']}``, "
+                         f"worst slack {row['slack']:.1f} ps.")
     else:
-        lines.append("No stage is over its budget.")
+        lines.append("No register stage is over its budget.")
     lines += [
         "",
         "Hold, the fast corner and shift mode are not covered.",
@@ -314,7 +333,7 @@ def main():
     with open(args.out, "w") as handle:
         handle.write(document(paths, rows, args.run))
     for row in rows:
-        print(f"{row['clock']:5} {row['stage']:18} {row['count']:6} {row['delay']:8.1f} {verdict(row):15} "
+        print(f"{row['clock']:5} {row['stage']:18} {row['count']:6} {row['data']:8.1f} {verdict(row):15} "
               f"{row['slack']:8.1f}  {row['start']} -> {row['end']}")
 
 
