@@ -25,7 +25,7 @@ stage = python3 scripts/stage.py $(1) --build $(OUT) --env PLATFORM_DIR THREADS
 LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
-	check-floorplan-only cts route eco gds views views-report stage-table stage-table-cases signoff own-checks check-scan-shift \
+	check-floorplan-only cts route eco gds views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
 	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers
 
 all: placed
@@ -98,6 +98,15 @@ stage-table-cases:
 	    echo "stage-table-cases: $$case was accepted"; exit 1; \
 	  fi; \
 	done; echo "stage-table-cases: every damaged list refused"
+
+# Worst setup (SS) and hold (FF) slack of the routed layout in function mode, with the paths that
+# start or end at an SRAM macro apart, whose typical-only views make them estimates. One session a corner.
+macro-free-slack: $(OUT)/6_final.odb $(OUT)/6_final.spef
+	for corner in slow fast; do \
+	  CORNERS=$$corner STAGE_INPUT=6_final.odb BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/macro_free_slack.tcl \
+	    > $(OUT)/logs/macro_free_slack_$$corner.log 2>&1 || { tail -5 $(OUT)/logs/macro_free_slack_$$corner.log; exit 1; }; \
+	done
+	@tail -qn1 $(OUT)/reports/macro_free_slack_slow.txt $(OUT)/reports/macro_free_slack_fast.txt
 
 # GDS: the routed DEF with the cells' layouts; the SRAMs have none and stay black boxes
 PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
