@@ -609,6 +609,14 @@ about 40 ps for the growth from placement to routing. Each stage is therefore
 held to 580 ps after placement and 500 ps after synthesis. Long paths are
 fixed in the RTL, not in the flow.
 
+These budgets count the data path from the launching flop's output to the
+capturing pin, so they leave out clock-to-Q, and they are taken without the
+derate. The stage table (``doc/stage_table.rst``, ``make stage-table``)
+measures every routed stage the same way. On the release layout (run r13)
+four stages on ``clk`` are over 580 ps, by 3.0 to 19.6 ps, which is within
+the 40 ps kept for routing. The longest is t+10 at 599.6 ps, and the least
+slack of a register stage is 38.3 ps at t+2.
+
 On the west edge 813.8 − 530 = 283.8 ps remain for the input buffer, the wire
 and the capture flop's setup (259 ps after uncertainty), so the 400 capture
 flops and ``bs_ready`` sit within about 10 µm of the edge. Results have

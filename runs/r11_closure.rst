@@ -68,14 +68,16 @@ that. The bench results are unchanged.
      - +30.8
 
 Sign-off setup slack went from +20.8 ps (r10) to +39.6 ps. The stage table
-(``make stage-table``) shows where the rest of the budget goes. With
-clock-to-Q and the 5% derate included, the longest routed stages are the
-3-point DFTs (t+2, 705.6 ps, 38.3 ps of slack), the squarer's partial
-products (t+5, 705.5 ps, 45.3 ps), the accumulate (t+9, 697.8 ps, 43.7 ps)
-and the records' pair compare (t+10, 692.7 ps, 44.2 ps). No stage misses, and
-every one holds at least 38 ps. Without clock-to-Q (about 73 ps) these four
-are 620 to 630 ps of cells and wires against the 580 ps placed budget, so the
-lane and the first decision stage carry the least margin for a later change.
+(``make stage-table``, written from the release database of run r13, which
+holds this layout) shows where the rest of the budget goes. It measures each
+stage as the specification's budget does, the data path after clock-to-Q and
+without the 5% derate. Four stages are over the 580 ps placed budget, all by
+less than the 40 ps that the budget keeps for routing: the records' pair
+compare (t+10, 599.6 ps, 44.2 ps of slack), the 3-point DFTs (t+2, 598.8 ps,
+38.3 ps), the squarer sum (t+6, 592.3 ps, 57.6 ps) and the 4-point DFTs (t+3,
+583.0 ps, 66.5 ps). No stage misses, and every register stage holds at least
+38 ps, so the lane and the first decision stage carry the least margin for a
+later change.
 
 Broadcast copies
 ----------------
@@ -119,8 +121,8 @@ gained a row for it, which fails on the r10 layout and passes here:
    r10:  FAIL  host strip: 18 of 469 result flops (65) and AHB slave cells east of the UE tables
    r11:  PASS  host strip: 467 of 467 result flops (65) and AHB slave cells east of the UE tables
 
-From the stage table, the result ports keep 190.7 ps of slack (199.7 ps
-against a budget of 443.8 ps) and the AHB outputs 785.1 ps.
+From the stage table, the result ports keep 190.7 ps of slack against their
+370 ps output delay and the AHB outputs 785.1 ps.
 
 The reset synchronizers followed the pins and now sit beside ``hresetn``,
 so the fabric reset's removal in shift mode missed by 12 to 14 ps on the
