@@ -170,3 +170,25 @@ Second review
        ``bs_ready`` is a flop alone and falls one cycle before the reset takes
        effect.
      - ``creset``; the crossing check (reset scheme) after layout.
+   * - S6
+     - The stage table compared each routed stage's whole path, with the
+       launching flop's clock-to-Q (about 73 ps) and the 5% late derate, with
+       the 580 ps placed budget, which leaves both out. 26 stages read as over
+       by up to 125.6 ps on a layout with +30.8 ps of worst slack.
+     - medium
+     - The table gives the data path after clock-to-Q without derate against
+       580 ps and says so in its opening paragraph. Ports and crossings are
+       judged by their slack, since their budget is in the constraints. The
+       specification and the r11 record quote the same basis.
+     - ``make stage-table`` on the release database of run r13: four stages
+       over 580 ps, by 3.0 to 19.6 ps. ``make stage-table-cases`` (damaged
+       path lists refused).
+   * - S7
+     - The README gave the clk setup and hold slack with no mark, though the
+       paths into and out of the six SRAM macros are timed on typical views
+       with a doubled derate.
+     - low
+     - The figures are marked as estimates for the macro paths, and the worst
+       slack of the paths that touch no macro stands beside them.
+     - ``make macro-free-slack`` on the release build of run r13: +32.0 ps
+       setup at SS and +11.3 ps hold at FF without the macro paths.

@@ -54,6 +54,47 @@ widened after the run, and ``make check-reset-x`` passed again on this
 layout. The widened declaration only connects the four missing bits, which
 the check never reads.
 
+The stage table compared each stage's whole path, with clock-to-Q and the
+5% derate, against the specification's 580 ps, which counts neither, so 26
+stages read as over budget on a layout with +30.8 ps of worst slack. It now
+gives the data path after clock-to-Q without derate, the basis of the
+budget, and leaves the ports and crossings to their slack. It was written
+again from a copy of this run's ``6_final.odb`` and ``6_final.spef`` in a
+build folder of its own, running ``flow/stage_paths.tcl`` in the layout tool
+with the variables that ``make stage-table`` passes, then
+``scripts/stage_table.py``. The path list came out identical to this run's.
+Four stages remain over 580 ps, all within the 40 ps kept for routing:
+
+.. code-block:: text
+
+   clk   t+2      294    598.8 over by 18.8        38.3
+   clk   t+3      334    583.0 over by 3.0         66.5
+   clk   t+6      302    592.3 over by 12.3        57.6
+   clk   t+10    1122    599.6 over by 19.6        44.2
+
+A derate-free session gave 598.754 ps for the t+2 path, the same as its timed
+628.692 ps divided by 1.05. ``make stage-table-cases`` feeds the script a
+line of 8 fields, a slack that is no number and a path that arrives before it
+starts, and each is refused (``8 fields, 10 expected``, ``could not convert
+string to float``, ``launch, start and arrival out of order``). With the
+whole release path list added to the cases the target fails, as it should.
+
+The sign-off's clk slack includes the paths into and out of the SRAM macros,
+which rest on typical views. ``make macro-free-slack`` on the same copy gives
+the worst slack with those paths in path groups of their own:
+
+.. code-block:: text
+
+   slow setup: +32.0 ps on paths that touch no macro, +134.6 ps on macro paths
+   fast hold: +11.3 ps on paths that touch no macro, +15.6 ps on macro paths
+
+Both worst paths touch no macro: setup ends at ``u_capture.cap_data[25]`` and
+hold at ``u_capture.cap_data[321]``, from their ports. The setup figure is
+1.2 ps above the stage table's, because the port budgets refer to the
+register nearest the mean clock arrival of the corners in the session, and
+this session has one. The query failed, as it should, on a build with no
+SPEF and on a corner other than slow or fast.
+
 Not covered
 -----------
 
