@@ -102,6 +102,7 @@ stage-table-cases:
 # Worst setup (SS) and hold (FF) slack of the routed layout in function mode, with the paths that
 # start or end at an SRAM macro apart, whose typical-only views make them estimates. One session a corner.
 macro-free-slack: $(OUT)/6_final.odb $(OUT)/6_final.spef
+	mkdir -p $(OUT)/logs
 	for corner in slow fast; do \
 	  CORNERS=$$corner STAGE_INPUT=6_final.odb BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/macro_free_slack.tcl \
 	    > $(OUT)/logs/macro_free_slack_$$corner.log 2>&1 || { tail -5 $(OUT)/logs/macro_free_slack_$$corner.log; exit 1; }; \
