@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Compares the harness's margins at the block's pins with the block's flat timing of the same ports, by port group."""
+
+import argparse
+import csv
+import sys
+
+CORNERS = (("slow", "SS"), ("fast", "FF"))
+
+
+def group_of(name, direction):
+    base = name.split("[")[0]
+    if base.startswith("scan_"):
+        return "scan_*"
+    if base in ("rst_n", "hresetn"):
+        return "resets"
+    if base == "bs_ready":
+        return "bs_ready"
+    for prefix in ("bs_", "res_", "ahb_"):
+        if base.startswith(prefix):
+            return f"{prefix}* {'inputs' if direction == 'input' else 'outputs'}"
+    return f"other {direction}s"
+
+
+def read_table(path):
+    try:
+        with open(path) as handle:
+            return {row["pin"]: row for row in csv.DictReader(handle, delimiter="\t")}
+    except OSError as error:
+        sys.exit(f"harness_compare: {path}: {error.strerror}")
+
+
+def worst(rows, names, column):
+    found = [(float(rows[name][column]), name) for name in names if rows[name][column] != "none"]
+    return min(found) if found else None
+
+
+def cell(value):
+    return "none" if value is None else f"{value[0]:.1f} ({value[1]})"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="harness build folder")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    pins = read_table(f"{args.folder}/pins.tsv")
+    groups = {}
+    for name, row in pins.items():
+        groups.setdefault(group_of(name, row["direction"]), []).append(name)
+
+    problems = []
+    lines = ["group           pins corner  setup flat (worst pin)        setup harness (worst pin)     "
+             "hold flat (worst pin)         hold harness (worst pin)"]
+    for corner, label in CORNERS:
+        flat = read_table(f"{args.folder}/flat_{corner}.tsv")
+        harness = read_table(f"{args.folder}/harness_{corner}.tsv")
+        for name in pins:
+            for table, source in ((flat, "flat"), (harness, "harness")):
+                if name not in table:
+                    problems.append(f"{label}: {name} missing from the {source} timing")
+        if problems:
+            break
+
+        for group in sorted(groups):
+            names = groups[group]
+            figures = [worst(table, names, column)
+                       for column in ("setup", "hold") for table in (flat, harness)]
+            lines.append(f"{group:15} {len(names):4} {label:6}  " + "  ".join(f"{cell(value):28}" for value in figures))
+
+        # every check of the flat timing must reach the views, and every margin must hold
+        for name in pins:
+            for column in ("setup", "hold"):
+                flat_value, harness_value = flat[name][column], harness[name][column]
+                if flat_value != "none" and harness_value == "none":
+                    problems.append(f"{label}: {column} of {name} is timed flat but not in the harness")
+                if harness_value != "none" and float(harness_value) < 0:
+                    problems.append(f"{label}: {column} of {name} misses by {-float(harness_value):.1f} ps in the harness")
+
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+        for problem in problems:
+            handle.write(f"FAIL {problem}\n")
+    print("\n".join(lines))
+    if problems:
+        print("\n".join(f"harness_compare: {problem}" for problem in problems[:20]))
+        sys.exit(f"harness_compare: {len(problems)} problems")
+    print("harness_compare: every pin timed in both, every harness margin met")
+
+
+if __name__ == "__main__":
+    main()
