@@ -170,3 +170,12 @@ Second review
        ``bs_ready`` is a flop alone and falls one cycle before the reset takes
        effect.
      - ``creset``; the crossing check (reset scheme) after layout.
+   * - S6
+     - The LEF and both Liberty views had been read only by the project's
+       own report, so a pin, arc or budget that a layout or timing tool
+       reads differently at the SoC would have gone unseen.
+     - medium
+     - A top-level harness places the block from its LEF with a flop on
+       each signal pin, routes it, and times it with each corner's Liberty
+       against flat timing of the same ports under the same budgets.
+     - ``make harness`` (integration notes, "Top-level harness").

@@ -229,6 +229,172 @@ straps, so the SoC's straps over that copy would need a pattern of their own.
 These figures were computed from the LEF pins and the layout's tracks. No
 top-level route or DRC was run with either orientation.
 
+Top-level harness
+-----------------
+
+``make harness`` reads the committed views as the SoC will. A generator
+(``scripts/harness_netlist.py``) writes a top level from the LEF's pins with
+one ``DFFHQNx1_ASAP7_75t_L`` on each of the 623 signal pins, clocked from the
+harness's ``clk`` or ``hclk`` port by the pin's clock (``ahb_*``,
+``hresetn`` and scan chains 26 and 27 on ``hclk``). An input's flop toggles
+and drives the pin, and an output's flop captures it. The die is 211.2 µm by
+245.76 µm, with ``pmud`` at R0 at (19.2, 11.52) µm, both multiples of
+0.192 µm, and the flops are placed around it. The router then takes every
+net to the block's pins on M1 to M7.
+
+Each corner is timed in a session of its own with the block's Liberty of
+that corner, the kit's flops of the same corner and the extracted harness
+wires, under ``constraints/pmud_harness.sdc``. That file takes the clocks,
+uncertainty and derates from ``constraints/pmud_clocks.tcl`` and keeps the
+block's model free of derates, since its arcs already hold them. The clocks
+are ideal, and each flop gets a latency. With ideal clocks the timing model
+puts the block's clock pin ahead of the edge by its own insertion (the
+earliest insertion on early paths, the latest on late ones). Each flop is
+therefore moved by the same amount, and then placed where the block's
+reference register of its clock stands in the flat timing of the same
+corner, plus the port's budget (530 ps on ``bs_*``, 370 ps on ``res_*``,
+1,100 ps on ``ahb_*``, 0 ps for hold). The resets keep their one-period
+bound without hold, and the scan pins are held or ignored as in function
+mode.
+
+The flat figures come from the same make target, from the routed database
+and its SPEF under ``constraints/pmud_func.sdc``, one corner per session.
+The wires are read before the constraints, so that the reference registers
+are chosen on them as in sign-off. The sign-off's own tables give slack per
+endpoint, not per port, so they were not used.
+
+The flat budget ends at the port, so the harness margin is also taken at
+the block's pin. An input's margin leaves out its flop's clock-to-output and
+wire (about 76 ps at SS), and an output's leaves out its flop's setup or
+hold time. Both figures are in ps, worst pin of the group in brackets, from
+``make harness`` with ``BLOCK`` set to the release build of run r13 and the committed
+views at commit 148eacf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Corner
+     - Setup, flat
+     - Setup, harness
+     - Hold, flat
+     - Hold, harness
+   * - ``bs_*`` inputs
+     - 404
+     - SS
+     - 39.8 (``bs_data[25]``)
+     - 15.3 (``bs_data[23]``)
+     - 43.1 (``bs_data[14]``)
+     - 62.4 (``bs_data[14]``)
+   * - ``bs_ready``
+     - 1
+     - SS
+     - 81.6
+     - 109.1
+     - 93.2
+     - 76.0
+   * - ``res_*`` outputs
+     - 65
+     - SS
+     - 188.0 (``res_data[32]``)
+     - 216.1 (``res_data[32]``)
+     - 86.1 (``res_data[52]``)
+     - 70.7 (``res_data[52]``)
+   * - ``ahb_*`` inputs
+     - 60
+     - SS
+     - 889.5 (``ahb_haddr[11]``)
+     - 866.3 (``ahb_haddr[11]``)
+     - 53.6 (``ahb_hwdata[30]``)
+     - 79.6 (``ahb_hwdata[23]``)
+   * - ``ahb_*`` outputs
+     - 34
+     - SS
+     - 785.6 (``ahb_hrdata[6]``)
+     - 838.6 (``ahb_hrdata[6]``)
+     - 116.5 (``ahb_hresp``)
+     - 95.8 (``ahb_hresp``)
+   * - resets
+     - 2
+     - SS
+     - 604.4 (``rst_n``)
+     - 842.6 (``rst_n``)
+     - no check
+     - no check
+   * - ``bs_*`` inputs
+     - 404
+     - FF
+     - 148.4 (``bs_data[133]``)
+     - 137.9 (``bs_data[133]``)
+     - 14.2 (``bs_data[321]``)
+     - 25.2 (``bs_data[353]``)
+   * - ``bs_ready``
+     - 1
+     - FF
+     - 165.6
+     - 182.0
+     - 40.6
+     - 36.6
+   * - ``res_*`` outputs
+     - 65
+     - FF
+     - 309.8 (``res_data[1]``)
+     - 318.0 (``res_data[32]``)
+     - 34.8 (``res_data[52]``)
+     - 29.5 (``res_data[12]``)
+   * - ``ahb_*`` inputs
+     - 60
+     - FF
+     - 1,124.5 (``ahb_haddr[11]``)
+     - 1,113.8 (``ahb_haddr[11]``)
+     - 16.7 (``ahb_hwdata[30]``)
+     - 28.5 (``ahb_haddr[6]``)
+   * - ``ahb_*`` outputs
+     - 34
+     - FF
+     - 1,067.0 (``ahb_hrdata[6]``)
+     - 1,086.9 (``ahb_hrdata[6]``)
+     - 56.2 (``ahb_hresp``)
+     - 45.2 (``ahb_hresp``)
+   * - resets
+     - 2
+     - FF
+     - 707.1 (``rst_n``)
+     - 849.9 (``rst_n``)
+     - no check
+     - no check
+
+The 57 scan pins have no check in either, as in function mode. Every pin
+that the flat timing checks is also checked in the harness, and every
+harness margin is met. The target fails when a pin is missing from either
+side, when a check of the flat timing has none in the harness, or when a
+harness margin is negative.
+
+The groups differ from the flat figures in one direction. Inputs lose
+setup and gain hold, and outputs gain setup and lose hold, by 15 to 28 ps at
+SS (53 ps on AHB setup) and 4 to 20 ps at FF. This is what the block's
+registers would show if they were clocked that much earlier in the harness
+than in the flat timing. Part of it is the flat clock's ``BUFx4_ASAP7_75t_R``
+driver, which the Liberty views leave out by design (8 ps at the SS clock
+pin) and which the flat reference register carries. A clock transition of
+15 or 30 ps at the block's pins moved the SS figures by under 5 ps, so the
+clock slew is not the cause. The rest was not traced further. An SoC that
+times the views with ideal clocks should therefore keep about 30 ps at SS
+and 20 ps at FF in hand on the west inputs' setup, where the harness is the
+more pessimistic, and on the outputs' hold.
+
+The reset figures differ by about the clock insertion (238 ps at SS,
+143 ps at FF), because the model's reset arcs are referenced to the clock pin
+with the insertion inside them, while the block's bound ignores clock
+latency. The harness figure is optimistic by that much, and the SoC should
+bound the reset wires on the netlist, as noted above.
+
+The route finished with no violations and no open net, 9,063 µm of wire on
+M1 to M7 (4 µm of it on M1). The whole target took 24 s: 1 s for the
+layout, 8 s and 7 s for the flat SS and FF sessions, and about 1 s for each
+harness session.
+
 Programming sequence
 --------------------
 
@@ -257,5 +423,5 @@ What sign-off did not cover
 * The timing models leave out path exceptions with ``-through`` or ``-to``,
   so the reset and ``scan_out`` ports get plain arcs where the block's
   constraints have a bound or a false path.
-* No top-level run has read these views, and the models were not compared
-  with flat timing of the netlist and SPEF.
+* The harness below read the views in one placement only, without a power
+  grid, clock tree or SoC wires, and scan shift was not timed through them.
