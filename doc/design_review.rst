@@ -192,3 +192,12 @@ Second review
        slack of the paths that touch no macro stands beside them.
      - ``make macro-free-slack`` on the release build of run r13: +32.0 ps
        setup at SS and +11.3 ps hold at FF without the macro paths.
+   * - S8
+     - The LEF and both Liberty views had been read only by the project's
+       own report, so a pin, arc or budget that a layout or timing tool
+       reads differently at the SoC would have gone unseen.
+     - medium
+     - A top-level harness places the block from its LEF with a flop on
+       each signal pin, routes it, and times it with each corner's Liberty
+       against flat timing of the same ports under the same budgets.
+     - ``make harness`` (integration notes, "Top-level harness").
