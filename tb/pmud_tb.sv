@@ -127,6 +127,7 @@ module pmud_tb;
 
   // case data
   string test_name = "";
+  string cases_folder = "tests/cases";
   real period_ns = 0.8138;
   real hclk_phase_ns = 0.37;
   logic [31:0] meta [0:2];
@@ -336,7 +337,8 @@ module pmud_tb;
       fail("no +test=NAME given");
       return 1'b0;
     end
-    directory = {"tests/cases/", test_name, "/"};
+    void'($value$plusargs("cases=%s", cases_folder));
+    directory = {cases_folder, "/", test_name, "/"};
 
     meta[0] = '1;
     meta[1] = '1;
