@@ -170,3 +170,27 @@ Second review
        ``bs_ready`` is a flop alone and falls one cycle before the reset takes
        effect.
      - ``creset``; the crossing check (reset scheme) after layout.
+   * - E1
+     - A fixed-point noise reference field that spans the largest R (34
+       bits in 15) reads zero at the block's noise levels, because the
+       bench's noise cases give R well below :math:`2^{14}`.
+     - high
+     - The field is a 5-bit exponent over a 10-bit mantissa, exact below
+       :math:`2^{10}` and within 0.2% above (specification, Noise reference
+       field).
+     - ``noise`` in the patched copy: PRBs 71 to 99 sweep the noise from 0.5
+       to 2000 with noise counts 10, 4, 2, 1 and 0 and floors from 1 to
+       :math:`2^{30} - 1`, and every field bit rises and falls. The model's
+       tests check the encoding up to :math:`2^{34} - 1`.
+   * - E2
+     - A UE with every hypothesis masked took its threshold operand from the
+       subset that won on its hypothesis 0's shift (UE B, mode 0,
+       :math:`m_0` = 3, behind UE A, mode 1, :math:`m_0` = 0, which wins on
+       shift 3 in subset 2), where the specification sets :math:`j^*` = 0.
+       The outcome is DTX either way, but the field shows the wrong sum.
+     - medium
+     - Stage 3 takes subset 0's noise sum, or the floor, for a UE with no
+       winner.
+     - ``noise`` in the patched copy, PRB 70, bit-exact. With the 1.0
+       operand put back into the patched RTL, the run fails on this PRB's
+       word for B and on those of the masked UEs of PRBs 21 and 50 to 52.

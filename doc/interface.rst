@@ -123,6 +123,26 @@ last word sent, and it is zero after a compute reset. ``ahb_hburst`` and ``ahb_h
 ignored. In function ``scan_out`` is driven by the chains and carries no
 meaning.
 
+Release 1.1 adds the noise reference field to ``res_data``. Release 1.0
+leaves bits 30:16 zero, and so do error words in both releases. The field is
+the noise that the UE's decision was judged against, as a floating-point
+value (PMUD specification, Noise reference field).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field (release 1.1)
+   * - 30:26
+     - exponent ``e``, 0 to 24
+   * - 25:16
+     - mantissa ``m``
+
+Software reads the reference as :math:`m \cdot 2^e`, which is exact for
+``e`` = 0 and below the block's value by less than 0.2% otherwise. For
+example, bits 30:16 of 0x1FC4 give ``e`` = 7 and ``m`` = 964, a reference of
+123,392 for a noise sum of 123,456.
+
 AHB-Lite slave
 --------------
 

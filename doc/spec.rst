@@ -354,9 +354,77 @@ Result word
    * - 34:31
      - winning shift :math:`s_{h^*}`
    * - 30:16
-     - zero
+     - zero in release 1.0, the noise reference in release 1.1 (see `Noise
+       reference field (release 1.1)`_)
    * - 15:0
      - metric
+
+Noise reference field (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 leaves bits 30:16 of every result word zero. Release 1.1 puts
+there the noise reference :math:`R` that the UE's decision was judged
+against, so that software can form a per-UE SINR from the result stream
+(:math:`E \cdot c / R`, or :math:`E / F` for a UE with no noise shift). R is
+the noise sum :math:`N` of step 2 above, or the floor ``F`` for a UE with no
+noise shift. A UE with every hypothesis masked has :math:`j^*` = 0, so its R
+is subset 0's noise sum, or F.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 30:26
+     - exponent ``e``
+   * - 25:16
+     - mantissa ``m``
+
+While :math:`R < 2^{10}`, ``e`` = 0 and ``m`` = R exactly. Otherwise
+:math:`e = \lfloor \log_2 R \rfloor - 9` and :math:`m = \lfloor R / 2^e
+\rfloor`, so ``m`` lies in 512 to 1023 and :math:`m \cdot 2^e` is below R by
+less than 0.2%. For example, R = 123,456 has :math:`\lfloor \log_2 R
+\rfloor` = 16, so ``e`` = 7 and ``m`` = 964. Bits 30:26 are 00111 and bits
+25:16 are 1111000100, a field of 0x1FC4 that adds 0x1FC40000 to the word,
+and software reads back :math:`964 \cdot 2^7` = 123,392. Error words keep the
+field zero. The latency, the PRB rate and the registers are those of
+release 1.0.
+
+The field holds any 34-bit R, but in this block N stays below
+:math:`2^{26}`. The 12 energies of one vector add up to at most
+:math:`4.8 \cdot 10^6` (Parseval's theorem on 10-bit despread elements) and
+a subset sums eight vectors, so exponents above 16 come only from the floor,
+up to ``e`` = 20 at :math:`F = 2^{30} - 1`.
+
+Release 1.1 also corrects the operand of a UE with every hypothesis masked.
+Release 1.0 took that UE's noise sum in the subset that won on the shift of
+its hypothesis 0, not in subset 0. Take UE A (mode 1, :math:`m_0` = 0), which
+owns shifts 0, 3, 6 and 9, and UE B (mode 0, :math:`m_0` = 3), whose two
+hypotheses are masked and whose noise shifts are 2, 5, 8 and 11. When A wins
+on shift 3 in subset 2, release 1.0 judged B against its noise in subset 2.
+B's energy is 0, so it is DTX either way, but the field would carry the wrong
+sum. In the decision the field is formed from stage 3's operand and carried
+to the word by four registers beside the threshold product
+(``s4_reference`` to ``s7_reference``), so the latency stays 18 cycles.
+
+Release 1.1 is built as an ECO on the signed-off 1.0 layout, and the 1.0
+RTL, model and cases stay as they are. The changes to the decision's RTL,
+the model, the case generator and the cases are the patch
+``eco/pmud_eco.patch``. ``make eco-source`` applies it to a copy of the
+tracked sources in ``build/pmud_eco/src`` and writes the copy's
+``design.json``, whose bench runs read the copy's cases
+(``+cases=build/pmud_eco/src/tests/cases``). ``signoff/pmud_eco.toml`` runs
+the sign-off's checks on that copy. The target fails when a hunk of the patch
+does not apply exactly, with no offset or fuzz.
+
+In the copy the ``noise`` case goes on after its 1.0 PRBs with PRB 70, the
+A and B example above, and then PRBs 71 to 99. These sweep the despread
+noise from 0.5 to 2000 (r.m.s. per part, saturating at the top) with noise
+counts 10, 4, 2, 1 and 0, and write a floor before each PRB with a
+floor-only UE, from 1 to :math:`2^{30} - 1`. The last PRB has a UE with
+every hypothesis masked and no noise shift. Over the case's decided words,
+in order, every bit of the field rises and falls, which the case generator
+asserts.
 
 Error words
 ~~~~~~~~~~~
