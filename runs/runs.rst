@@ -120,3 +120,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; 0 beyond stock rules on 83 of 414 windows
      - 90,406 cells, 61.0% utilization, SLVT 5.6%
+   * - r14 release 1.1 copy: function checks
+     - RTL checks on the patched copy
+     -
+     -
+     -
+     -
+     -
+     - coverage and mutation bars met
