@@ -26,7 +26,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
-	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness
+	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source
 
 all: placed
 
@@ -264,6 +264,17 @@ harness:
 	  SDC=constraints/pmud_harness.sdc $(LAYOUT) flow/harness_timing.tcl"
 	python3 scripts/harness_compare.py $(HARNESS) --out $(HARNESS)/comparison.txt
 
+# release 1.1 sources: a patched copy of the tracked design, bench, model and cases
+ECO_BUILD = $(BUILD)_eco
+ECO_PATCH ?= eco/pmud_eco.patch
+ECO_SOURCES = design.json rtl tb model tests
+ECO_FILES := $(shell git ls-files -- $(ECO_SOURCES))
+
+eco-source:
+	@python3 scripts/stage.py eco-source --build $(abspath $(ECO_BUILD)) \
+	  --in $(ECO_PATCH) eco/make_copy.py $(ECO_FILES) --out $(ECO_BUILD)/src/design.json -- \
+	  "python3 eco/make_copy.py --patch $(ECO_PATCH) --out $(ECO_BUILD)/src $(ECO_SOURCES)"
+
 # checks
 equiv: place
 	$(call stage,equiv) --in $(OUT)/3_place.v $(RTL_FILES) tools/equiv.py --out $(OUT)/equiv/passed -- \
@@ -285,4 +296,4 @@ check-floorplan-only:
 ci: placed equiv early check-floorplan
 
 clean:
-	rm -rf $(OUT)
+	rm -rf $(OUT) $(abspath $(ECO_BUILD))
