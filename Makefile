@@ -26,7 +26,8 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
-	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source
+	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
+	eco-synth eco-layout eco-equiv eco-gds eco-views eco-update-views eco-own-checks
 
 all: placed
 
@@ -115,27 +116,36 @@ PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,
 PLATFORM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 
-gds: eco
-	$(call stage,gds) --in $(OUT)/6_final.def flow/merge_gds.py --out $(OUT)/6_final.gds -- \
-	  "$(PYTHON_EXE) flow/merge_gds.py $(OUT)/6_final.def $(OUT)/6_final.gds --lef $(PLATFORM_LEF) \
+# a layout folder's GDS and views: $(1) the folder, $(2) its stage runner
+define gds_of
+	$(call $(2),gds) --in $(1)/6_final.def flow/merge_gds.py --out $(1)/6_final.gds -- \
+	  "$(PYTHON_EXE) flow/merge_gds.py $(1)/6_final.def $(1)/6_final.gds --lef $(PLATFORM_LEF) \
 	  --cells $(PLATFORM_GDS) --black-boxes fakeram7_64x256 fakeram_256x128"
+endef
+
+gds: eco
+	$(call gds_of,$(OUT),stage)
 
 # hand-off views, one session a view and a corner, under the build folder only
+views_inputs = $(1)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+views_run = VIEWS_DIR=$(1)/views SCRATCH_DIR=$(1)/views_scratch STAGE_INPUT=6_final.odb BUILD_DIR=$(1)
+define views_of
+	$(call $(2),views) --in $(call views_inputs,$(1)) --out $(1)/views/pmud.lef $(1)/views/pmud.v $(1)/views/pmud.spef -- \
+	  "VIEW=abstract $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	$(call $(2),view-func) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_func.sdc -- \
+	  "VIEW=constraints SDC=$(FUNC_SDC) $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	$(call $(2),view-shift) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_shift.sdc -- \
+	  "VIEW=constraints SDC=$(SHIFT_SDC) $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	$(call $(2),view-ss) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_ss.lib -- \
+	  "VIEW=liberty CORNERS=slow SDC=$(FUNC_SDC) $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	$(call $(2),view-ff) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_ff.lib -- \
+	  "VIEW=liberty CORNERS=fast SDC=$(FUNC_SDC) $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	cp $(1)/6_final.gds $(1)/views/pmud.gds
+endef
+
 VIEWS = $(OUT)/views
-VIEWS_INPUTS = $(OUT)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
-VIEWS_RUN = VIEWS_DIR=$(VIEWS) SCRATCH_DIR=$(OUT)/views_scratch STAGE_INPUT=6_final.odb BUILD_DIR=$(OUT)
 views: gds
-	$(call stage,views) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud.lef $(VIEWS)/pmud.v $(VIEWS)/pmud.spef -- \
-	  "VIEW=abstract $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
-	$(call stage,view-func) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud_func.sdc -- \
-	  "VIEW=constraints SDC=$(FUNC_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
-	$(call stage,view-shift) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud_shift.sdc -- \
-	  "VIEW=constraints SDC=$(SHIFT_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
-	$(call stage,view-ss) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud_ss.lib -- \
-	  "VIEW=liberty CORNERS=slow SDC=$(FUNC_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
-	$(call stage,view-ff) --in $(VIEWS_INPUTS) --out $(VIEWS)/pmud_ff.lib -- \
-	  "VIEW=liberty CORNERS=fast SDC=$(FUNC_SDC) $(VIEWS_RUN) $(LAYOUT) flow/views.tcl"
-	cp $(OUT)/6_final.gds $(VIEWS)/pmud.gds
+	$(call views_of,$(OUT),stage)
 
 # The committed LEF and Liberty under views/ are the hand-off copies that the sign-off holds equal to
 # the built ones. Only this target writes them, after a layout change, for a commit of their own.
@@ -148,10 +158,12 @@ views-report: views
 	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
 # sign-off: every check on the routed layout, then the project's own checks even if it failed
-signoff: views
+signoff: views eco-views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout. They have no prerequisites, so that they judge
@@ -274,6 +286,61 @@ eco-source:
 	@python3 scripts/stage.py eco-source --build $(abspath $(ECO_BUILD)) \
 	  --in $(ECO_PATCH) eco/make_copy.py $(ECO_FILES) --out $(ECO_BUILD)/src/design.json -- \
 	  "python3 eco/make_copy.py --patch $(ECO_PATCH) --out $(ECO_BUILD)/src $(ECO_SOURCES)"
+
+# Release 1.1: the ECO on the routed 1.0 layout, in a build folder of its own. The patched copy is
+# synthesized whole; the change's registers and their cones are copied from that netlist into the
+# 1.0 database by name, and every 1.0 cell stays where it is.
+ECO_OUT = $(abspath $(ECO_BUILD))
+ECO_SYNTH = $(ECO_OUT)/synth
+ECO_CONFIG ?= signoff/pmud_eco.toml
+eco_stage = python3 scripts/stage.py $(1) --build $(ECO_OUT) --env PLATFORM_DIR THREADS
+eco_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/src/design.json)
+# the registers that the change adds or gives a new next state, by their synthesized names
+ECO_REGISTERS = 'u_decide\.s[4-7]_reference\[[0-9]+\].*' 'u_decide\.res_data\[(1[6-9]|2[0-9]|30)\].*'
+ECO_STRIP = 'u_decide\.res_data.*'
+
+eco-synth: eco-source
+	$(call eco_stage,synth) --in $(eco_rtl) tools/synth.tcl scripts/synth_units.py $(SDC_FILES) \
+	  --out $(ECO_SYNTH)/pmud.v $(ECO_SYNTH)/units.txt $(ECO_SYNTH)/synchronizers.txt -- \
+	  "mkdir -p $(ECO_SYNTH) && SYNTH_DIR=$(ECO_SYNTH) SDC=$(FUNC_SDC) RTL_FILES='$(eco_rtl)' $(SYNTHESIS) \
+	  && python3 scripts/synth_units.py $(ECO_SYNTH)/pmud_hier.v $(ECO_SYNTH)/cells_by_module.txt \
+	  --sync-list $(ECO_SYNTH)/synchronizers.txt > $(ECO_SYNTH)/units.txt"
+
+eco-layout: eco eco-synth
+	$(call eco_stage,eco-patch) --in $(ECO_SYNTH)/pmud.v $(SYNTH)/pmud.v scripts/eco_patch.py \
+	  --out $(ECO_OUT)/eco_patch.tcl -- \
+	  "python3 scripts/eco_patch.py --new $(ECO_SYNTH)/pmud.v --old $(SYNTH)/pmud.v --lef $(PLATFORM_LEF) \
+	  --rebuild $(ECO_REGISTERS) --region $(ECO_STRIP) --out $(ECO_OUT)/eco_patch.tcl"
+	$(call eco_stage,eco-layout) --in $(OUT)/6_final.odb $(ECO_OUT)/eco_patch.tcl flow/eco_reference.tcl \
+	  flow/reports.tcl $(FLOW_COMMON) \
+	  --out $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v $(ECO_OUT)/6_final.spef $(ECO_OUT)/6_final.sdc -- \
+	  "BUILD_DIR=$(ECO_OUT) ECO_BASE=$(OUT) ECO_PATCH=$(ECO_OUT)/eco_patch.tcl SDC=$(LAYOUT_SDC) \
+	  $(LAYOUT) flow/eco_reference.tcl"
+	@grep "cells added" $(ECO_OUT)/reports/eco_changes.txt; head -2 $(ECO_OUT)/reports/final_slack.txt
+
+eco-gds: eco-layout
+	$(call gds_of,$(ECO_OUT),eco_stage)
+
+eco-views: eco-gds
+	$(call views_of,$(ECO_OUT),eco_stage)
+
+# the ECO's routed netlist against the patched RTL
+eco-equiv: eco-layout
+	$(call eco_stage,equiv) --in $(ECO_OUT)/6_final.v $(eco_rtl) tools/equiv.py --out $(ECO_OUT)/equiv/passed -- \
+	  "$(EQUIVALENCE) --netlist $(ECO_OUT)/6_final.v --stages $(ECO_SYNTH)/stages --work $(ECO_OUT)/equiv $(eco_rtl)"
+
+# the ECO's committed LEF and Liberty, in a folder of their own
+eco-update-views: eco-views
+	mkdir -p views/eco
+	cp $(ECO_OUT)/views/pmud.lef $(ECO_OUT)/views/pmud_ss.lib $(ECO_OUT)/views/pmud_ff.lib views/eco/
+
+# the project's own checks on the ECO layout, the floorplan check with the ECO's chain allowance
+ECO_CHAIN_FLOPS = 15
+eco-own-checks:
+	@$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) || exit 1; \
+	echo "== check-floorplan on the ECO layout"; \
+	python3 scripts/check_floorplan.py --def $(ECO_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
+	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --eco-flops $(ECO_CHAIN_FLOPS)
 
 # checks
 equiv: place

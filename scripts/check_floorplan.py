@@ -137,6 +137,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--eco-flops", type=int, default=0,
+                        help="most flops that an ECO may add to one chain, beyond the balance of one")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -265,12 +267,14 @@ def main():
     # result flops and AHB slave in the strip east of the UE-table macros
     table_east = max((m["box"][2] for m in macros.values() if m["master"] == "fakeram_256x128"), default=None)
     host = [(name, entry) for name, entry in layout.components.items() if entry["placed"] and (
-        name.startswith("u_ahb.") or (re.match(r"u_decide\.res_(valid|data)", name)
-                                      and entry["master"].startswith(("DFF", "SDF"))))]
+        name.startswith("u_ahb.") or name.startswith("u_decide.res_eco_")
+        or (re.match(r"u_decide\.res_(valid|data)", name) and entry["master"].startswith(("DFF", "SDF"))))]
     west_of = [name for name, entry in host if table_east is None or entry["x"] < table_east + settings["macro_halo"] - TOLERANCE]
-    results = sum(1 for name, _ in host if name.startswith("u_decide."))
+    results = sum(1 for name, _ in host if name.startswith("u_decide.res_") and not name.startswith("u_decide.res_eco_"))
+    eco_cells = sum(1 for name, _ in host if name.startswith("u_decide.res_eco_"))
     check("host strip", table_east is not None and results > 0 and len(host) > results and not west_of,
-          f"{len(host) - len(west_of)} of {len(host)} result flops ({results}) and AHB slave cells east of the UE tables"
+          f"{len(host) - len(west_of)} of {len(host)} result flops ({results}), ECO result cells ({eco_cells}) "
+          f"and AHB slave cells east of the UE tables"
           + (f", such as {west_of[0]} west of them" if west_of else ""))
 
     # pins by side and layer
@@ -394,7 +398,7 @@ def main():
             problems.append(f"chain {index} holds {len(members)} flops, over {limit}")
     for name, group in (("clk", range(clk_chains)), ("hclk", range(clk_chains, clk_chains + hclk_chains))):
         lengths = [len(chains[index]) for index in group]
-        if lengths and max(lengths) - min(lengths) > 1:
+        if lengths and max(lengths) - min(lengths) > 1 + args.eco_flops:
             problems.append(f"{name} chains range from {min(lengths)} to {max(lengths)} flops")
     unchained = [inst for inst in flops if inst not in chained]
     if unchained:

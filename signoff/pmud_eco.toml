@@ -3,7 +3,63 @@ name = "pmud-eco"
 design = "$eco/src/design.json"
 
 [vars]
+build = "build/pmud"
 eco = "build/pmud_eco"
+
+[files]
+synth = "$eco/synth/pmud.v"
+def = "$eco/6_final.def"
+gds = "$eco/6_final.gds"
+
+# The ECO keeps the 1.0 ports, pins, outline, placement and clock tree. Logic, netlist and base
+# layers change with the function.
+[frozen]
+start = "$build/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_decide.s4_reference*", "u_decide.s5_reference*", "u_decide.s6_reference*", "u_decide.s7_reference*",
+  "u_decide._15341_", "u_decide._15342_", "u_decide._15343_", "u_decide._15344_", "u_decide._15345_", "u_decide._15346_", "u_decide._15347_", "u_decide._15348_", "u_decide._15349_", "u_decide._15350_", "u_decide._15351_", "u_decide._15352_", "u_decide._15353_", "u_decide._15354_", "u_decide._15355_"]
+reason = "the 60 new stage registers of the noise reference are new sinks of the decision's clock tree, hung on its existing leaves; the 15 removed AND gates are the 1.0 next-state drivers of result bits 30 to 16, which held those flops at zero and which the new field logic replaces"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 15
+
+[[goal]]
+figure = "bench_prb_cycles"
+min = 128
+max = 128
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 20
+
+[[rebuilt]]
+committed = "views/eco/pmud.lef"
+built = "$eco/views/pmud.lef"
+
+[[rebuilt]]
+committed = "views/eco/pmud_ss.lib"
+built = "$eco/views/pmud_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco/pmud_ff.lib"
+built = "$eco/views/pmud_ff.lib"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pmud_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmud_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -18,3 +74,97 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; with scan_en low each one loads its D input"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave accepts and ignores the burst and protection signals, and takes an address phase on htrans[1] alone, which marks NONSEQ and SEQ (PMUD interface, AHB-Lite slave)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[31]"]
+reason = "no fabric register uses bit 31, which reads as zero (PMUD interface, registers)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_clk.u_sync.stage1", "u_reset_clk.u_sync.stage2", "u_reset_clk_on_hclk.u_sync.stage1", "u_reset_clk_on_hclk.u_sync.stage2"]
+modes = ["func"]
+reason = "the compute reset enters only its two reset synchronizers, one on each clock, which assert at once and release on their own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_hclk.u_sync.stage1", "u_reset_hclk.u_sync.stage2", "u_reset_hclk_on_clk.u_sync.stage1", "u_reset_hclk_on_clk.u_sync.stage2"]
+modes = ["func"]
+reason = "the fabric reset enters only its two reset synchronizers, one on each clock, which assert at once and release on their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.command_request", "u_cdc.command_ack", "u_cdc.status_request", "u_cdc.status_ack"]
+reason = "request and acknowledge levels of the two four-phase handshakes, each taken by a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.command_hold"]
+to = ["u_cdc.cmd_data"]
+reason = "the command payload holds still while command_request is up, and cmd_data loads only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_hold"]
+to = ["u_cdc.hstatus"]
+reason = "the status payload holds still while status_request is up, and hstatus loads only on the synchronized request"
+
+[power]
+workload = "test=workload"
+# Feed points: 16 um bumps at 43.2 um on each rail, VDD and VSS staggered by 21.6 um, each
+# bump joined to the one M9 strap of its net under it, at five points along 16 um of that strap.
+sources.VDD = [
+  ["M9", 7.36, 13.6], ["M9", 7.36, 17.6], ["M9", 7.36, 21.6], ["M9", 7.36, 25.6], ["M9", 7.36, 29.6],
+  ["M9", 7.36, 56.8], ["M9", 7.36, 60.8], ["M9", 7.36, 64.8], ["M9", 7.36, 68.8], ["M9", 7.36, 72.8],
+  ["M9", 7.36, 100.0], ["M9", 7.36, 104.0], ["M9", 7.36, 108.0], ["M9", 7.36, 112.0], ["M9", 7.36, 116.0],
+  ["M9", 7.36, 143.2], ["M9", 7.36, 147.2], ["M9", 7.36, 151.2], ["M9", 7.36, 155.2], ["M9", 7.36, 159.2],
+  ["M9", 7.36, 186.4], ["M9", 7.36, 190.4], ["M9", 7.36, 194.4], ["M9", 7.36, 198.4], ["M9", 7.36, 202.4],
+  ["M9", 50.56, 13.6], ["M9", 50.56, 17.6], ["M9", 50.56, 21.6], ["M9", 50.56, 25.6], ["M9", 50.56, 29.6],
+  ["M9", 50.56, 56.8], ["M9", 50.56, 60.8], ["M9", 50.56, 64.8], ["M9", 50.56, 68.8], ["M9", 50.56, 72.8],
+  ["M9", 50.56, 100.0], ["M9", 50.56, 104.0], ["M9", 50.56, 108.0], ["M9", 50.56, 112.0], ["M9", 50.56, 116.0],
+  ["M9", 50.56, 143.2], ["M9", 50.56, 147.2], ["M9", 50.56, 151.2], ["M9", 50.56, 155.2], ["M9", 50.56, 159.2],
+  ["M9", 50.56, 186.4], ["M9", 50.56, 190.4], ["M9", 50.56, 194.4], ["M9", 50.56, 198.4], ["M9", 50.56, 202.4],
+  ["M9", 93.76, 13.6], ["M9", 93.76, 17.6], ["M9", 93.76, 21.6], ["M9", 93.76, 25.6], ["M9", 93.76, 29.6],
+  ["M9", 93.76, 56.8], ["M9", 93.76, 60.8], ["M9", 93.76, 64.8], ["M9", 93.76, 68.8], ["M9", 93.76, 72.8],
+  ["M9", 93.76, 100.0], ["M9", 93.76, 104.0], ["M9", 93.76, 108.0], ["M9", 93.76, 112.0], ["M9", 93.76, 116.0],
+  ["M9", 93.76, 143.2], ["M9", 93.76, 147.2], ["M9", 93.76, 151.2], ["M9", 93.76, 155.2], ["M9", 93.76, 159.2],
+  ["M9", 93.76, 186.4], ["M9", 93.76, 190.4], ["M9", 93.76, 194.4], ["M9", 93.76, 198.4], ["M9", 93.76, 202.4],
+  ["M9", 136.96, 13.6], ["M9", 136.96, 17.6], ["M9", 136.96, 21.6], ["M9", 136.96, 25.6], ["M9", 136.96, 29.6],
+  ["M9", 136.96, 56.8], ["M9", 136.96, 60.8], ["M9", 136.96, 64.8], ["M9", 136.96, 68.8], ["M9", 136.96, 72.8],
+  ["M9", 136.96, 100.0], ["M9", 136.96, 104.0], ["M9", 136.96, 108.0], ["M9", 136.96, 112.0], ["M9", 136.96, 116.0],
+  ["M9", 136.96, 143.2], ["M9", 136.96, 147.2], ["M9", 136.96, 151.2], ["M9", 136.96, 155.2], ["M9", 136.96, 159.2],
+  ["M9", 136.96, 186.4], ["M9", 136.96, 190.4], ["M9", 136.96, 194.4], ["M9", 136.96, 198.4], ["M9", 136.96, 202.4],
+]
+sources.VSS = [
+  ["M9", 25.76, 35.2], ["M9", 25.76, 39.2], ["M9", 25.76, 43.2], ["M9", 25.76, 47.2], ["M9", 25.76, 51.2],
+  ["M9", 25.76, 78.4], ["M9", 25.76, 82.4], ["M9", 25.76, 86.4], ["M9", 25.76, 90.4], ["M9", 25.76, 94.4],
+  ["M9", 25.76, 121.6], ["M9", 25.76, 125.6], ["M9", 25.76, 129.6], ["M9", 25.76, 133.6], ["M9", 25.76, 137.6],
+  ["M9", 25.76, 164.8], ["M9", 25.76, 168.8], ["M9", 25.76, 172.8], ["M9", 25.76, 176.8], ["M9", 25.76, 180.8],
+  ["M9", 25.76, 208.0], ["M9", 25.76, 212.0], ["M9", 25.76, 216.0], ["M9", 25.76, 220.0], ["M9", 68.96, 35.2],
+  ["M9", 68.96, 39.2], ["M9", 68.96, 43.2], ["M9", 68.96, 47.2], ["M9", 68.96, 51.2], ["M9", 68.96, 78.4],
+  ["M9", 68.96, 82.4], ["M9", 68.96, 86.4], ["M9", 68.96, 90.4], ["M9", 68.96, 94.4], ["M9", 68.96, 121.6],
+  ["M9", 68.96, 125.6], ["M9", 68.96, 129.6], ["M9", 68.96, 133.6], ["M9", 68.96, 137.6], ["M9", 68.96, 164.8],
+  ["M9", 68.96, 168.8], ["M9", 68.96, 172.8], ["M9", 68.96, 176.8], ["M9", 68.96, 180.8], ["M9", 68.96, 208.0],
+  ["M9", 68.96, 212.0], ["M9", 68.96, 216.0], ["M9", 68.96, 220.0], ["M9", 112.16, 35.2], ["M9", 112.16, 39.2],
+  ["M9", 112.16, 43.2], ["M9", 112.16, 47.2], ["M9", 112.16, 51.2], ["M9", 112.16, 78.4], ["M9", 112.16, 82.4],
+  ["M9", 112.16, 86.4], ["M9", 112.16, 90.4], ["M9", 112.16, 94.4], ["M9", 112.16, 121.6], ["M9", 112.16, 125.6],
+  ["M9", 112.16, 129.6], ["M9", 112.16, 133.6], ["M9", 112.16, 137.6], ["M9", 112.16, 164.8], ["M9", 112.16, 168.8],
+  ["M9", 112.16, 172.8], ["M9", 112.16, 176.8], ["M9", 112.16, 180.8], ["M9", 112.16, 208.0], ["M9", 112.16, 212.0],
+  ["M9", 112.16, 216.0], ["M9", 112.16, 220.0], ["M9", 155.36, 35.2], ["M9", 155.36, 39.2], ["M9", 155.36, 43.2],
+  ["M9", 155.36, 47.2], ["M9", 155.36, 51.2], ["M9", 155.36, 78.4], ["M9", 155.36, 82.4], ["M9", 155.36, 86.4],
+  ["M9", 155.36, 90.4], ["M9", 155.36, 94.4], ["M9", 155.36, 121.6], ["M9", 155.36, 125.6], ["M9", 155.36, 129.6],
+  ["M9", 155.36, 133.6], ["M9", 155.36, 137.6], ["M9", 155.36, 164.8], ["M9", 155.36, 168.8], ["M9", 155.36, 172.8],
+  ["M9", 155.36, 176.8], ["M9", 155.36, 180.8], ["M9", 155.36, 208.0], ["M9", 155.36, 212.0], ["M9", 155.36, 216.0],
+  ["M9", 155.36, 220.0],
+]
+
+[[retimed]]
+registers = ["u_context.rec_valid", "u_decide.s1_valid", "u_decide.record_valid"]
+reason = "their next state reads registers that synthesis merged or rebuilt (the decision's four noise-mask copies and the s1_noise rows, which have no partner in the netlist), so a register-by-register comparison sees free inputs; the equivalence checker proves the layout netlist equal to the RTL (make equiv), and the bench passes on both netlists in gate simulation"
