@@ -27,7 +27,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
 	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
-	eco-synth eco-layout eco-equiv eco-gds eco-views eco-update-views eco-own-checks
+	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks
 
 all: placed
 
@@ -328,6 +328,14 @@ eco-views: eco-gds
 eco-equiv: eco-layout
 	$(call eco_stage,equiv) --in $(ECO_OUT)/6_final.v $(eco_rtl) tools/equiv.py --out $(ECO_OUT)/equiv/passed -- \
 	  "$(EQUIVALENCE) --netlist $(ECO_OUT)/6_final.v --stages $(ECO_SYNTH)/stages --work $(ECO_OUT)/equiv $(eco_rtl)"
+
+# the stage table of the ECO layout, for its run record
+eco-stage-table: eco-layout
+	$(call eco_stage,stage-paths) --in $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.spef flow/stage_paths.tcl flow/load.tcl \
+	  flow/setup.tcl flow/settings.tcl $(SDC_FILES) --out $(ECO_OUT)/reports/stage_paths.tsv -- \
+	  "STAGE_INPUT=6_final.odb BUILD_DIR=$(ECO_OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/stage_paths.tcl"
+	python3 scripts/stage_table.py $(ECO_OUT)/reports/stage_paths.tsv --map $(STAGE_MAP) \
+	  --run "ECO layout of $(STAGE_RUN)" --out $(ECO_OUT)/reports/stage_table.rst
 
 # the ECO's committed LEF and Liberty, in a folder of their own
 eco-update-views: eco-views

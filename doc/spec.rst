@@ -847,3 +847,46 @@ Scan chains are kept per clock domain, balanced by flop count, no longer than
 600 flops, and stitched by location after the first global placement.
 ``pmud_pkg::SCAN_CHAINS`` fixes the port width at 28: 26 chains on ``clk``
 (about 580 flops each) and 2 on ``hclk``. No chain ends on a synchronizer's first stage.
+
+An ECO adds its new flops to the chains without restitching them. The flops
+of one new register (15 in release 1.1) go in as one group, ahead of the 1.0
+flop nearest to the group, and each group takes a chain that no other group
+of the same ECO took. So a chain grows by one group at most and stays within
+600 flops, and the ``clk`` chains may then differ by up to the group size
+plus one (16 flops) instead of one. Restitching all chains to rebalance them
+would move every SI connection of the 1.0 layout for no gain in test time
+worth that, since the longest chain sets the shift time and grows by only
+2.7%. ``make eco-own-checks`` runs the floorplan check on the ECO layout
+with this allowance (``--eco-flops 15``).
+
+ECO on the layout
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 is made on the routed 1.0 database by ``make eco-layout``
+(``flow/eco_reference.tcl``), into ``build/pmud_eco``. The patched copy is
+synthesized whole, and ``scripts/eco_patch.py`` takes from that netlist the
+registers that the change adds or gives a new next state, by name: the 60
+flops of ``s4_reference`` to ``s7_reference`` and result bits 30 to 16. It
+copies their next-state cones back to 1.0 registers, leaving out the buffers
+that synthesis put in. Result bits 30 to 16 keep their 1.0 flops, and the
+AND gate that held each of them at zero is removed. The operand correction of
+stage 3 is a select in front of each ``s3_operand`` flop (an AO22 and an
+inverter a bit, and five gates for the select), so the 1.0 cone stays as it
+is and feeds the select.
+
+The 1.0 ports, pins, outline and placement stay, and so does the clock tree,
+which only gains the new sinks. Logic, netlist and base layers can't be kept
+by a change of function, because the new gates need cells, connections and
+sites of their own. Every 1.0 cell is locked and dont_touch while the new
+cells are legalized and the new nets repaired, and a 1.0 net that gains loads
+gets one new pin, a buffer that drives them. The new cells start at the mean
+of the placed pins they meet. The carried stages start beside the threshold
+multiply and the result logic in the host strip, whose region group it
+joins. The new flops hang on leaves of the decision's gated tree that already
+clock its stage registers, the nearest first and four new sinks a leaf at
+most, so no new tree level comes in. Every 1.0 net whose pins changed is
+routed again in full, the rest keep their wires, and the flow stops if a 1.0
+cell has moved. ``signoff/pmud_eco.toml`` holds the result to the same
+limits, with a ``[frozen]`` table against the 1.0 layout and the ECO's own
+goals (no cell moved or resized, no more than the 15 gates removed, 128
+cycles a PRB and a latency of 20 cycles at most).
