@@ -861,6 +861,18 @@ module pmud_tb;
       end
     end
 
+    // bound assertions
+    if (pmud_check_pkg::record_prbs > 0) begin
+      $display("record margin %0d cycles (%0d PRBs)", pmud_check_pkg::record_margin_min,
+               pmud_check_pkg::record_prbs);
+    end
+    if (pmud_check_pkg::gates_never_closed > 0) begin
+      fail($sformatf("%0d clock gates never closed", pmud_check_pkg::gates_never_closed));
+    end
+    if (pmud_check_pkg::failures > 0) begin
+      fail($sformatf("%0d bound assertions failed", pmud_check_pkg::failures));
+    end
+
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -882,7 +894,7 @@ module pmud_tb;
 
   // stop early when failures pile up
   always @(posedge clk) begin
-    if (failures >= ERROR_LIMIT) begin
+    if (failures + pmud_check_pkg::failures >= ERROR_LIMIT) begin
       finish_run();
     end
   end
@@ -907,6 +919,7 @@ module pmud_tb;
       end
     join
     outputs_judged = 1'b1;
+    pmud_check_pkg::armed = 1'b1;
 
     repeat (START_CYCLES) @(posedge hclk);
     #(DRIVE_DELAY_NS);
