@@ -170,3 +170,8 @@ build = "python3 tests/faults/capture_flop_moved.py build/pmud/3_place.def"
 command = "make check-floorplan-only"
 says = "FAIL  capture column"
 needs = ["build/pmud/synth/pmud.v", "build/pmud/3_place.def"]
+
+[[fault]]
+name = "deal_late"
+patch = "tests/faults/deal_late.patch"
+fails = "bench"
