@@ -25,6 +25,17 @@ package pmud_check_pkg;
     $error("%s", message);
   endfunction
 
+  // record margin for the log, and the failures for the bench verdict
+  function automatic int summary();
+    if (record_prbs > 0) begin
+      $display("record margin %0d cycles (%0d PRBs)", record_margin_min, record_prbs);
+    end
+    if (gates_never_closed > 0) begin
+      fail($sformatf("%0d clock gates never closed", gates_never_closed));
+    end
+    return failures;
+  endfunction
+
 endpackage
 
 // Record timing. The combiner selects with the owners from the PRB's first

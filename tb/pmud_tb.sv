@@ -792,8 +792,22 @@ module pmud_tb;
     end
   endtask
 
-  // figures and verdict
+  // Figures and verdict, in a process of their own. Every caller of
+  // finish_run would otherwise hold a copy of the verdict, and the main
+  // sequence grew big enough that the simulator's coverage build split it
+  // across a fork and failed to compile.
+  bit verdict_due = 1'b0;
+
   task automatic finish_run();
+    verdict_due = 1'b1;
+  endtask
+
+  initial begin
+    wait (verdict_due);
+    verdict();
+  end
+
+  task automatic verdict();
     longint span_cycles;
     longint burst_beats;
     int first;
@@ -861,18 +875,7 @@ module pmud_tb;
       end
     end
 
-    // bound assertions
-    if (pmud_check_pkg::record_prbs > 0) begin
-      $display("record margin %0d cycles (%0d PRBs)", pmud_check_pkg::record_margin_min,
-               pmud_check_pkg::record_prbs);
-    end
-    if (pmud_check_pkg::gates_never_closed > 0) begin
-      fail($sformatf("%0d clock gates never closed", pmud_check_pkg::gates_never_closed));
-    end
-    if (pmud_check_pkg::failures > 0) begin
-      fail($sformatf("%0d bound assertions failed", pmud_check_pkg::failures));
-    end
-
+    failures += pmud_check_pkg::summary();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -892,9 +895,15 @@ module pmud_tb;
     finish_run();
   end
 
+  // bound assertions judge from the end of reset on
+  initial begin
+    wait (outputs_judged);
+    pmud_check_pkg::armed = 1'b1;
+  end
+
   // stop early when failures pile up
   always @(posedge clk) begin
-    if (failures + pmud_check_pkg::failures >= ERROR_LIMIT) begin
+    if (failures >= ERROR_LIMIT) begin
       finish_run();
     end
   end
@@ -919,7 +928,6 @@ module pmud_tb;
       end
     join
     outputs_judged = 1'b1;
-    pmud_check_pkg::armed = 1'b1;
 
     repeat (START_CYCLES) @(posedge hclk);
     #(DRIVE_DELAY_NS);
