@@ -170,3 +170,33 @@ Second review
        ``bs_ready`` is a flop alone and falls one cycle before the reset takes
        effect.
      - ``creset``; the crossing check (reset scheme) after layout.
+   * - S6
+     - The free-shift rank is registered a cycle before the deal, so the
+       owners and noise masks of a PRB land later than first planned. That
+       the combiner's first energy still comes after them was worked out from
+       the schedule only. Two or three more cycles in the walk or the deal, or
+       traffic with a shorter gap between a PRB's start and its first read,
+       could let the combiner or the decision read a half-dealt record.
+     - medium
+     - An assertion bound into the context and the combiner: the owners,
+       noise masks and noise counts of every PRB are written before its first
+       energy and hold until the decision latches them at the copy pulse.
+       Each run prints its smallest margin, 8 cycles over all runs (``walk``),
+       given in the specification (Table walk).
+     - Every bench run; the fault ``deal_late`` (deal ten cycles late) fails
+       ``walk``, which passes without the assertion.
+   * - S7
+     - Three mutants survived with no test: buffer RAM 1's write enable stuck
+       at 1, the lane clock gate's enable stuck at 1 and the sequence n_cs
+       write stuck at 1. None of them changes an output.
+     - medium
+     - Assertions bound into the RTL: no buffer macro is written while it is
+       read, the lane clock does not pulse while the lane holds no valid
+       vector, and a shadow table entry changes only at a sequence write of
+       its own symbol. The mutants check simulates a flat netlist in which
+       these modules do not exist, so two checks are also bound into cells
+       that remain: no two buffer macros are written at one edge, and every
+       clock gate closes at least once in a run.
+     - Every bench run; mutants check of run r14 (buffer and lane mutants
+       caught). The sequence mutant still survives there, because only the
+       bound check in the control sees it.

@@ -120,3 +120,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; 0 beyond stock rules on 83 of 414 windows
      - 90,406 cells, 61.0% utilization, SLVT 5.6%
+   * - r14 bound assertions
+     - RTL checks and gate simulation of the r13 netlists
+     -
+     -
+     -
+     -
+     -
+     - record margin 8 cycles; mutants 30 of 30 and 18 of 20
