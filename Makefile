@@ -143,8 +143,12 @@ check-reset-x:
 check-targets:
 	python3 scripts/check_targets.py $(OUT)/6_final.v --synth $(SYNTH)/pmud.v
 
-# all three, each run even after another failed; a missing or failing one fails the target
-OWN_CHECKS = check-scan-shift check-reset-x check-targets
+# the bench with the assertions bound into the RTL, which the sign-off's bench may not hold
+check-assertions:
+	python3 scripts/check_assertions.py
+
+# all four, each run even after another failed; a missing or failing one fails the target
+OWN_CHECKS = check-scan-shift check-reset-x check-targets check-assertions
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

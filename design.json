@@ -60,7 +60,7 @@
     "files": [
       "tb/models/fakeram7_64x256.sv",
       "tb/models/fakeram_256x128.sv",
-      "tb/pmud_checks.sv",
+      "tb/pmud_check_pkg.sv",
       "tb/pmud_tb.sv"
     ],
     "inc": [],

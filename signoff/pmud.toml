@@ -134,6 +134,15 @@ sources.VSS = [
   ["M9", 155.36, 220.0],
 ]
 
+# The assertions bound into the design run as a bench of their own, since the
+# main bench may not reach inside the design.
+[[extra_bench]]
+top = "pmud_tb"
+files = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeram_256x128.sv", "tb/pmud_check_pkg.sv",
+         "tb/pmud_checks.sv", "tb/pmud_tb.sv"]
+plusargs = ["+test=workload", "+test=context", "+test=commit", "+test=noise", "+test=params", "+test=creset",
+            "+test=hreset", "+test=frame", "+test=ahb", "+test=walk", "+test=boundary", "+test=status"]
+
 [[retimed]]
 registers = ["u_context.rec_valid", "u_decide.s1_valid", "u_decide.record_valid"]
 reason = "their next state reads registers that synthesis merged or rebuilt (the decision's four noise-mask copies and the s1_noise rows, which have no partner in the netlist), so a register-by-register comparison sees free inputs; the equivalence checker proves the layout netlist equal to the RTL (make equiv), and the bench passes on both netlists in gate simulation"
@@ -174,4 +183,5 @@ needs = ["build/pmud/synth/pmud.v", "build/pmud/3_place.def"]
 [[fault]]
 name = "deal_late"
 patch = "tests/faults/deal_late.patch"
-fails = "bench"
+command = "make check-assertions"
+says = "landed at edge"
