@@ -183,8 +183,9 @@ Second review
        energy and hold until the decision latches them at the copy pulse.
        Each run prints its smallest margin, 8 cycles over all runs (``walk``),
        given in the specification (Table walk).
-     - Every bench run; the fault ``deal_late`` (deal ten cycles late) fails
-       ``walk``, which passes without the assertion.
+     - ``make check-assertions`` (the bench with the bound assertions, also
+       the sign-off's extra bench); the fault ``deal_late`` (deal ten cycles
+       late) fails its ``walk`` run, which passes without the assertion.
    * - S7
      - Three mutants survived with no test: buffer RAM 1's write enable stuck
        at 1, the lane clock gate's enable stuck at 1 and the sequence n_cs
@@ -197,6 +198,6 @@ Second review
        these modules do not exist, so two checks are also bound into cells
        that remain: no two buffer macros are written at one edge, and every
        clock gate closes at least once in a run.
-     - Every bench run; mutants check of run r14 (buffer and lane mutants
-       caught). The sequence mutant still survives there, because only the
-       bound check in the control sees it.
+     - ``make check-assertions``; mutants check of run r14 (buffer and lane
+       mutants caught by the extra bench). The sequence mutant still survives
+       there, because only the check bound into the control sees it.

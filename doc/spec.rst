@@ -477,11 +477,12 @@ ends, or after the PRB's last beat if the walk is still running then. The free
 shifts are ranked at one edge, dealt with the noise masks at the next, and the
 noise counts follow one edge later. A set's record must be complete before the
 combiner takes the PRB's first energy and must hold until the decision latches
-it, which a bench assertion checks for every PRB. Each bench run prints its
-smallest margin from the last record write to the first energy (``record
-margin``). Over the twelve runs of ``signoff run signoff/pmud.toml --only
-bench`` on commit fc8a795 it is 8 cycles, in the ``walk`` run, whose walks last
-up to the last beat. The other runs leave 110 cycles or more.
+it. An assertion bound into the context and the combiner checks this for every
+PRB, and each run of the assertion bench prints its smallest margin from the
+last record write to the first energy (``record margin``). Over the twelve
+runs of ``make check-assertions`` on commit f9e30cb it is 8 cycles, in the
+``walk`` run, whose walks last up to the last beat. The other runs leave 110
+cycles or more.
 If the walk is not done at the PRB's last beat, the records already loaded are
 decided normally and the rest of the PRB's entries get error words. The walk pointer returns to 0 at every bank swap.
 
