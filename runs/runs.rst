@@ -128,3 +128,11 @@ Each run has a record beside this file.
      -
      -
      - coverage and mutation bars met
+   * - r15 bound assertions
+     - RTL checks and gate simulation of the r13 netlists
+     -
+     -
+     -
+     -
+     -
+     - record margin 8 cycles; mutants 30 of 30 and 18 of 20

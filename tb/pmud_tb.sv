@@ -794,8 +794,22 @@ module pmud_tb;
     end
   endtask
 
-  // figures and verdict
+  // Figures and verdict, in a process of their own. Every caller of
+  // finish_run would otherwise hold a copy of the verdict, and the main
+  // sequence grew big enough that the simulator's coverage build split it
+  // across a fork and failed to compile.
+  bit verdict_due = 1'b0;
+
   task automatic finish_run();
+    verdict_due = 1'b1;
+  endtask
+
+  initial begin
+    wait (verdict_due);
+    verdict();
+  end
+
+  task automatic verdict();
     longint span_cycles;
     longint burst_beats;
     int first;
@@ -863,6 +877,7 @@ module pmud_tb;
       end
     end
 
+    failures += pmud_check_pkg::summary();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -880,6 +895,12 @@ module pmud_tb;
     fail($sformatf("watchdog at edge %0d: %0d of %0d beats taken, program at operation %0d",
                    clk_edges, beats_taken, beat_count, operations_done));
     finish_run();
+  end
+
+  // bound assertions judge from the end of reset on
+  initial begin
+    wait (outputs_judged);
+    pmud_check_pkg::armed = 1'b1;
   end
 
   // stop early when failures pile up
