@@ -49,6 +49,11 @@ proc point_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The 1.0 database keeps the netlist's escaped bus brackets in cell names, so new cells do too.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_cell {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -116,7 +121,7 @@ proc eco_register {status master name pins} {
   global db new_cells new_registers pending
   if {$status eq "new"} {
     regexp {^DFFHQNx(\d)_ASAP7_75t_L$} $master -> size
-    set inst [odb::dbInst_create [ord::get_db_block] [$db findMaster SDFHx${size}_ASAP7_75t_L] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [$db findMaster SDFHx${size}_ASAP7_75t_L] [db_name $name]]
     lappend new_cells $inst
     lappend new_registers $inst
   } else {
@@ -438,7 +443,15 @@ foreach stage {4 5 6 7} {
     error "eco: chain $chain would pass $scan_chain_limit flops"
   }
   lappend used_chains $chain
-  set group [lsort -command {apply {{a b} {expr {[lindex [point_of $a] 0] - [lindex [point_of $b] 0]}}}} $group]
+  # flops of one leaf next to each other, so that few shift paths cross leaves, then west to east
+  set group [lsort -command {apply {{a b} {
+    set leaf_a [[[$a findITerm CLK] getNet] getName]
+    set leaf_b [[[$b findITerm CLK] getNet] getName]
+    if {$leaf_a ne $leaf_b} {
+      return [string compare $leaf_a $leaf_b]
+    }
+    return [expr {[lindex [point_of $a] 0] - [lindex [point_of $b] 0]}]
+  }}} $group]
   set si [$after findITerm SI]
   set previous [$si getNet]
   touch $previous
@@ -490,7 +503,9 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# The new shift and stage paths cross leaves whose skew the sign-off's fast corner reads about 6 ps
+# worse than this session, so their hold repair keeps 10 ps more in hand than the 1.0 flow.
+repair_timing -hold -hold_margin [expr {$hold_margin + 10}]
 check_old_places "repair"
 detailed_placement
 check_old_places "the second legalization"
