@@ -346,13 +346,22 @@ eco-update-views: eco-views
 	mkdir -p views/eco
 	cp $(ECO_OUT)/views/pmud.lef $(ECO_OUT)/views/pmud_ss.lib $(ECO_OUT)/views/pmud_ff.lib views/eco/
 
-# the project's own checks on the ECO layout, the floorplan check with the ECO's chain allowance
+# the project's own checks on the ECO layout and its patched copy, each run even after another failed
 ECO_CHAIN_FLOPS = 15
+ECO_OWN_CHECKS = check-scan-shift check-reset-x check-targets
 eco-own-checks:
-	@$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) || exit 1; \
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "== $$check on the ECO layout"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) || failed="$$failed $$check"; \
+	done; \
+	echo "== check-assertions on the patched copy"; \
+	python3 scripts/check_assertions.py --config $(ECO_CONFIG) --work $(ECO_OUT)/assertions || failed="$$failed check-assertions"; \
 	echo "== check-floorplan on the ECO layout"; \
 	python3 scripts/check_floorplan.py --def $(ECO_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
-	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --eco-flops $(ECO_CHAIN_FLOPS)
+	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --eco-flops $(ECO_CHAIN_FLOPS) || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "eco-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-own-checks: all passed"
 
 # checks
 equiv: place

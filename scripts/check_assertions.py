@@ -22,11 +22,19 @@ def fail(message):
     sys.exit(1)
 
 
-def extra_bench(config):
+def expand(text, names):
+    for name, value in names.items():
+        text = text.replace("$" + name, value)
+    return text
+
+
+def extra_bench(config, path):
+    names = config.get("vars", {})
     for bench in config.get("extra_bench", []):
-        if "tb/pmud_checks.sv" in bench["files"]:
-            return bench
-    fail(f"no [[extra_bench]] with tb/pmud_checks.sv in {CONFIG}")
+        files = [expand(name, names) for name in bench["files"]]
+        if any(name.endswith("tb/pmud_checks.sv") for name in files):
+            return dict(bench, files=files, plusargs=[expand(run, names) for run in bench["plusargs"]])
+    fail(f"no [[extra_bench]] with tb/pmud_checks.sv in {path}")
 
 
 def main():
@@ -34,13 +42,18 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "assertions"),
                         help="build folder (default: build/assertions)")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--config", default=CONFIG, help="sign-off configuration with the extra bench")
     args = parser.parse_args()
 
     if shutil.which("verilator") is None:
         fail("verilator not found")
-    with open(CONFIG, "rb") as handle:
-        bench = extra_bench(tomllib.load(handle))
-    with open(DESIGN) as handle:
+    with open(args.config, "rb") as handle:
+        config = tomllib.load(handle)
+    bench = extra_bench(config, args.config)
+    design_path = os.path.join(ROOT, expand(config.get("design", "design.json"), config.get("vars", {})))
+    if not os.path.exists(design_path):
+        fail(f"no design file {design_path}")
+    with open(design_path) as handle:
         design = json.load(handle)
     period_ns = design["clocks"][0]["period_ns"]
 

@@ -53,6 +53,17 @@ built = "$eco/views/pmud_ss.lib"
 committed = "views/eco/pmud_ff.lib"
 built = "$eco/views/pmud_ff.lib"
 
+[[extra_bench]]
+top = "pmud_tb"
+files = ["$eco/src/tb/models/fakeram7_64x256.sv", "$eco/src/tb/models/fakeram_256x128.sv",
+         "$eco/src/tb/pmud_check_pkg.sv", "$eco/src/tb/pmud_checks.sv", "$eco/src/tb/pmud_tb.sv"]
+plusargs = ["+test=workload +cases=$eco/src/tests/cases", "+test=context +cases=$eco/src/tests/cases",
+            "+test=commit +cases=$eco/src/tests/cases", "+test=noise +cases=$eco/src/tests/cases",
+            "+test=params +cases=$eco/src/tests/cases", "+test=creset +cases=$eco/src/tests/cases",
+            "+test=hreset +cases=$eco/src/tests/cases", "+test=frame +cases=$eco/src/tests/cases",
+            "+test=ahb +cases=$eco/src/tests/cases", "+test=walk +cases=$eco/src/tests/cases",
+            "+test=boundary +cases=$eco/src/tests/cases", "+test=status +cases=$eco/src/tests/cases"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pmud_func.sdc"]
@@ -117,7 +128,7 @@ to = ["u_cdc.hstatus"]
 reason = "the status payload holds still while status_request is up, and hstatus loads only on the synchronized request"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 # Feed points: 16 um bumps at 43.2 um on each rail, VDD and VSS staggered by 21.6 um, each
 # bump joined to the one M9 strap of its net under it, at five points along 16 um of that strap.
 sources.VDD = [
