@@ -76,7 +76,7 @@ def main():
     margins = []
     for plusargs in bench["plusargs"]:
         name = plusargs.lstrip("+").replace(" +", ",")
-        log_path = os.path.join(args.work, f"{name}.log")
+        log_path = os.path.join(args.work, re.sub(r"[^A-Za-z0-9=,._-]", "_", name) + ".log")
         run = plusargs.split() + [f"+period_ns={period_ns}", "+verilator+seed+1", "+verilator+rand+reset+2"]
         try:
             result = subprocess.run([os.path.join(obj, "bench")] + run, cwd=ROOT, capture_output=True,
