@@ -170,6 +170,22 @@ Second review
        ``bs_ready`` is a flop alone and falls one cycle before the reset takes
        effect.
      - ``creset``; the crossing check (reset scheme) after layout.
+
+Release 1.0.1
+-------------
+
+Findings on the release 1.0 hand-off. None changes the RTL, the constraints
+or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
    * - S6
      - The stage table compared each routed stage's whole path, with the
        launching flop's clock-to-Q (about 73 ps) and the 5% late derate, with
@@ -201,30 +217,6 @@ Second review
        each signal pin, routes it, and times it with each corner's Liberty
        against flat timing of the same ports under the same budgets.
      - ``make harness`` (integration notes, "Top-level harness").
-   * - E1
-     - A fixed-point noise reference field that spans the largest R (34
-       bits in 15) reads zero at the block's noise levels, because the
-       bench's noise cases give R well below :math:`2^{14}`.
-     - high
-     - The field is a 5-bit exponent over a 10-bit mantissa, exact below
-       :math:`2^{10}` and within 0.2% above (specification, Noise reference
-       field).
-     - ``noise`` in the patched copy: PRBs 71 to 99 sweep the noise from 0.5
-       to 2000 with noise counts 10, 4, 2, 1 and 0 and floors from 1 to
-       :math:`2^{30} - 1`, and every field bit rises and falls. The model's
-       tests check the encoding up to :math:`2^{34} - 1`.
-   * - E2
-     - A UE with every hypothesis masked took its threshold operand from the
-       subset that won on its hypothesis 0's shift (UE B, mode 0,
-       :math:`m_0` = 3, behind UE A, mode 1, :math:`m_0` = 0, which wins on
-       shift 3 in subset 2), where the specification sets :math:`j^*` = 0.
-       The outcome is DTX either way, but the field shows the wrong sum.
-     - medium
-     - Stage 3 takes subset 0's noise sum, or the floor, for a UE with no
-       winner.
-     - ``noise`` in the patched copy, PRB 70, bit-exact. With the 1.0
-       operand put back into the patched RTL, the run fails on this PRB's
-       word for B and on those of the masked UEs of PRBs 21 and 50 to 52.
    * - S9
      - The free-shift rank is registered a cycle before the deal, so the
        owners and noise masks of a PRB land later than first planned. That
@@ -256,3 +248,85 @@ Second review
      - ``make check-assertions``; mutants check of run r15 (buffer and lane
        mutants caught by the extra bench). The sequence mutant still survives
        there, because only the check bound into the control sees it.
+   * - S11
+     - ``make signoff`` ran ``make views``, whose last step copied the built
+       LEF and Liberty into ``views/``, so the sign-off's rebuilt check
+       compared the committed views with a fresh copy of themselves. A
+       changed pin offset or placement setting would then overwrite the
+       hand-off views and pass.
+     - high
+     - ``make views`` writes under the build folder only, and ``make
+       update-views`` copies the views into ``views/`` for a commit. No target
+       that ``make signoff`` runs writes into ``views/``.
+     - Run r17: ``git status`` after the whole sign-off shows ``views/``
+       unchanged.
+
+Release 1.1
+-----------
+
+Findings on the ECO that adds the noise reference field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A fixed-point noise reference field that spans the largest R (34
+       bits in 15) reads zero at the block's noise levels, because the
+       bench's noise cases give R well below :math:`2^{14}`.
+     - high
+     - The field is a 5-bit exponent over a 10-bit mantissa, exact below
+       :math:`2^{10}` and within 0.2% above (specification, Noise reference
+       field).
+     - ``noise`` in the patched copy: PRBs 71 to 99 sweep the noise from 0.5
+       to 2000 with noise counts 10, 4, 2, 1 and 0 and floors from 1 to
+       :math:`2^{30} - 1`, and every field bit rises and falls. The model's
+       tests check the encoding up to :math:`2^{34} - 1`.
+   * - E2
+     - A UE with every hypothesis masked took its threshold operand from the
+       subset that won on its hypothesis 0's shift (UE B, mode 0,
+       :math:`m_0` = 3, behind UE A, mode 1, :math:`m_0` = 0, which wins on
+       shift 3 in subset 2), where the specification sets :math:`j^*` = 0.
+       The outcome is DTX either way, but the field shows the wrong sum.
+     - medium
+     - Stage 3 takes subset 0's noise sum, or the floor, for a UE with no
+       winner.
+     - ``noise`` in the patched copy, PRB 70, bit-exact. With the 1.0
+       operand put back into the patched RTL, the run fails on this PRB's
+       word for B and on those of the masked UEs of PRBs 21 and 50 to 52.
+   * - E3
+     - A functional ECO can't keep the logic, the netlist or the base layers,
+       so a frozen table that keeps them fails, and one that keeps too little
+       would let the change move or resize 1.0 cells unseen.
+     - medium
+     - ``[frozen]`` keeps ports, pins, pin order, outline, placement and the
+       clock tree, and excepts only the 60 new clock sinks and the 15 removed
+       constant drivers of result bits 30 to 16. Goals: no cell moved or
+       resized, at most 15 removed. Every 1.0 cell is locked and dont_touch
+       during the ECO, and the flow stops if one moves.
+     - Run r16: frozen 7 of 7, cells moved 0, resized 0, removed 15.
+   * - E4
+     - Putting the 60 new flops on the nearest chain would make 614 flops,
+       over the 600-flop bar, and any placement of them breaks the balance
+       of one flop that the floorplan check holds.
+     - low
+     - Each new 15-flop register goes in as one group on a chain of its own,
+       ahead of the nearest 1.0 flop, and the floorplan check allows 16 flops
+       of spread after an ECO (specification, Scan).
+     - Run r16: chains of 553 to 569 flops; ``make eco-own-checks`` (scan
+       shift on all 28 chains of the ECO netlist, floorplan check with
+       ``--eco-flops 15``, which fails with no allowance).
+   * - E5
+     - New result logic that joins no region group is kept out of the host
+       strip by the legalizer, and logic placed there by hand would be
+       illegal.
+     - low
+     - The 50 cells of the result bits' cones join the host strip's group,
+       and the floorplan check counts them in its strip row.
+     - Run r16: placement check clean, cells moved 0, strip row 533 of 533
+       with the 50 ECO cells.
