@@ -342,7 +342,7 @@ dict for {name count} $leaf_load {
   puts $changes "clock leaf $name: $count new sinks"
 }
 
-# scan: scan enable from the nearest 1.0 scan flop's net
+# scan: the 1.0 scan flops, whose chains and scan-enable nets the new flops join
 set old_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_registers $inst] < 0} {
@@ -361,12 +361,6 @@ proc nearest_flop {x y flops} {
     }
   }
   return $best
-}
-foreach inst $new_registers {
-  lassign [point_of $inst] x y
-  set net [[[nearest_flop $x $y $old_flops] findITerm SE] getNet]
-  [$inst findITerm SE] connect $net
-  touch $net
 }
 
 # Chains, each followed from its scan input to the next SI pin, through the buffers that repair
@@ -437,6 +431,21 @@ foreach stage {4 5 6 7} {
     if {![dict exists $chain_of $name] || [dict get $chain_of $name] in $used_chains} continue
     lappend candidates $inst
   }
+  # Scan enable: a new buffer for the group, fed from the scan-enable net of the nearest 1.0 flop,
+  # so that the 1.0 net gains one load and repair can size the new one.
+  set enable_source [[[nearest_flop $x $y $old_flops] findITerm SE] getNet]
+  touch $enable_source
+  set enable [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "u_decide.eco_scan_enable_$stage"]
+  lappend new_cells $enable
+  set enable_net [new_net "u_decide.eco_scan_enable_net_$stage"]
+  [$enable findITerm A] connect $enable_source
+  [$enable findITerm Y] connect $enable_net
+  $enable setLocation [expr {int($x)}] [expr {int($y)}]
+  $enable setPlacementStatus PLACED
+  foreach inst $group {
+    [$inst findITerm SE] connect $enable_net
+  }
+
   set after [nearest_flop $x $y $candidates]
   set chain [dict get $chain_of [$after getName]]
   if {[dict get $chain_length $chain] + [llength $group] > $scan_chain_limit} {
@@ -501,7 +510,10 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
+# As in the 1.0 flow, the scan_en constant is lifted for the slew and load repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 # The new shift and stage paths cross leaves whose skew the sign-off's fast corner reads about 6 ps
 # worse than this session, so their hold repair keeps 10 ps more in hand than the 1.0 flow.
@@ -562,3 +574,7 @@ extract_parasitics -ext_model_file $rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 stage_reports final
+
+# slew and load with scan_en free, which function mode's reports hide
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_scan_enable_limits.txt
