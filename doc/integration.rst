@@ -34,8 +34,18 @@ takes the slow clock-to-output times.
      - the block's constraints of each mode as signed off, with port budgets
        resolved to numbers
 
-The LEF and both Liberty files are also committed under ``views/``, and the
-sign-off holds them equal to the ones just built. The timing models are
+The LEF and both Liberty files are also committed under ``views/`` by ``make
+update-views``, and the sign-off holds them equal to the ones just built.
+
+Release 1.1 is an ECO on the 1.0 layout (specification, "ECO on the layout").
+``make eco-views`` writes its views the same way into
+``build/pmud_eco/views/``, and ``make eco-update-views`` commits its LEF and
+Liberty under ``views/eco/``. The 1.1 LEF equals the 1.0 LEF line for line,
+since pins, outline, obstructions and supplies are kept. The Liberty files
+have the same pins and arcs with other table values, because the ECO hangs
+60 flops on existing leaves of the clock tree and reroutes the nets whose
+pins it changed. A SoC that placed
+release 1.0 can take 1.1 without moving the block or its routes. The timing models are
 written without the inputs' driving cell, which the model would otherwise
 count into every arc, so the SoC's own drivers apply. The SDC files keep it,
 as the block was signed off with it.

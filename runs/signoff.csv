@@ -14,3 +14,18 @@ pmud,setup_slack_ns,0.039625
 pmud,synth_cells,73606
 pmud,timed_endpoints,61490
 pmud,wire_length_um,642111
+pmud-eco,bench_latency_cycles,18
+pmud-eco,bench_prb_cycles,128
+pmud-eco,cell_area_um2,13167.6
+pmud-eco,core_area_um2,36590.7
+pmud-eco,die_area_um2,38276.3
+pmud-eco,excepted_endpoints,672
+pmud-eco,exceptions,15
+pmud-eco,hold_slack_ns,0.012182
+pmud-eco,max_delays_ns,13.3138
+pmud-eco,period_ns,0.8138
+pmud-eco,power_mw,67.2905
+pmud-eco,setup_slack_ns,0.029839
+pmud-eco,synth_cells,73237
+pmud-eco,timed_endpoints,61730
+pmud-eco,wire_length_um,648186
