@@ -136,3 +136,11 @@ Each run has a record beside this file.
      -
      -
      - record margin 8 cycles; mutants 30 of 30 and 18 of 20
+   * - r16 release 1.1 ECO, recorded sign-off
+     - ECO on the r13 layout, whole sign-off of the ECO with --record, SIGNOFF PASS
+     - +29.8 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - none real
+     - 0 router; 0 beyond stock rules on 83 of 414 windows
+     - 90,821 cells (430 added, 15 removed, 0 moved or resized), 61.1% utilization, SLVT 5.7%
