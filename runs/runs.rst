@@ -144,3 +144,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; 0 beyond stock rules on 83 of 414 windows
      - 90,821 cells (430 added, 15 removed, 0 moved or resized), 61.1% utilization, SLVT 5.7%
+   * - r17 release sign-off of 1.0.1 and 1.1
+     - empty build to GDS, both levels with the release bars, SIGNOFF PASS twice, nothing open
+     - +39.6 and +29.8 (sign-off)
+     - 0
+     - +12.6 and +12.2 (sign-off)
+     - none real
+     - 0 router; 0 beyond stock rules on 83 of 414 windows
+     - 90,406 and 90,821 cells, layouts equal to r13's and r16's
