@@ -26,7 +26,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
-	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
+	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source base-digest eco-base-digest \
 	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks
 
 all: placed
@@ -147,10 +147,20 @@ VIEWS = $(OUT)/views
 views: gds
 	$(call views_of,$(OUT),stage)
 
+# digest of the base layers (master and place of every instance, fill and taps included), which
+# the sign-off holds equal to the released one
+define digest_of
+	$(call $(2),base-digest) --in $(1)/6_final.def scripts/base_digest.py --out $(1)/views/pmud.base -- \
+	  "mkdir -p $(1)/views && python3 scripts/base_digest.py $(1)/6_final.def --target 'make $(3)' --out $(1)/views/pmud.base"
+endef
+
+base-digest: eco
+	$(call digest_of,$(OUT),stage,base-digest)
+
 # The committed LEF and Liberty under views/ are the hand-off copies that the sign-off holds equal to
 # the built ones. Only this target writes them, after a layout change, for a commit of their own.
-update-views: views
-	cp $(VIEWS)/pmud.lef $(VIEWS)/pmud_ss.lib $(VIEWS)/pmud_ff.lib views/
+update-views: views base-digest
+	cp $(VIEWS)/pmud.lef $(VIEWS)/pmud_ss.lib $(VIEWS)/pmud_ff.lib $(VIEWS)/pmud.base views/
 
 # pin map, supplies, obstructions, port arcs against their budgets and clock latency of the views
 views-report: views
@@ -158,7 +168,7 @@ views-report: views
 	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
 # sign-off: every check on the routed layout, then the project's own checks even if it failed
-signoff: views eco-views
+signoff: views base-digest eco-views eco-base-digest
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
@@ -328,6 +338,9 @@ eco-gds: eco-layout
 eco-views: eco-gds
 	$(call views_of,$(ECO_OUT),eco_stage)
 
+eco-base-digest: eco-layout
+	$(call digest_of,$(ECO_OUT),eco_stage,eco-base-digest)
+
 # the ECO's routed netlist against the patched RTL
 eco-equiv: eco-layout
 	$(call eco_stage,equiv) --in $(ECO_OUT)/6_final.v $(eco_rtl) tools/equiv.py --out $(ECO_OUT)/equiv/passed -- \
@@ -342,9 +355,9 @@ eco-stage-table: eco-layout
 	  --run "ECO layout of $(STAGE_RUN)" --out $(ECO_OUT)/reports/stage_table.rst
 
 # the ECO's committed LEF and Liberty, in a folder of their own
-eco-update-views: eco-views
+eco-update-views: eco-views eco-base-digest
 	mkdir -p views/eco
-	cp $(ECO_OUT)/views/pmud.lef $(ECO_OUT)/views/pmud_ss.lib $(ECO_OUT)/views/pmud_ff.lib views/eco/
+	cp $(ECO_OUT)/views/pmud.lef $(ECO_OUT)/views/pmud_ss.lib $(ECO_OUT)/views/pmud_ff.lib $(ECO_OUT)/views/pmud.base views/eco/
 
 # the project's own checks on the ECO layout and its patched copy, each run even after another failed
 ECO_CHAIN_FLOPS = 15

@@ -85,6 +85,11 @@ built = "$build/views/pmud_ss.lib"
 committed = "views/pmud_ff.lib"
 built = "$build/views/pmud_ff.lib"
 
+# the released base layers: master and place of every instance, fill and taps included
+[[rebuilt]]
+committed = "views/pmud.base"
+built = "$build/views/pmud.base"
+
 [power]
 workload = "test=workload"
 # Feed points: 16 um bumps at 43.2 um on each rail, VDD and VSS staggered by 21.6 um, each

@@ -53,6 +53,11 @@ built = "$eco/views/pmud_ss.lib"
 committed = "views/eco/pmud_ff.lib"
 built = "$eco/views/pmud_ff.lib"
 
+# the released base layers: master and place of every instance, fill and taps included
+[[rebuilt]]
+committed = "views/eco/pmud.base"
+built = "$eco/views/pmud.base"
+
 [[extra_bench]]
 top = "pmud_tb"
 files = ["$eco/src/tb/models/fakeram7_64x256.sv", "$eco/src/tb/models/fakeram_256x128.sv",
