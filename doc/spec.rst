@@ -868,6 +868,16 @@ worth that, since the longest chain sets the shift time and grows by only
 2.7%. ``make eco-own-checks`` runs the floorplan check on the ECO layout
 with this allowance (``--eco-flops 15``).
 
+The balance rule is cumulative across changes. Chains stay at 600 flops at
+most, and their spread is one flop plus the flops that ECOs have added since
+1.0 (15 after release 1.1, so 16). The spare flops of release 1.2 are in no
+chain. A spare flop that a later metal-only change uses joins a chain of its
+own clock domain between two flops of its own leaf, never a ``clk`` chain
+for an ``hclk`` flop, and counts towards the spread. The scan-shift and
+floorplan checks take the spare flops from the spare map (``--spares``):
+each listed flop must be tied low on D, SI, SE and CLK and in no chain, and
+their count must equal the planned one.
+
 ECO on the layout
 ~~~~~~~~~~~~~~~~~
 
@@ -899,3 +909,175 @@ cell has moved. ``signoff/pmud_eco.toml`` holds the result to the same
 limits, with a ``[frozen]`` table against the 1.0 layout and the ECO's own
 goals (no cell moved or resized, no more than the 15 gates removed, 128
 cycles a PRB and a latency of 20 cycles at most).
+
+Spare cells (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 hold no spare cells, so any change of function after
+them would need new base layers. Release 1.2 adds groups of spare cells to
+the routed 1.1 database so that the next change can be made in metal alone.
+The spares are that capacity and nothing else, so every 1.1 cell keeps its
+master and place, and the function stays that of 1.1.
+
+A group holds the cells that a metal-only fix most often needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Serves
+   * - 2 INV, 1 BUF
+     - ``INVx1``, ``BUFx2``
+     - invert or buffer a signal
+   * - 2 NAND2, 2 NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - gate an enable, a reset or a next state with one or two terms
+   * - 1 AOI22, 1 OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - a 2:1 select (with an inverter)
+   * - 1 XOR2
+     - ``XOR2x1``
+     - an equality bit
+   * - 2 HB
+     - ``HB1xp67``
+     - the hold delay that a metal-only change can't get from repair
+   * - 2 scan flops
+     - ``SDFHx1``
+     - a new register bit, or a spare latency cycle
+   * - 1 TIELO, 1 TIEHI
+     - ``TIELOx1``, ``TIEHIx1``
+     - tie every input of the group
+
+All 16 are LVT (``_ASAP7_75t_L``), about 1.9 µm² a group. A metal-only
+change can't swap a threshold voltage later, and the decision, where changes
+have landed so far, has the least slack. Each input is tied to the value of
+least leakage, and the outputs are left open. A spare flop has D, SI, SE and
+CLK tied low, so it is no sink of the clock tree, adds no clock power and is
+in no scan chain. The group's cells are named ``spare_gNNN_`` with their role
+(``spare_g007_nand1``), and its two tie nets ``spare_gNNN_lo`` and
+``spare_gNNN_hi``. The spare map (``doc/spare_map.rst``) gives each group's
+place and its tie values.
+
+Groups stand on a square grid of 15 µm pitch over the standard-cell area,
+which puts every standard-cell site within 15 µm (Manhattan distance, to the
+nearest spare cell) of a group. A group whose grid point falls on a macro,
+its halo or a placement blockage, or finds no free sites, moves to the
+nearest free place or is dropped where its neighbours already cover the
+sites, and groups are added where the bound would otherwise fail. Six
+groups stand within 5 µm of the decision's stage registers of t+13, t+14,
+t+15 and t+16, the capture edge and the result flops. Their stages have 20
+to 90 ps of slack at SS, and a gate 15 µm away costs about 20 to 30 ps of
+wire there. Groups that fall in a region (the capture fence or the east
+strip) join that region's group. ``scripts/spare_map.py`` derives the
+count from the 1.1 layout, and the same script writes the spare map and the
+count that the sign-off's goal holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - spare groups
+     - 0
+     - 102
+   * - placed standard cells (no fill, taps or macros)
+     - 90,821
+     - 92,453
+   * - standard-cell area
+     - 22,371.0 µm²
+     - 22,565.8 µm²
+   * - utilization of the core's free area
+     - 61.14%
+     - 61.67%
+
+The spares are placed by ``make spares`` (``flow/spares.tcl``) on the routed
+1.1 database, into ``build/pmud_spares``. Fill is removed, every 1.1 cell is
+locked and dont_touch, and the groups are placed on free sites. The tie nets
+are routed incrementally, the spares are set dont_touch once their tie nets
+are connected, fill goes back in, and the layout is extracted and reported as
+after the other stages. The flow stops if a 1.1 cell has moved or changed
+master.
+
+Each released layout's base layers (the master, place and orientation of
+every instance, fill and taps included) are written as a short digest beside
+its views (``make base-digest``, ``eco-base-digest``,
+``spares-base-digest``). The committed digests under ``views/`` are held
+equal to the rebuilt ones by the sign-off, so a rebuilt 1.0, 1.1 or 1.2 that
+differs from the released one fails, and a metal-only change is compared
+with the base that was released.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on the 1.2 base changes only metal and vias, and its sign-off keeps
+``base_layers`` frozen. The dont_touch setting is cleared on the spares that
+it uses. A used spare flop hangs on the leaf of the clock tree that clocks
+the flops launching its D input. It is spliced into a chain of its own clock
+domain, between two flops of that leaf, so its shift path stays inside one
+leaf, and since ``SDFHx1`` has only QN, the chain's output is inverted once
+more after the splice. The integration notes and the scan-shift check follow
+the new polarity. Hold on the new paths is met with the group's two hold
+buffers, because no new cell can be added. The 1.2 stage reports the FF hold
+slack of the paths next to each group (``reports/spare_changes.txt``).
+
+The setup slack that such a change may use in each decision stage is the
+stage's worst slack at SS on the 1.1 layout (the stage table of the ECO
+database, ``make eco-stage-table``), less 10 ps for the rerouted neighbours
+and the difference between the layout tool's timing and the sign-off's. A
+spare LVT gate within 5 µm costs an estimated 12 to 15 ps at SS, with its
+wires, which is not measured here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst slack on 1.1
+     - May use
+     - A change there
+   * - t+10 records, best of each pair
+     - 44.1 ps
+     - 34 ps
+     - two gates at most
+   * - t+11 best subset per shift
+     - 116.6 ps
+     - 106 ps
+     - in the stage
+   * - t+12 hypothesis select, noise totals
+     - 67.3 ps
+     - 57 ps
+     - in the stage
+   * - t+13 winner, operand select
+     - 20.9 ps
+     - 10 ps
+     - none left: a spare latency cycle
+   * - t+14 slice products, reference field
+     - 33.5 ps
+     - 23 ps
+     - one gate
+   * - t+15 pair sums
+     - 86.5 ps
+     - 76 ps
+     - in the stage
+   * - t+16 product
+     - 84.5 ps
+     - 74 ps
+     - in the stage
+   * - t+17 compare
+     - 89.9 ps
+     - 79 ps
+     - in the stage
+   * - t+18 format and result register
+     - 145.9 ps
+     - 135 ps
+     - in the stage
+
+Where no slack is left, the change takes one of the two spare latency
+cycles. Its new signal is registered in a spare flop of the group beside
+t+13 and used a cycle later, in t+14 to t+16, where slack is left, and the
+signals that it meets there are delayed by spare flops too. With two flops
+a group, this serves a narrow change (a flag or a few bits). Delaying the
+whole result word by a cycle, which would raise the latency from 18 to 19
+cycles against the bound of 20, needs more flops than the groups near the
+decision hold, and so needs new base layers.
