@@ -126,26 +126,27 @@ endef
 gds: eco
 	$(call gds_of,$(OUT),stage)
 
-# hand-off views, one session a view and a corner, under the build folder only
+# hand-off views, one session a view and a corner, under the build folder only; $(3) is the make
+# target, which the views' header line names
 views_inputs = $(1)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
-views_run = VIEWS_DIR=$(1)/views SCRATCH_DIR=$(1)/views_scratch STAGE_INPUT=6_final.odb BUILD_DIR=$(1)
+views_run = VIEWS_DIR=$(1)/views SCRATCH_DIR=$(1)/views_scratch STAGE_INPUT=6_final.odb BUILD_DIR=$(1) VIEWS_TARGET=$(2)
 define views_of
 	$(call $(2),views) --in $(call views_inputs,$(1)) --out $(1)/views/pmud.lef $(1)/views/pmud.v $(1)/views/pmud.spef -- \
-	  "VIEW=abstract $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	  "VIEW=abstract $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
 	$(call $(2),view-func) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_func.sdc -- \
-	  "VIEW=constraints SDC=$(FUNC_SDC) $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	  "VIEW=constraints SDC=$(FUNC_SDC) $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
 	$(call $(2),view-shift) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_shift.sdc -- \
-	  "VIEW=constraints SDC=$(SHIFT_SDC) $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	  "VIEW=constraints SDC=$(SHIFT_SDC) $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
 	$(call $(2),view-ss) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_ss.lib -- \
-	  "VIEW=liberty CORNERS=slow SDC=$(FUNC_SDC) $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	  "VIEW=liberty CORNERS=slow SDC=$(FUNC_SDC) $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
 	$(call $(2),view-ff) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_ff.lib -- \
-	  "VIEW=liberty CORNERS=fast SDC=$(FUNC_SDC) $(call views_run,$(1)) $(LAYOUT) flow/views.tcl"
+	  "VIEW=liberty CORNERS=fast SDC=$(FUNC_SDC) $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
 	cp $(1)/6_final.gds $(1)/views/pmud.gds
 endef
 
 VIEWS = $(OUT)/views
 views: gds
-	$(call views_of,$(OUT),stage)
+	$(call views_of,$(OUT),stage,views)
 
 # The committed LEF and Liberty under views/ are the hand-off copies that the sign-off holds equal to
 # the built ones. Only this target writes them, after a layout change, for a commit of their own.
@@ -326,7 +327,7 @@ eco-gds: eco-layout
 	$(call gds_of,$(ECO_OUT),eco_stage)
 
 eco-views: eco-gds
-	$(call views_of,$(ECO_OUT),eco_stage)
+	$(call views_of,$(ECO_OUT),eco_stage,eco-views)
 
 # the ECO's routed netlist against the patched RTL
 eco-equiv: eco-layout
