@@ -21,20 +21,29 @@ foreach clock {clk hclk} {
   set reference($clock,pin_early) $early
   set reference($clock,pin_late) $late
 }
+# The flat reference stands behind the clock port's driving cell, and the views behind the bare pin.
+# A flop checked against the block's late clock (an input's hold, an output's setup) is moved by the
+# late difference between the two, and one checked against the early clock by the early difference.
 proc budget {flops clock outside} {
   global reference
   set early $reference($clock,early)
   set late $reference($clock,late)
+  set early_shift [expr {$early - $reference($clock,block_early)}]
+  set late_shift [expr {$late - $reference($clock,block_late)}]
   set pin_early $reference($clock,pin_early)
   set pin_late $reference($clock,pin_late)
   if {[string match launch_* [get_name [lindex [get_cells $flops] 0]]]} {
-    set_clock_latency -max [expr {$late + $outside + $pin_early}] [get_pins $flops/CLK]
-    set_clock_latency -min [expr {$early + $pin_late}] [get_pins $flops/CLK]
+    set_clock_latency -max [expr {$late - $early_shift + $outside + $pin_early}] [get_pins $flops/CLK]
+    set_clock_latency -min [expr {$early - $late_shift + $pin_late}] [get_pins $flops/CLK]
   } else {
-    set_clock_latency -min [expr {$early - $outside + $pin_late}] [get_pins $flops/CLK]
-    set_clock_latency -max [expr {$late + $pin_early}] [get_pins $flops/CLK]
+    set_clock_latency -min [expr {$early - $late_shift - $outside + $pin_late}] [get_pins $flops/CLK]
+    set_clock_latency -max [expr {$late - $early_shift + $pin_early}] [get_pins $flops/CLK]
   }
 }
+
+# The block's budgets hold 5 fF outside each output (constraints/pmud_clocks.tcl), so the harness
+# puts it on each output wire too. Without it the shorter harness wires read AHB setup 5 ps better.
+set_load 5 [get_nets -of_objects [get_pins -filter "direction == output" u_pmud/*]]
 
 # beamspace input and bs_ready, west edge
 budget launch_bs_* clk 530

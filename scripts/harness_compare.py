@@ -6,6 +6,10 @@ import csv
 import sys
 
 CORNERS = (("slow", "SS"), ("fast", "FF"))
+# The model's reset arcs hold the clock insertion, which the block's one-period bound on the reset
+# wires ignores, so the views read that group better than flat timing by about the insertion. The
+# SoC bounds those wires on the netlist (integration notes), and the group is shown but not judged.
+UNJUDGED = {"resets": "reset arcs hold the clock insertion, which the block's bound ignores"}
 
 
 def group_of(name, direction):
@@ -43,6 +47,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="harness build folder")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="ps by which the views may give more margin than flat timing in a group")
+    parser.add_argument("--source", default="", help="command that made the folder, for the report")
     args = parser.parse_args()
 
     pins = read_table(f"{args.folder}/pins.tsv")
@@ -51,8 +58,10 @@ def main():
         groups.setdefault(group_of(name, row["direction"]), []).append(name)
 
     problems = []
-    lines = ["group           pins corner  setup flat (worst pin)        setup harness (worst pin)     "
-             "hold flat (worst pin)         hold harness (worst pin)"]
+    optimistic = []
+    lines = [f"harness comparison of {args.source or args.folder}, tolerance {args.tolerance:g} ps",
+             "group           pins corner  setup flat (worst pin)        setup harness (worst pin)     "
+             "hold flat (worst pin)         hold harness (worst pin)      views - flat (setup, hold)"]
     for corner, label in CORNERS:
         flat = read_table(f"{args.folder}/flat_{corner}.tsv")
         harness = read_table(f"{args.folder}/harness_{corner}.tsv")
@@ -67,7 +76,21 @@ def main():
             names = groups[group]
             figures = [worst(table, names, column)
                        for column in ("setup", "hold") for table in (flat, harness)]
-            lines.append(f"{group:15} {len(names):4} {label:6}  " + "  ".join(f"{cell(value):28}" for value in figures))
+            gaps = []
+            for column, (flat_worst, harness_worst) in zip(("setup", "hold"), (figures[0:2], figures[2:4])):
+                if flat_worst is None or harness_worst is None:
+                    gaps.append("-")
+                    continue
+                gap = harness_worst[0] - flat_worst[0]
+                gaps.append(f"{gap:+.1f}")
+                if gap > args.tolerance:
+                    if group in UNJUDGED:
+                        gaps[-1] += " (not judged)"
+                    else:
+                        optimistic.append(f"{group} {column} at {label}: the views give {gap:.1f} ps more "
+                                          f"than flat timing ({harness_worst[0]:.1f} against {flat_worst[0]:.1f} ps)")
+            lines.append(f"{group:15} {len(names):4} {label:6}  " + "  ".join(f"{cell(value):28}" for value in figures)
+                         + "  " + ", ".join(gaps))
 
         # every check of the flat timing must reach the views, and every margin must hold
         for name in pins:
@@ -77,16 +100,20 @@ def main():
                     problems.append(f"{label}: {column} of {name} is timed flat but not in the harness")
                 if harness_value != "none" and float(harness_value) < 0:
                     problems.append(f"{label}: {column} of {name} misses by {-float(harness_value):.1f} ps in the harness")
+    for group, reason in UNJUDGED.items():
+        lines.append(f"not judged: {group}, {reason}")
 
+    failures = problems + [f"views optimistic: {text}" for text in optimistic]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-        for problem in problems:
-            handle.write(f"FAIL {problem}\n")
+        for failure in failures:
+            handle.write(f"FAIL {failure}\n")
     print("\n".join(lines))
-    if problems:
-        print("\n".join(f"harness_compare: {problem}" for problem in problems[:20]))
-        sys.exit(f"harness_compare: {len(problems)} problems")
-    print("harness_compare: every pin timed in both, every harness margin met")
+    if failures:
+        print("\n".join(f"harness_compare: {failure}" for failure in failures[:20]))
+        sys.exit(f"harness_compare: {len(failures)} problems")
+    print(f"harness_compare: every pin timed in both, every harness margin met, and no group better "
+          f"in the views than flat by over {args.tolerance:g} ps")
 
 
 if __name__ == "__main__":
