@@ -50,6 +50,17 @@ written without the inputs' driving cell, which the model would otherwise
 count into every arc, so the SoC's own drivers apply. The SDC files keep it,
 as the block was signed off with it.
 
+The timing models hold the block's own derates (0.95 early, 1.05 late) in
+every arc, so the SoC must apply no derate to the block's instance. The
+writer puts them into the setup and hold checks but leaves them off the
+clock-to-output arcs, so ``flow/views.tcl`` scales those tables by the
+derates of the block's constraints, the early arcs (the groups with an
+``sdf_cond``) by 0.95 and the late ones by 1.05. The release views before
+run r18 lacked that, and their outputs read up to 21 ps better than flat
+timing at SS. The clock insertion (``min_clock_tree_path`` and
+``max_clock_tree_path``) stays without derates, as the SoC's tree balances
+to it.
+
 Clocks and resets
 -----------------
 
@@ -112,7 +123,7 @@ setup plus the latest insertion must stay within the period less the outside
 delay and the uncertainty (813.8 − 530 − 25 = 258.8 ps on the west edge). An
 output's clock-to-output less the earliest insertion must stay within
 813.8 − 370 − 25 = 418.8 ps for results and 2,500 − 1,100 − 60 = 1,340 ps for
-AHB-Lite. On the release views it printed:
+AHB-Lite. On the views of run r18 it printed:
 
 .. code-block:: text
 
@@ -122,10 +133,10 @@ AHB-Lite. On the release views it printed:
      setup at the ports, worst pin of each group, counted with the clock insertion that hurts
      group           clock  pins  worst pin         arc (ps)  insertion  need (ps)  margin (ps)
      bs_* inputs     clk     404  bs_data[372]        -70.0      309.5      258.8         19.4
-     bs_ready        clk       1  bs_ready            416.1      249.4      258.8         92.0
-     res_* outputs   clk      65  res_data[32]        460.2      249.4      418.8        207.9
+     bs_ready        clk       1  bs_ready            436.9      249.4      258.8         71.2
+     res_* outputs   clk      65  res_data[32]        483.2      249.4      418.8        184.9
      ahb_* inputs    hclk     52  ahb_haddr[11]       361.2       82.8     1340.0        896.0
-     ahb_* outputs   hclk     33  ahb_hrdata[6]       596.6       70.4     1340.0        813.8
+     ahb_* outputs   hclk     33  ahb_hrdata[6]       626.5       70.4     1340.0        783.9
 
    Liberty pmud_ff (FF)
      clk insertion: 149.3 ps earliest, 183.7 ps latest
@@ -133,10 +144,10 @@ AHB-Lite. On the release views it printed:
      hold at the ports, worst pin of each group, counted with the clock insertion that hurts
      group           clock  pins  worst pin         arc (ps)  insertion  need (ps)  margin (ps)
      bs_* inputs     clk     404  bs_data[14]         129.8      149.3       -8.0         11.4
-     bs_ready        clk       1  bs_ready            226.3      183.7        8.0         34.7
-     res_* outputs   clk      65  res_data[52]        220.2      183.7        8.0         28.5
+     bs_ready        clk       1  bs_ready            215.0      183.7        8.0         23.3
+     res_* outputs   clk      65  res_data[52]        209.1      183.7        8.0         17.5
      ahb_* inputs    hclk     52  ahb_haddr[6]         16.6       44.9       -8.0         20.4
-     ahb_* outputs   hclk     33  ahb_hresp           116.1       51.4        8.0         56.7
+     ahb_* outputs   hclk     33  ahb_hresp           110.3       51.4        8.0         50.9
 
    read_views: every pin and arc found, budgets met
 
@@ -254,10 +265,10 @@ net to the block's pins on M1 to M7.
 
 Each corner is timed in a session of its own with the block's Liberty of
 that corner, the kit's flops of the same corner and the extracted harness
-wires, under ``constraints/pmud_harness.sdc``. That file takes the clocks,
-uncertainty and derates from ``constraints/pmud_clocks.tcl`` and keeps the
-block's model free of derates, since its arcs already hold them. The clocks
-are ideal, and each flop gets a latency. With ideal clocks the timing model
+wires, under ``constraints/pmud_harness.sdc``. That file takes the clocks
+and uncertainty from ``constraints/pmud_clocks.tcl`` and keeps the block's
+model free of derates, since its arcs already hold them. The clocks are
+ideal, and each flop gets a latency. With ideal clocks the timing model
 puts the block's clock pin ahead of the edge by its own insertion (the
 earliest insertion on early paths, the latest on late ones). Each flop is
 therefore moved by the same amount, and then placed where the block's
@@ -267,143 +278,250 @@ corner, plus the port's budget (530 ps on ``bs_*``, 370 ps on ``res_*``,
 bound without hold, and the scan pins are held or ignored as in function
 mode.
 
+The flat timing has a ``BUFx4_ASAP7_75t_R`` on every input, the clock ports
+included, and 5 fF on every output, and the harness gives the views the
+same conditions:
+
+* The flat reference registers stand behind the clock port's driving cell,
+  and the views behind the bare pin. A second flat session without drivers
+  gives the same registers' arrival behind the pin, 12.0 to 15.0 ps earlier
+  on ``clk`` and 15.2 to 18.6 ps on ``hclk`` at SS (the driver's delay and
+  the slower edge it gives the first buffers). A flop checked against the
+  block's late clock (an input's hold, an output's setup) is moved by the
+  late difference, and one checked against the early clock by the early
+  one.
+* Each input pin gets the transition of the flat timing's driver at that
+  port, since the harness flops reach the pins through long wires at up to
+  130 ps, which lowers the model's hold checks. The driver's delay on each
+  input's worst path, which the flat margin holds, is taken off the
+  harness's setup margin and added to its hold margin.
+* Each output wire gets the block's 5 fF on top of its own.
+
 The flat figures come from the same make target, from the routed database
 and its SPEF under ``constraints/pmud_func.sdc``, one corner per session.
 The wires are read before the constraints, so that the reference registers
-are chosen on them as in sign-off. The sign-off's own tables give slack per
-endpoint, not per port, so they were not used.
+are chosen on them as in sign-off. They are close to the sign-off's own
+port slacks on the input holds and the west inputs' setup (within 1.6 ps,
+the sign-off reading ``bs_*`` hold at FF 1.6 ps lower, 12.6 ps). The
+sign-off reads AHB input setup 7.0 ps better at SS and the outputs 5 to
+34 ps better, because it picks another reference register (the one nearest
+the mean at its own extraction), and on outputs it so gets more credit for
+the clock path that the launching register shares with it.
 
 The flat budget ends at the port, so the harness margin is also taken at
 the block's pin. An input's margin leaves out its flop's clock-to-output and
-wire (about 76 ps at SS), and an output's leaves out its flop's setup or
-hold time. Both figures are in ps, worst pin of the group in brackets, from
-``make harness`` with ``BLOCK`` set to the release build of run r13 and the committed
-views at commit 148eacf:
+wire, and an output's leaves out its flop's setup or hold time. Both figures
+are in ps, worst pin of the group in brackets, from run r18: ``make harness``
+on the committed views of each release against its own build
+(``HARNESS_VIEWS=views/eco BLOCK=build/pmud_eco`` for 1.1):
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Pins
+   * - Release
+     - Group
      - Corner
      - Setup, flat
-     - Setup, harness
+     - Setup, views
      - Hold, flat
-     - Hold, harness
-   * - ``bs_*`` inputs
-     - 404
-     - SS
-     - 39.8 (``bs_data[25]``)
-     - 15.3 (``bs_data[23]``)
-     - 43.1 (``bs_data[14]``)
-     - 62.4 (``bs_data[14]``)
-   * - ``bs_ready``
-     - 1
-     - SS
-     - 81.6
-     - 109.1
-     - 93.2
-     - 76.0
-   * - ``res_*`` outputs
-     - 65
-     - SS
-     - 188.0 (``res_data[32]``)
-     - 216.1 (``res_data[32]``)
-     - 86.1 (``res_data[52]``)
-     - 70.7 (``res_data[52]``)
-   * - ``ahb_*`` inputs
-     - 60
+     - Hold, views
+   * - 1.0
+     - ``ahb_*`` inputs
      - SS
      - 889.5 (``ahb_haddr[11]``)
-     - 866.3 (``ahb_haddr[11]``)
+     - 889.2 (``ahb_haddr[11]``)
      - 53.6 (``ahb_hwdata[30]``)
-     - 79.6 (``ahb_hwdata[23]``)
-   * - ``ahb_*`` outputs
-     - 34
+     - 53.9 (``ahb_hwdata[30]``)
+   * - 1.0
+     - ``ahb_*`` outputs
      - SS
      - 785.6 (``ahb_hrdata[6]``)
-     - 838.6 (``ahb_hrdata[6]``)
+     - 776.7 (``ahb_hrdata[6]``)
      - 116.5 (``ahb_hresp``)
-     - 95.8 (``ahb_hresp``)
-   * - resets
-     - 2
+     - 111.1 (``ahb_hresp``)
+   * - 1.0
+     - ``bs_*`` inputs
+     - SS
+     - 39.8 (``bs_data[25]``)
+     - 38.1 (``bs_data[23]``)
+     - 43.1 (``bs_data[14]``)
+     - 44.4 (``bs_data[14]``)
+   * - 1.0
+     - ``bs_ready``
+     - SS
+     - 81.6
+     - 63.0
+     - 93.2
+     - 77.2
+   * - 1.0
+     - ``res_*`` outputs
+     - SS
+     - 188.0 (``res_data[32]``)
+     - 176.3 (``res_data[32]``)
+     - 86.1 (``res_data[52]``)
+     - 74.0 (``res_data[52]``)
+   * - 1.0
+     - resets
      - SS
      - 604.4 (``rst_n``)
-     - 842.6 (``rst_n``)
+     - 852.8 (``rst_n``)
      - no check
      - no check
-   * - ``bs_*`` inputs
-     - 404
-     - FF
-     - 148.4 (``bs_data[133]``)
-     - 137.9 (``bs_data[133]``)
-     - 14.2 (``bs_data[321]``)
-     - 25.2 (``bs_data[353]``)
-   * - ``bs_ready``
-     - 1
-     - FF
-     - 165.6
-     - 182.0
-     - 40.6
-     - 36.6
-   * - ``res_*`` outputs
-     - 65
-     - FF
-     - 309.8 (``res_data[1]``)
-     - 318.0 (``res_data[32]``)
-     - 34.8 (``res_data[52]``)
-     - 29.5 (``res_data[12]``)
-   * - ``ahb_*`` inputs
-     - 60
+   * - 1.0
+     - ``ahb_*`` inputs
      - FF
      - 1,124.5 (``ahb_haddr[11]``)
-     - 1,113.8 (``ahb_haddr[11]``)
+     - 1,124.3 (``ahb_haddr[11]``)
      - 16.7 (``ahb_hwdata[30]``)
-     - 28.5 (``ahb_haddr[6]``)
-   * - ``ahb_*`` outputs
-     - 34
+     - 16.9 (``ahb_hwdata[30]``)
+   * - 1.0
+     - ``ahb_*`` outputs
      - FF
      - 1,067.0 (``ahb_hrdata[6]``)
-     - 1,086.9 (``ahb_hrdata[6]``)
+     - 1,058.0 (``ahb_hrdata[6]``)
      - 56.2 (``ahb_hresp``)
-     - 45.2 (``ahb_hresp``)
-   * - resets
-     - 2
+     - 51.3 (``ahb_hresp``)
+   * - 1.0
+     - ``bs_*`` inputs
+     - FF
+     - 148.4 (``bs_data[133]``)
+     - 147.2 (``bs_data[133]``)
+     - 14.2 (``bs_data[321]``)
+     - 14.4 (``bs_data[321]``)
+   * - 1.0
+     - ``bs_ready``
+     - FF
+     - 165.6
+     - 159.1
+     - 40.6
+     - 35.9
+   * - 1.0
+     - ``res_*`` outputs
+     - FF
+     - 309.8 (``res_data[1]``)
+     - 299.3 (``res_data[32]``)
+     - 34.8 (``res_data[52]``)
+     - 30.1 (``res_data[52]``)
+   * - 1.0
+     - resets
      - FF
      - 707.1 (``rst_n``)
-     - 849.9 (``rst_n``)
+     - 853.7 (``rst_n``)
+     - no check
+     - no check
+   * - 1.1
+     - ``ahb_*`` inputs
+     - SS
+     - 886.8 (``ahb_haddr[11]``)
+     - 886.5 (``ahb_haddr[11]``)
+     - 53.7 (``ahb_hwdata[30]``)
+     - 54.0 (``ahb_hwdata[30]``)
+   * - 1.1
+     - ``ahb_*`` outputs
+     - SS
+     - 789.5 (``ahb_hrdata[6]``)
+     - 776.3 (``ahb_hrdata[6]``)
+     - 121.9 (``ahb_hresp``)
+     - 112.3 (``ahb_hresp``)
+   * - 1.1
+     - ``bs_*`` inputs
+     - SS
+     - 39.7 (``bs_data[25]``)
+     - 38.1 (``bs_data[23]``)
+     - 43.2 (``bs_data[14]``)
+     - 44.5 (``bs_data[14]``)
+   * - 1.1
+     - ``bs_ready``
+     - SS
+     - 81.7
+     - 63.1
+     - 93.1
+     - 77.1
+   * - 1.1
+     - ``res_*`` outputs
+     - SS
+     - 188.1 (``res_data[32]``)
+     - 176.4 (``res_data[32]``)
+     - 85.8 (``res_data[52]``)
+     - 73.7 (``res_data[52]``)
+   * - 1.1
+     - resets
+     - SS
+     - 603.9 (``rst_n``)
+     - 852.7 (``rst_n``)
+     - no check
+     - no check
+   * - 1.1
+     - ``ahb_*`` inputs
+     - FF
+     - 1,123.3 (``ahb_haddr[11]``)
+     - 1,123.1 (``ahb_haddr[11]``)
+     - 16.7 (``ahb_hwdata[30]``)
+     - 17.0 (``ahb_hwdata[30]``)
+   * - 1.1
+     - ``ahb_*`` outputs
+     - FF
+     - 1,062.4 (``ahb_hrdata[6]``)
+     - 1,057.8 (``ahb_hrdata[6]``)
+     - 54.3 (``ahb_hresp``)
+     - 51.8 (``ahb_hresp``)
+   * - 1.1
+     - ``bs_*`` inputs
+     - FF
+     - 148.3 (``bs_data[133]``)
+     - 147.1 (``bs_data[133]``)
+     - 14.2 (``bs_data[321]``)
+     - 14.4 (``bs_data[321]``)
+   * - 1.1
+     - ``bs_ready``
+     - FF
+     - 165.7
+     - 159.1
+     - 40.5
+     - 35.9
+   * - 1.1
+     - ``res_*`` outputs
+     - FF
+     - 309.6 (``res_data[1]``)
+     - 299.3 (``res_data[32]``)
+     - 34.6 (``res_data[52]``)
+     - 30.0 (``res_data[52]``)
+   * - 1.1
+     - resets
+     - FF
+     - 706.9 (``rst_n``)
+     - 853.7 (``rst_n``)
      - no check
      - no check
 
 The 57 scan pins have no check in either, as in function mode. Every pin
 that the flat timing checks is also checked in the harness, and every
 harness margin is met. The target fails when a pin is missing from either
-side, when a check of the flat timing has none in the harness, or when a
-harness margin is negative.
+side, when a check of the flat timing has none in the harness, when a
+harness margin is negative, or when the views give a group more than 5 ps
+(``HARNESS_TOLERANCE``) above the flat margin, naming the group, the corner
+and the difference.
 
-The groups differ from the flat figures in one direction. Inputs lose
-setup and gain hold, and outputs gain setup and lose hold, by 15 to 28 ps at
-SS (53 ps on AHB setup) and 4 to 20 ps at FF. This is what the block's
-registers would show if they were clocked that much earlier in the harness
-than in the flat timing. Part of it is the flat clock's ``BUFx4_ASAP7_75t_R``
-driver, which the Liberty views leave out by design (8 ps at the SS clock
-pin) and which the flat reference register carries. A clock transition of
-15 or 30 ps at the block's pins moved the SS figures by under 5 ps, so the
-clock slew is not the cause. The rest was not traced further. An SoC that
-times the views with ideal clocks should therefore keep about 30 ps at SS
-and 20 ps at FF in hand on the west inputs' setup, where the harness is the
-more pessimistic, and on the outputs' hold.
+No group of the signal pins reads better in the views than in flat timing.
+Inputs agree within 1.7 ps. Outputs read 2.5 to 18.6 ps worse in the views,
+because the flat timing credits the clock path that the launching register
+shares with the reference register inside the block, which a timing model
+cannot carry. An SoC that times the views with its own tree therefore
+needs nothing in hand on the signal ports, as long as it applies no derate
+to the block's instance (the arcs hold the block's own) and balances its
+tree to the block's insertion, as above. A slower transition on an input
+than the 44 ps of the block's own driver lowers the views' hold check, as
+it would lower the flat one.
 
-The reset figures differ by about the clock insertion (238 ps at SS,
-143 ps at FF), because the model's reset arcs are referenced to the clock pin
+The reset figures differ by about the clock insertion (248 ps at SS,
+147 ps at FF), because the model's reset arcs are referenced to the clock pin
 with the insertion inside them, while the block's bound ignores clock
-latency. The harness figure is optimistic by that much, and the SoC should
-bound the reset wires on the netlist, as noted above.
+latency. The views cannot carry that bound, so the harness shows the group
+but does not judge it. The SoC must bound the reset wires on the netlist,
+as noted above.
 
-The route finished with no violations and no open net, 9,063 µm of wire on
-M1 to M7 (4 µm of it on M1). The whole target took 24 s: 1 s for the
-layout, 8 s and 7 s for the flat SS and FF sessions, and about 1 s for each
-harness session.
+The route finished with no violations and no open net on M1 to M7. The whole
+target took about 35 s, most of it in the four flat sessions of about 7 s each.
 
 Programming sequence
 --------------------

@@ -152,3 +152,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; 0 beyond stock rules on 83 of 414 windows
      - 90,406 and 90,821 cells, layouts equal to r13's and r16's
+   * - r18 hand-off views against flat timing
+     - views of 1.0 and 1.1 rewritten, harness on both
+     - unchanged
+     -
+     - unchanged
+     -
+     -
+     - layouts equal to r17's; views within 1.7 ps of flat timing on inputs, worse on outputs
