@@ -26,7 +26,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
-	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
+	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness views-top eco-source \
 	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks
 
 all: placed
@@ -297,6 +297,28 @@ harness:
 	$(call harness_corner,fast,ff)
 	python3 scripts/harness_compare.py $(HARNESS) --tolerance $(HARNESS_TOLERANCE) --out $(HARNESS)/comparison.txt \
 	  --source "make harness HARNESS_VIEWS=$(HARNESS_VIEWS) BLOCK=$(BLOCK)"
+
+# The same views in a top that holds only the block, with the block's drivers, loads and budgets
+# and propagated clocks, against the same flat timing: the like-for-like reading of the views.
+define views_top_corner
+	$(call harness_stage,views-top-$(2)) --in $(HARNESS)/pmud_top.v $(HARNESS)/reference_$(1).tcl \
+	  $(HARNESS_VIEWS)/pmud_$(2).lib flow/block_top.tcl constraints/pmud_block_top.sdc constraints/pmud_clocks.tcl \
+	  --out $(HARNESS)/top_$(1).tsv -- \
+	  "CORNERS=$(1) HARNESS_DIR=$(HARNESS) BLOCK_LIBERTY=$(HARNESS_VIEWS)/pmud_$(2).lib \
+	  HARNESS_REFERENCE=$(HARNESS)/reference_$(1).tcl SDC=constraints/pmud_block_top.sdc $(LAYOUT) flow/block_top.tcl"
+endef
+
+views-top:
+	mkdir -p $(HARNESS)
+	$(call harness_stage,views-top-netlist) --in $(HARNESS_LEF) scripts/block_top.py scripts/harness_netlist.py \
+	  --out $(HARNESS)/pmud_top.v $(HARNESS)/top_pins.tsv -- \
+	  "python3 scripts/block_top.py --lef $(HARNESS_LEF) --out $(HARNESS)/pmud_top.v --pins $(HARNESS)/top_pins.tsv"
+	$(call harness_flat,slow,ss)
+	$(call harness_flat,fast,ff)
+	$(call views_top_corner,slow,ss)
+	$(call views_top_corner,fast,ff)
+	python3 scripts/harness_compare.py $(HARNESS) --views top --tolerance $(HARNESS_TOLERANCE) \
+	  --out $(HARNESS)/comparison_top.txt --source "make views-top HARNESS_VIEWS=$(HARNESS_VIEWS) BLOCK=$(BLOCK)"
 
 # release 1.1 sources: a patched copy of the tracked design, bench, model and cases
 ECO_BUILD = $(BUILD)_eco

@@ -50,9 +50,11 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True,
                         help="ps by which the views may give more margin than flat timing in a group")
     parser.add_argument("--source", default="", help="command that made the folder, for the report")
+    parser.add_argument("--views", default="harness",
+                        help="timing of the views: harness (the placed harness) or top (the block alone)")
     args = parser.parse_args()
 
-    pins = read_table(f"{args.folder}/pins.tsv")
+    pins = read_table(f"{args.folder}/{'pins' if args.views == 'harness' else args.views + '_pins'}.tsv")
     groups = {}
     for name, row in pins.items():
         groups.setdefault(group_of(name, row["direction"]), []).append(name)
@@ -60,15 +62,15 @@ def main():
     problems = []
     optimistic = []
     lines = [f"harness comparison of {args.source or args.folder}, tolerance {args.tolerance:g} ps",
-             "group           pins corner  setup flat (worst pin)        setup harness (worst pin)     "
-             "hold flat (worst pin)         hold harness (worst pin)      views - flat (setup, hold)"]
+             f"group           pins corner  setup flat (worst pin)        setup {args.views:8}(worst pin)     "
+             f"hold flat (worst pin)         hold {args.views:8}(worst pin)      views - flat (setup, hold)"]
     for corner, label in CORNERS:
         flat = read_table(f"{args.folder}/flat_{corner}.tsv")
-        harness = read_table(f"{args.folder}/harness_{corner}.tsv")
+        harness = read_table(f"{args.folder}/{args.views}_{corner}.tsv")
         for name in pins:
             for table, source in ((flat, "flat"), (harness, "harness")):
                 if name not in table:
-                    problems.append(f"{label}: {name} missing from the {source} timing")
+                    problems.append(f"{label}: {name} missing from the {args.views if source == 'harness' else source} timing")
         if problems:
             break
 
@@ -97,9 +99,9 @@ def main():
             for column in ("setup", "hold"):
                 flat_value, harness_value = flat[name][column], harness[name][column]
                 if flat_value != "none" and harness_value == "none":
-                    problems.append(f"{label}: {column} of {name} is timed flat but not in the harness")
+                    problems.append(f"{label}: {column} of {name} is timed flat but not in the {args.views}")
                 if harness_value != "none" and float(harness_value) < 0:
-                    problems.append(f"{label}: {column} of {name} misses by {-float(harness_value):.1f} ps in the harness")
+                    problems.append(f"{label}: {column} of {name} misses by {-float(harness_value):.1f} ps in the {args.views}")
     for group, reason in UNJUDGED.items():
         lines.append(f"not judged: {group}, {reason}")
 
@@ -112,7 +114,7 @@ def main():
     if failures:
         print("\n".join(f"harness_compare: {failure}" for failure in failures[:20]))
         sys.exit(f"harness_compare: {len(failures)} problems")
-    print(f"harness_compare: every pin timed in both, every harness margin met, and no group better "
+    print(f"harness_compare: every pin timed in both, every {args.views} margin met, and no group better "
           f"in the views than flat by over {args.tolerance:g} ps")
 
 
