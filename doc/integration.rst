@@ -502,6 +502,11 @@ harness margin is negative, or when the views give a group more than 5 ps
 (``HARNESS_TOLERANCE``) above the flat margin, naming the group, the corner
 and the difference.
 
+``make views-top`` reads the same views in a top that holds only the block,
+with the block's own drivers, loads and budgets and propagated clocks, and
+judges them against the same flat timing in the same way. It passes on both
+releases, with inputs within 1.9 ps of flat timing.
+
 No group of the signal pins reads better in the views than in flat timing.
 Inputs agree within 1.7 ps. Outputs read 2.5 to 18.6 ps worse in the views,
 because the flat timing credits the clock path that the launching register

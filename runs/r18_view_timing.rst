@@ -15,11 +15,18 @@ We first put the views in a top that holds only the block, under the
 block's own port constraints: the budgets of ``constraints/pmud_func.sdc``
 with the flat reference registers' arrival as numbers, the block's
 ``BUFx4_ASAP7_75t_R`` on every input and the clock ports, 5 fF on every
-output and propagated clocks. That top was timed with ``make harness``'s
-flat figures of the same corner beside it (a scratch script, not
-committed). There, the inputs agreed within 2 ps, and the outputs read
-better than flat timing, by up to 22.8 ps (``ahb_*`` setup at SS) and
-13.0 ps (``res_*`` setup at SS). Writing the model with all derates set to
+output and propagated clocks. That top, now ``make views-top``, is judged
+against the same flat figures as the harness. On the views of r17
+(``HARNESS_VIEWS`` set to a copy of commit 99eaecd's ``views/``) the inputs
+agreed within 2 ps, and the outputs read better than flat timing, by up to
+22.8 ps (``ahb_*`` setup at SS) and 13.0 ps (``res_*`` setup at SS):
+
+::
+
+   harness_compare: views optimistic: ahb_* outputs setup at SS: the views give 22.8 ps more than flat timing (808.5 against 785.6 ps)
+   harness_compare: views optimistic: res_* outputs setup at SS: the views give 13.0 ps more than flat timing (201.0 against 188.0 ps)
+   harness_compare: 7 problems
+ Writing the model with all derates set to
 1.0 left the clock-to-output arcs and the clock insertion exactly as they
 were, while the setup and hold checks moved. So the model writer keeps the
 block's derates in the checks and drops them from the clock-to-output arcs.
@@ -53,7 +60,8 @@ written in the session and scales the delay tables of every clock-to-output
 arc, the early groups (with an ``sdf_cond``) by 0.95 and the late ones by
 1.05. A top with the scaled views and no derate on the block gave the same
 figure in every group, to 0.1 ps, as the old views with the derates on the
-instance. The harness takes the reference registers' arrival behind the
+instance. ``make views-top`` on the new views passes for 1.0 and 1.1, with
+inputs within 1.9 ps of flat timing and outputs 3.0 to 17.4 ps worse. The harness takes the reference registers' arrival behind the
 pin from a second flat session without drivers, and moves each flop by the
 early or late difference that fits its check. It gives each input pin the
 flat driver's transition, counts the driver's delay into the input margins
@@ -172,11 +180,9 @@ harness THREADS=8 HARNESS_VIEWS=views/eco BLOCK=build/pmud_eco``:
 Not run
 -------
 
-The sign-off was not run; its ``rebuilt`` check compares the committed
-views with built ones, which ``make update-views`` and ``make
-eco-update-views`` made equal. The top that held only the block was a
-scratch script, and its figures above are not made by a make target. The
-harness still reads the views with ideal clocks and in one placement, and
+The whole sign-off was not run. Its ``rebuilt`` check alone (``signoff run
+... --only rebuilt``) passed on both configurations, 3 of 3 items each, so
+the committed views equal the built ones. The harness still reads the views with ideal clocks and in one placement, and
 the sign-off's own port slacks (``timing/func`` tables of r17) were
 compared by hand. They are within 1.6 ps of the harness's flat figures on
 the input holds and the west inputs' setup, with ``bs_*`` hold at FF 1.6 ps
