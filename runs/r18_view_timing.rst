@@ -26,8 +26,9 @@ agreed within 2 ps, and the outputs read better than flat timing, by up to
    harness_compare: views optimistic: ahb_* outputs setup at SS: the views give 22.8 ps more than flat timing (808.5 against 785.6 ps)
    harness_compare: views optimistic: res_* outputs setup at SS: the views give 13.0 ps more than flat timing (201.0 against 188.0 ps)
    harness_compare: 7 problems
- Writing the model with all derates set to
-1.0 left the clock-to-output arcs and the clock insertion exactly as they
+
+Writing the model in a scratch session of the views' Liberty step with all
+derates set to 1.0 left the clock-to-output arcs and the clock insertion exactly as they
 were, while the setup and hold checks moved. So the model writer keeps the
 block's derates in the checks and drops them from the clock-to-output arcs.
 The harness, which gives the block's instance no derate, then missed 5% of
@@ -36,7 +37,13 @@ instance in that top, every output read 5 to 17 ps worse than flat timing,
 which is the flat timing's credit for the clock path that the launching
 register shares with the reference register.
 
-The harness had three causes of its own, found one change at a time:
+The harness had three causes of its own, found one change at a time. On
+the old views, taking the reference registers behind the bare pin moved
+``bs_*`` hold at SS from +19.3 to +7.4 ps and setup from −24.5 to −9.5 ps,
+and AHB hold from +26.0 to +10.8 ps. With the new views, the input
+transitions and the driver's delay then brought every input group within
+1.7 ps and left AHB output setup at +5.4 ps, which the 5 fF load took to
+−9.0 ps:
 
 * The flat reference registers stand behind the clock port's driving cell,
   and the views behind the bare pin. Without the driver the same registers
