@@ -27,7 +27,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
 	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
-	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks
+	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks check-floorplan-eco
 
 all: placed
 
@@ -357,11 +357,15 @@ eco-own-checks:
 	done; \
 	echo "== check-assertions on the patched copy"; \
 	python3 scripts/check_assertions.py --config $(ECO_CONFIG) --work $(ECO_OUT)/assertions || failed="$$failed check-assertions"; \
-	echo "== check-floorplan on the ECO layout"; \
-	python3 scripts/check_floorplan.py --def $(ECO_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
-	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --eco-flops $(ECO_CHAIN_FLOPS) || failed="$$failed check-floorplan"; \
+	echo "== check-floorplan-eco"; \
+	$(MAKE) --no-print-directory check-floorplan-eco BUILD=$(BUILD) || failed="$$failed check-floorplan-eco"; \
 	if [ -n "$$failed" ]; then echo "eco-own-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-own-checks: all passed"
+
+# floorplan and scan targets on the ECO's routed DEF, with the ECO's chain allowance
+check-floorplan-eco:
+	python3 scripts/check_floorplan.py --def $(ECO_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
+	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --eco-flops $(ECO_CHAIN_FLOPS)
 
 # checks
 equiv: place

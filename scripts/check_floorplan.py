@@ -2,7 +2,8 @@
 """Holds a placed pmud DEF and the layout settings to the floorplan and scan targets.
 
 Checked: the frozen core outline, macro places and orientations,
-halos and channel blockages, the flush-or-clear rule at the core edges, the capture column, the result and host strip, pin sides and layers,
+halos and channel blockages, the flush-or-clear rule at the core edges, the capture column, the result and host strip
+and their region groups, pin sides and layers,
 routing and supply layers, and the scan chains (count, clock domain, length, balance, ends).
 Exit 1 if any check fails.
 """
@@ -69,6 +70,8 @@ class Layout:
         self.pins = {}
         self.blockages = []
         self.nets = {}
+        self.regions = {}
+        self.groups = {}
         section = None
         body = []
         for line in open(path):
@@ -92,7 +95,7 @@ class Layout:
                 x, y = float(words[3]) / self.units, float(words[4]) / self.units
                 count, step = int(words[7]), float(words[11]) / self.units
                 self.rows.append((x, y, x + count * step))
-            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "REGIONS", "GROUPS"):
                 section = words[0]
 
     def parse(self, section, body):
@@ -129,6 +132,13 @@ class Layout:
                     if word == "(" and i + 2 < len(words):
                         connections.append((words[i + 1], words[i + 2]))
                 self.nets[words[1]] = connections
+            elif section == "REGIONS":
+                numbers = [float(word) / self.units for word in words if re.match(r"^-?\d+$", word)]
+                self.regions[words[1]] = numbers[:4]
+            elif section == "GROUPS":
+                end = words.index("+") if "+" in words else len(words)
+                region = words[words.index("REGION") + 1] if "REGION" in words else None
+                self.groups[words[1]] = {"members": set(words[2:end]), "region": region}
 
 
 def main():
@@ -276,6 +286,26 @@ def main():
           f"{len(host) - len(west_of)} of {len(host)} result flops ({results}), ECO result cells ({eco_cells}) "
           f"and AHB slave cells east of the UE tables"
           + (f", such as {west_of[0]} west of them" if west_of else ""))
+
+    # Region groups: the placer keeps a cell in its region only while the cell is a member of the
+    # region's group, so a cell left out of the group can drift out in a later stage or ECO.
+    def group_region(name):
+        for group in layout.groups.values():
+            if name in group["members"]:
+                return layout.regions.get(group["region"])
+        return None
+
+    strip_edge = None if table_east is None else table_east + settings["macro_halo"] - TOLERANCE
+    outside_strip = [name for name, _ in host
+                     if strip_edge is None or (group_region(name) or [0])[0] < strip_edge]
+    outside_capture = [name for name, _ in capture
+                       if (group_region(name) or [0, 0, core[2]])[2] > core[0] + depth + TOLERANCE]
+    check("region groups", layout.regions and layout.groups and host and capture
+          and not outside_strip and not outside_capture,
+          f"{len(layout.regions)} regions, {len(layout.groups)} groups; "
+          f"{len(host) - len(outside_strip)} of {len(host)} host strip cells and "
+          f"{len(capture) - len(outside_capture)} of {len(capture)} capture flops in a group of their region"
+          + (f", such as {(outside_strip + outside_capture)[0]} outside" if outside_strip or outside_capture else ""))
 
     # pins by side and layer
     die = layout.die
