@@ -179,3 +179,36 @@ sources.VSS = [
 [[retimed]]
 registers = ["u_context.rec_valid", "u_decide.s1_valid", "u_decide.record_valid"]
 reason = "their next state reads registers that synthesis merged or rebuilt (the decision's four noise-mask copies and the s1_noise rows, which have no partner in the netlist), so a register-by-register comparison sees free inputs; the equivalence checker proves the layout netlist equal to the RTL (make equiv), and the bench passes on both netlists in gate simulation"
+
+# Faults of the release 1.1 copy and the ECO layout. The copy's sources are built files, so each
+# script damages them in the sign-off's copy of build/pmud_eco by relative path, and no make target
+# below has a prerequisite that would run a layout stage.
+[[fault]]
+name = "eco_operand_back"
+build = "python3 tests/faults/eco_operand_back.py build/pmud_eco/src/rtl/pmud_decide.sv"
+fails = "bench"
+needs = ["build/pmud_eco/src/design.json", "build/pmud_eco/src/rtl/pmud_decide.sv",
+         "build/pmud_eco/src/tests/cases/workload/beats.hex"]
+
+[[fault]]
+name = "eco_exponent_off"
+build = "python3 tests/faults/eco_exponent_off.py build/pmud_eco/src/rtl/pmud_decide.sv"
+fails = "bench"
+needs = ["build/pmud_eco/src/design.json", "build/pmud_eco/src/rtl/pmud_decide.sv",
+         "build/pmud_eco/src/tests/cases/workload/beats.hex"]
+
+[[fault]]
+name = "eco_group_unchained"
+build = "python3 tests/faults/eco_group_unchained.py build/pmud_eco/6_final.v"
+command = "make check-scan-shift BUILD=build/pmud_eco"
+says = "15 scan flops in no chain"
+needs = ["build/pmud_eco/6_final.v"]
+release = true
+
+[[fault]]
+name = "eco_result_off_strip"
+build = "python3 tests/faults/eco_result_off_strip.py build/pmud_eco/6_final.def"
+command = "make check-floorplan-eco"
+says = "FAIL  region groups"
+needs = ["build/pmud/synth/pmud.v", "build/pmud_eco/6_final.def"]
+release = true
