@@ -203,7 +203,6 @@ build = "python3 tests/faults/eco_group_unchained.py build/pmud_eco/6_final.v"
 command = "make check-scan-shift BUILD=build/pmud_eco"
 says = "15 scan flops in no chain"
 needs = ["build/pmud_eco/6_final.v"]
-release = true
 
 [[fault]]
 name = "eco_result_off_strip"
@@ -211,4 +210,3 @@ build = "python3 tests/faults/eco_result_off_strip.py build/pmud_eco/6_final.def
 command = "make check-floorplan-eco"
 says = "FAIL  region groups"
 needs = ["build/pmud/synth/pmud.v", "build/pmud_eco/6_final.def"]
-release = true
