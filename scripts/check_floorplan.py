@@ -15,8 +15,11 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_list import SpareMap, SpareMapError
+
 TOLERANCE = 0.1
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
+SPARE_TIED_PINS = ("D", "SI", "SE", "CLK")
 
 
 def read_settings(path):
@@ -149,8 +152,14 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--eco-flops", type=int, default=0,
                         help="most flops that an ECO may add to one chain, beyond the balance of one")
+    parser.add_argument("--spares", help="spare map of a spared layout, whose listed flops stay out of the chains")
     args = parser.parse_args()
 
+    try:
+        spares = SpareMap(args.spares) if args.spares else None
+    except SpareMapError as error:
+        print(f"FAIL  spare flops: could not run: {error}")
+        sys.exit(1)
     settings = read_settings(args.settings)
     sizes = read_sizes(args.platform)
     layout = Layout(args.layout)
@@ -431,7 +440,34 @@ def main():
         if lengths and max(lengths) - min(lengths) > 1 + args.eco_flops:
             problems.append(f"{name} chains range from {min(lengths)} to {max(lengths)} flops")
     unchained = [inst for inst in flops if inst not in chained]
-    if unchained:
+    if args.spares:
+        listed = set(spares.flops)
+        spare_problems = []
+        tie_low = {net for net, connections in layout.nets.items()
+                   if any(pin == "L" and master(inst).startswith("TIELO") for inst, pin in connections)}
+        for spare in spares.flops:
+            if not master(spare).startswith("SDFH"):
+                spare_problems.append(f"spare flop {spare} is {master(spare) or 'not in the DEF'}")
+                continue
+            for pin in SPARE_TIED_PINS:
+                if pins_of[spare].get(pin) not in tie_low:
+                    spare_problems.append(f"spare flop {spare}: {pin} on {pins_of[spare].get(pin) or 'nothing'}, "
+                                          "not on a tie-low net")
+            if spare in chained:
+                spare_problems.append(f"spare flop {spare} is in a scan chain")
+        unlisted = [inst for inst in unchained if inst not in listed]
+        if unlisted:
+            spare_problems.append(f"{len(unlisted)} scan flops in no chain and not in the spare list, "
+                                  f"such as {unlisted[0]}")
+        if len(spares.flops) != spares.planned["flops"]:
+            spare_problems.append(f"the spare list names {len(spares.flops)} flops, planned {spares.planned['flops']}")
+        if len(unchained) != spares.planned["flops"]:
+            spare_problems.append(f"{len(unchained)} scan flops in no chain, planned {spares.planned['flops']}")
+        check("spare flops", not spare_problems,
+              f"{len(unchained)} scan flops in no chain, {len(spares.flops)} in the spare list "
+              f"({spares.planned['flops']} planned); " + ("; ".join(spare_problems[:4]) or "each tied low"))
+        flops = [inst for inst in flops if inst not in listed]
+    elif unchained:
         problems.append(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")
     plain = [inst for inst in layout.components if re.match(r"^DFF", master(inst))]
     lengths = [len(chains[index]) for index in sorted(chains)]

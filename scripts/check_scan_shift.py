@@ -12,6 +12,8 @@ import sys
 import tempfile
 from collections import defaultdict
 
+from spare_list import SpareMap, SpareMapError
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "pmud")
 BENCH = os.path.join(ROOT, "tests", "scan_shift_tb.sv")
@@ -25,6 +27,7 @@ SCAN_CELL = re.compile(r"^SDF\w+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w+_ASAP7_75t_\w+$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bdhoBDHO][0-9a-fA-FxzXZ_]+|\d+|\S")
 SETTLE_CYCLES = 96
+SPARE_TIED_PINS = ("D", "SI", "SE", "CLK")
 
 
 class CheckError(Exception):
@@ -211,6 +214,37 @@ def trace_chains(netlist, chains):
     return results
 
 
+def spare_flop_problems(netlist, spares, chained, unchained):
+    """Listed spare flops tied low and in no chain, and no other scan flop left out of the chains."""
+    tie_low = {netlist.find(pins["L"]) for cell, pins in netlist.instances.values()
+               if cell.startswith("TIELO") and isinstance(pins.get("L"), str)}
+    plain = {name.lstrip("\\"): name for name in netlist.instances}
+    problems = []
+    for spare in spares.flops:
+        name = plain.get(spare)
+        if name is None:
+            problems.append(f"spare flop {spare} of the spare list is not in the netlist")
+            continue
+        cell, pins = netlist.instances[name]
+        if not SCAN_CELL.match(cell):
+            problems.append(f"spare flop {spare} is a {cell}")
+        for pin in SPARE_TIED_PINS:
+            net = pins.get(pin)
+            if not isinstance(net, str) or netlist.find(net) not in tie_low:
+                problems.append(f"spare flop {spare}: {pin} on {net or 'nothing'}, not on a tie-low net")
+        if name in chained:
+            problems.append(f"spare flop {spare} is in a scan chain")
+    listed = set(spares.flops)
+    unlisted = [name for name in unchained if name.lstrip("\\") not in listed]
+    if unlisted:
+        problems.append(f"{len(unlisted)} scan flops in no chain and not in the spare list, such as {unlisted[0]}")
+    if len(spares.flops) != spares.planned["flops"]:
+        problems.append(f"the spare list names {len(spares.flops)} flops, planned {spares.planned['flops']}")
+    if len(unchained) != spares.planned["flops"]:
+        problems.append(f"{len(unchained)} scan flops in no chain, planned {spares.planned['flops']} spare flops")
+    return problems
+
+
 def liberty_models(platform, work, cells):
     """Verilog models of the kit cells from the TT Liberty, plus what Liberty leaves out."""
     libraries = []
@@ -298,6 +332,7 @@ def main():
     parser.add_argument("--work", help="folder for the models, the build and the logs (default: a temporary one, kept on failure)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--spares", help="spare map of a spared layout, whose listed flops stay out of the chains")
     args = parser.parse_args()
 
     work = args.work or tempfile.mkdtemp(prefix="pmud_scan_shift_")
@@ -333,7 +368,13 @@ def main():
                 failures.append(f"chain {chain['index']} holds {length} flops, over {args.limit}")
         unchained = [name for name in scan_flops if name not in chained]
         print(f"{len(chained)} of {len(scan_flops)} scan flops in the chains")
-        if unchained:
+        if args.spares:
+            spares = SpareMap(args.spares)
+            problems = spare_flop_problems(netlist, spares, chained, unchained)
+            failures += problems
+            print(f"{len(unchained)} scan flops in no chain, {len(spares.flops)} in the spare list "
+                  f"({spares.planned['flops']} planned)" + ("" if problems else ", each tied low"))
+        elif unchained:
             failures.append(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")
         if any(chain["problem"] for chain in chains):
             raise CheckError("chains could not be traced, so nothing was simulated")
@@ -382,7 +423,7 @@ def main():
                 failures.append(f"chain {index}: the pattern does not come out after {length} cycles"
                                 + (f" but after {seen_at}" if seen_at is not None else ""))
         print(f"shifted {cycles} cycles at 10 ns on clk and hclk with scan_en high")
-    except (CheckError, OSError, ValueError, IndexError, subprocess.TimeoutExpired) as error:
+    except (CheckError, SpareMapError, OSError, ValueError, IndexError, subprocess.TimeoutExpired) as error:
         failures.append(f"could not run: {error}")
 
     for failure in failures:
