@@ -27,7 +27,8 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
 	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
-	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks check-floorplan-eco
+	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks check-floorplan-eco \
+	check-floorplan-spares check-spare-map spares-own-checks
 
 all: placed
 
@@ -169,7 +170,7 @@ signoff: views eco-views
 # The project's own checks on the final layout. They have no prerequisites, so that they judge
 # the built files as they stand (also in a copied build, whose stamps would remake every stage).
 check-scan-shift:
-	python3 scripts/check_scan_shift.py $(OUT)/6_final.v
+	python3 scripts/check_scan_shift.py $(OUT)/6_final.v $(if $(SPARES),--spares $(SPARES))
 
 check-reset-x:
 	python3 scripts/check_reset_x.py $(SYNTH)/pmud.v $(OUT)/6_final.v
@@ -366,6 +367,33 @@ eco-own-checks:
 check-floorplan-eco:
 	python3 scripts/check_floorplan.py --def $(ECO_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
 	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --eco-flops $(ECO_CHAIN_FLOPS)
+
+# Release 1.2: the own checks of the spared layout, which read its spare map. The spare flops are
+# tied low and in no chain, so the scan checks take the map's flop list and planned count.
+SPARES_BUILD = $(BUILD)_spares
+SPARES_OUT = $(abspath $(SPARES_BUILD))
+SPARES_MAP_FILE = $(SPARES_OUT)/spare_map.json
+
+check-floorplan-spares:
+	python3 scripts/check_floorplan.py --def $(SPARES_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
+	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --eco-flops $(ECO_CHAIN_FLOPS) --spares $(SPARES_MAP_FILE)
+
+check-spare-map:
+	python3 scripts/check_spare_map.py --def $(SPARES_OUT)/6_final.def --netlist $(SPARES_OUT)/6_final.v \
+	  --map $(SPARES_MAP_FILE) --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+
+SPARES_OWN_CHECKS = check-floorplan-spares check-spare-map
+spares-own-checks:
+	@failed=""; \
+	echo "== check-scan-shift on the spared layout"; \
+	$(MAKE) --no-print-directory check-scan-shift BUILD=$(SPARES_BUILD) SPARES=$(SPARES_MAP_FILE) \
+	  || failed="$$failed check-scan-shift"; \
+	for check in $(SPARES_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spares-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "spares-own-checks: all passed"
 
 # checks
 equiv: place
