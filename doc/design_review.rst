@@ -299,6 +299,9 @@ Findings on the ECO that adds the noise reference field.
      - ``noise`` in the patched copy, PRB 70, bit-exact. With the 1.0
        operand put back into the patched RTL, the run fails on this PRB's
        word for B and on those of the masked UEs of PRBs 21 and 50 to 52.
+       The ECO's sign-off plants that change as the fault
+       ``eco_operand_back``, and an exponent one too large as
+       ``eco_exponent_off``; the bench fails on both (run r21).
    * - E3
      - A functional ECO can't keep the logic, the netlist or the base layers,
        so a frozen table that keeps them fails, and one that keeps too little
@@ -320,7 +323,9 @@ Findings on the ECO that adds the noise reference field.
        of spread after an ECO (specification, Scan).
      - Run r16: chains of 553 to 569 flops; ``make eco-own-checks`` (scan
        shift on all 28 chains of the ECO netlist, floorplan check with
-       ``--eco-flops 15``, which fails with no allowance).
+       ``--eco-flops 15``, which fails with no allowance). The fault
+       ``eco_group_unchained`` leaves one group off its chain, and the scan
+       shift check fails on its 15 flops (run r21).
    * - E5
      - New result logic that joins no region group is kept out of the host
        strip by the legalizer, and logic placed there by hand would be
@@ -329,4 +334,7 @@ Findings on the ECO that adds the noise reference field.
      - The 50 cells of the result bits' cones join the host strip's group,
        and the floorplan check counts them in its strip row.
      - Run r16: placement check clean, cells moved 0, strip row 533 of 533
-       with the 50 ECO cells.
+       with the 50 ECO cells. The floorplan check also holds every strip
+       cell to the host strip's group (``region groups``), and fails when the
+       fault ``eco_result_off_strip`` drops one ECO cell from that group (run
+       r21).
