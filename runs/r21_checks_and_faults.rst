@@ -124,6 +124,9 @@ written (``spare_map.json`` of 102 groups, ``6_final.def`` and
      - every row passes; worst site 14.74 µm from a spare cell (the map
        states 14.742, bound 15), dedicated groups 0.95 µm at most
 
+``make spares-own-checks`` runs all three on the spared layout and passed
+("spares-own-checks: all passed").
+
 Each check was then seen to fail on a damaged copy, through a trial
 configuration (the ECO configuration with these faults in place of its
 own, kept in the build folder and not committed), run as ``signoff run
