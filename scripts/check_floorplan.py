@@ -2,7 +2,8 @@
 """Holds a placed pmud DEF and the layout settings to the floorplan and scan targets.
 
 Checked: the frozen core outline, macro places and orientations,
-halos and channel blockages, the flush-or-clear rule at the core edges, the capture column, the result and host strip, pin sides and layers,
+halos and channel blockages, the flush-or-clear rule at the core edges, the capture column, the result and host strip
+and their region groups, pin sides and layers,
 routing and supply layers, and the scan chains (count, clock domain, length, balance, ends).
 Exit 1 if any check fails.
 """
@@ -14,8 +15,11 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_list import SpareMap, SpareMapError
+
 TOLERANCE = 0.1
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
+SPARE_TIED_PINS = ("D", "SI", "SE", "CLK")
 
 
 def read_settings(path):
@@ -69,6 +73,8 @@ class Layout:
         self.pins = {}
         self.blockages = []
         self.nets = {}
+        self.regions = {}
+        self.groups = {}
         section = None
         body = []
         for line in open(path):
@@ -92,7 +98,7 @@ class Layout:
                 x, y = float(words[3]) / self.units, float(words[4]) / self.units
                 count, step = int(words[7]), float(words[11]) / self.units
                 self.rows.append((x, y, x + count * step))
-            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "REGIONS", "GROUPS"):
                 section = words[0]
 
     def parse(self, section, body):
@@ -129,6 +135,13 @@ class Layout:
                     if word == "(" and i + 2 < len(words):
                         connections.append((words[i + 1], words[i + 2]))
                 self.nets[words[1]] = connections
+            elif section == "REGIONS":
+                numbers = [float(word) / self.units for word in words if re.match(r"^-?\d+$", word)]
+                self.regions[words[1]] = numbers[:4]
+            elif section == "GROUPS":
+                end = words.index("+") if "+" in words else len(words)
+                region = words[words.index("REGION") + 1] if "REGION" in words else None
+                self.groups[words[1]] = {"members": set(words[2:end]), "region": region}
 
 
 def main():
@@ -139,8 +152,14 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--eco-flops", type=int, default=0,
                         help="most flops that an ECO may add to one chain, beyond the balance of one")
+    parser.add_argument("--spares", help="spare map of a spared layout, whose listed flops stay out of the chains")
     args = parser.parse_args()
 
+    try:
+        spares = SpareMap(args.spares) if args.spares else None
+    except SpareMapError as error:
+        print(f"FAIL  spare flops: could not run: {error}")
+        sys.exit(1)
     settings = read_settings(args.settings)
     sizes = read_sizes(args.platform)
     layout = Layout(args.layout)
@@ -277,6 +296,26 @@ def main():
           f"and AHB slave cells east of the UE tables"
           + (f", such as {west_of[0]} west of them" if west_of else ""))
 
+    # Region groups: the placer keeps a cell in its region only while the cell is a member of the
+    # region's group, so a cell left out of the group can drift out in a later stage or ECO.
+    def group_region(name):
+        for group in layout.groups.values():
+            if name in group["members"]:
+                return layout.regions.get(group["region"])
+        return None
+
+    strip_edge = None if table_east is None else table_east + settings["macro_halo"] - TOLERANCE
+    outside_strip = [name for name, _ in host
+                     if strip_edge is None or (group_region(name) or [0])[0] < strip_edge]
+    outside_capture = [name for name, _ in capture
+                       if (group_region(name) or [0, 0, core[2]])[2] > core[0] + depth + TOLERANCE]
+    check("region groups", layout.regions and layout.groups and host and capture
+          and not outside_strip and not outside_capture,
+          f"{len(layout.regions)} regions, {len(layout.groups)} groups; "
+          f"{len(host) - len(outside_strip)} of {len(host)} host strip cells and "
+          f"{len(capture) - len(outside_capture)} of {len(capture)} capture flops in a group of their region"
+          + (f", such as {(outside_strip + outside_capture)[0]} outside" if outside_strip or outside_capture else ""))
+
     # pins by side and layer
     die = layout.die
     low = die[1] + settings["west_pin_span"][0] * (die[3] - die[1]) if isinstance(settings["west_pin_span"], float) \
@@ -401,7 +440,34 @@ def main():
         if lengths and max(lengths) - min(lengths) > 1 + args.eco_flops:
             problems.append(f"{name} chains range from {min(lengths)} to {max(lengths)} flops")
     unchained = [inst for inst in flops if inst not in chained]
-    if unchained:
+    if args.spares:
+        listed = set(spares.flops)
+        spare_problems = []
+        tie_low = {net for net, connections in layout.nets.items()
+                   if any(pin == "L" and master(inst).startswith("TIELO") for inst, pin in connections)}
+        for spare in spares.flops:
+            if not master(spare).startswith("SDFH"):
+                spare_problems.append(f"spare flop {spare} is {master(spare) or 'not in the DEF'}")
+                continue
+            for pin in SPARE_TIED_PINS:
+                if pins_of[spare].get(pin) not in tie_low:
+                    spare_problems.append(f"spare flop {spare}: {pin} on {pins_of[spare].get(pin) or 'nothing'}, "
+                                          "not on a tie-low net")
+            if spare in chained:
+                spare_problems.append(f"spare flop {spare} is in a scan chain")
+        unlisted = [inst for inst in unchained if inst not in listed]
+        if unlisted:
+            spare_problems.append(f"{len(unlisted)} scan flops in no chain and not in the spare list, "
+                                  f"such as {unlisted[0]}")
+        if len(spares.flops) != spares.planned["flops"]:
+            spare_problems.append(f"the spare list names {len(spares.flops)} flops, planned {spares.planned['flops']}")
+        if len(unchained) != spares.planned["flops"]:
+            spare_problems.append(f"{len(unchained)} scan flops in no chain, planned {spares.planned['flops']}")
+        check("spare flops", not spare_problems,
+              f"{len(unchained)} scan flops in no chain, {len(spares.flops)} in the spare list "
+              f"({spares.planned['flops']} planned); " + ("; ".join(spare_problems[:4]) or "each tied low"))
+        flops = [inst for inst in flops if inst not in listed]
+    elif unchained:
         problems.append(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")
     plain = [inst for inst in layout.components if re.match(r"^DFF", master(inst))]
     lengths = [len(chains[index]) for index in sorted(chains)]
