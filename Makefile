@@ -27,7 +27,8 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
 	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
-	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks
+	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks \
+	spare-plan spares spare-map spare-map-doc spares-gds spares-views spares-update-views
 
 all: placed
 
@@ -363,6 +364,52 @@ eco-own-checks:
 	if [ -n "$$failed" ]; then echo "eco-own-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-own-checks: all passed"
 
+# Release 1.2: spare cell groups on the routed 1.1 layout, in a build folder of its own. Every 1.1
+# cell stays where it is, and only the spares' tie nets are routed.
+SPARES_BUILD = $(BUILD)_spares
+SPARES_OUT = $(abspath $(SPARES_BUILD))
+spares_stage = python3 scripts/stage.py $(1) --build $(SPARES_OUT) --env PLATFORM_DIR THREADS
+SPARE_MAP = python3 scripts/spare_map.py
+
+spare-plan: eco-layout
+	$(call spares_stage,spare-plan) --in $(ECO_OUT)/6_final.def scripts/spare_map.py flow/settings.tcl $(STAGE_MAP) \
+	  --out $(SPARES_OUT)/spare_plan.json $(SPARES_OUT)/spare_plan.tcl -- \
+	  "$(SPARE_MAP) plan --base $(ECO_OUT)/6_final.def --lef $(PLATFORM_LEF) --out $(SPARES_OUT)/spare_plan.json"
+	@grep -A1 '^planned' $(SPARES_OUT)/logs/spare-plan.log || true
+
+spares: spare-plan
+	$(call spares_stage,spares) --in $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.spef $(SPARES_OUT)/spare_plan.tcl \
+	  flow/spares.tcl flow/reports.tcl $(FLOW_COMMON) \
+	  --out $(SPARES_OUT)/6_final.odb $(SPARES_OUT)/6_final.def $(SPARES_OUT)/6_final.v $(SPARES_OUT)/6_final.spef \
+	  $(SPARES_OUT)/6_final.sdc $(SPARES_OUT)/reports/spare_changes.txt -- \
+	  "BUILD_DIR=$(SPARES_OUT) SPARES_BASE=$(ECO_OUT) SPARES_PLAN=$(SPARES_OUT)/spare_plan.tcl SDC=$(LAYOUT_SDC) \
+	  $(LAYOUT) flow/spares.tcl"
+	@grep -E '^(spare groups|setup|hold|nets rerouted|worst hold)' $(SPARES_OUT)/reports/spare_changes.txt
+
+# the spare map of the spared layout, and its document and picture for a commit
+spare-map: spares
+	$(call spares_stage,spare-map) --in $(SPARES_OUT)/6_final.def $(SPARES_OUT)/spare_plan.json \
+	  $(SPARES_OUT)/reports/spare_changes.txt scripts/spare_map.py flow/unit_image.py \
+	  --out $(SPARES_OUT)/spare_map.json $(SPARES_OUT)/spare_map.rst $(SPARES_OUT)/pmud_spares.png -- \
+	  "$(SPARE_MAP) map --def $(SPARES_OUT)/6_final.def --plan $(SPARES_OUT)/spare_plan.json \
+	  --changes $(SPARES_OUT)/reports/spare_changes.txt --lef $(PLATFORM_LEF) --out $(SPARES_OUT)"
+	@tail -3 $(SPARES_OUT)/logs/spare-map.log
+
+spare-map-doc: spare-map
+	cp $(SPARES_OUT)/spare_map.rst doc/spare_map.rst
+	cp $(SPARES_OUT)/pmud_spares.png doc/pmud_spares.png
+
+spares-gds: spares
+	$(call gds_of,$(SPARES_OUT),spares_stage)
+
+spares-views: spares-gds
+	$(call views_of,$(SPARES_OUT),spares_stage)
+
+# the spared layout's committed LEF and Liberty, in a folder of their own
+spares-update-views: spares-views
+	mkdir -p views/spares
+	cp $(SPARES_OUT)/views/pmud.lef $(SPARES_OUT)/views/pmud_ss.lib $(SPARES_OUT)/views/pmud_ff.lib views/spares/
+
 # checks
 equiv: place
 	$(call stage,equiv) --in $(OUT)/3_place.v $(RTL_FILES) tools/equiv.py --out $(OUT)/equiv/passed -- \
@@ -384,4 +431,4 @@ check-floorplan-only:
 ci: placed equiv early check-floorplan
 
 clean:
-	rm -rf $(OUT) $(abspath $(ECO_BUILD))
+	rm -rf $(OUT) $(abspath $(ECO_BUILD)) $(abspath $(SPARES_BUILD))
