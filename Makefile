@@ -28,7 +28,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
 	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
 	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks \
-	spare-plan spares spare-map spare-map-doc spares-gds spares-views spares-update-views
+	spare-plan spares spare-map spare-map-doc spares-equiv spares-gds spares-views spares-update-views
 
 all: placed
 
@@ -398,6 +398,11 @@ spare-map: spares
 spare-map-doc: spare-map
 	cp $(SPARES_OUT)/spare_map.rst doc/spare_map.rst
 	cp $(SPARES_OUT)/pmud_spares.png doc/pmud_spares.png
+
+# the spared netlist against the patched RTL: the spares add no function
+spares-equiv: spares eco-synth
+	$(call spares_stage,equiv) --in $(SPARES_OUT)/6_final.v $(eco_rtl) tools/equiv.py --out $(SPARES_OUT)/equiv/passed -- \
+	  "$(EQUIVALENCE) --netlist $(SPARES_OUT)/6_final.v --stages $(ECO_SYNTH)/stages --work $(SPARES_OUT)/equiv $(eco_rtl)"
 
 spares-gds: spares
 	$(call gds_of,$(SPARES_OUT),spares_stage)

@@ -751,6 +751,27 @@ def load_unit_image():
     return module
 
 
+def wire_by_layer(route, units):
+    """Wire length of a DEF route in microns, by layer."""
+    lengths = {}
+    for part in re.split(r"\+ ROUTED|\bNEW\b", route):
+        words = part.split()
+        if not words:
+            continue
+        layer = words[0]
+        points = []
+        for match in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", part):
+            if "RECT" in part[:match.start()].split()[-1:]:
+                break
+            x, y = match.groups()
+            previous = points[-1] if points else (0, 0)
+            points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+        length = sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])) / units
+        if length:
+            lengths[layer] = lengths.get(layer, 0.0) + length
+    return lengths
+
+
 def read_changes(path):
     """Figures of the stage's report: timing before and after, rerouted nets, hold next to each group."""
     figures = {"hold": {}}
@@ -846,6 +867,14 @@ def command_map(args):
                                 f"{sorted(connections ^ want)[0]}")
             elif not layout.routes.get(net):
                 failures.append(f"{net} has no route")
+    tie_wire = {}
+    longest = (0.0, None)
+    for net in tie_nets:
+        lengths = wire_by_layer(layout.routes.get(net, ""), units)
+        for layer, length in lengths.items():
+            tie_wire[layer] = tie_wire.get(layer, 0.0) + length
+        if sum(lengths.values()) > longest[0]:
+            longest = (sum(lengths.values()), net)
     stray = sorted(net for net in layout.nets if net not in tie_nets)
     if stray:
         failures.append(f"nets with the spare prefix outside the plan, such as {stray[0]}")
@@ -873,22 +902,27 @@ def command_map(args):
                  "worst_distance_um": round(worst, 3), "worst_site_um": [round(v, 3) for v in worst_point],
                  "dedicated": [{"group": g["name"], "beside": g["beside"], "distance_um": g["distance_um"]}
                                for g in groups if "beside" in g],
-                 "moved_by_legalization": moved}
-    os.makedirs(args.out, exist_ok=True)
-    with open(os.path.join(args.out, "spare_map.json"), "w") as handle:
-        json.dump(spare_map, handle, indent=1)
-    write_rst(os.path.join(args.out, "spare_map.rst"), plan, spare_map, changes)
-    draw(os.path.join(args.out, "pmud_spares.png"), layout, lef, spare_map, args.width)
+                 "moved_by_legalization": moved,
+                 "tie_wire_um": {layer: round(length, 2) for layer, length in sorted(tie_wire.items())},
+                 "longest_tie_net": {"net": longest[1], "wire_um": round(longest[0], 2)}}
 
     print(f"{made['groups']} groups, {made['cells']} cells, {made['flops']} flops, {made['area_um2']:.1f} um2 "
           f"(planned {plan['planned']['groups']}, {plan['planned']['cells']}, {plan['planned']['flops']}, "
           f"{plan['planned']['area_um2']:.1f}); {moved} cells off their planned places")
+    print(f"tie nets: {sum(tie_wire.values()):.1f} um of wire ("
+          + ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(tie_wire.items()))
+          + f"), longest {longest[1]} {longest[0]:.1f} um")
     print(f"worst site {worst:.2f} um from a group, at {worst_point[0]:.2f} {worst_point[1]:.2f} um (bound {plan['bound_um']} um)")
     for failure in failures:
         print(f"FAIL  {failure}")
     if failures:
         raise PlanError(f"{len(failures)} problems in the spared layout")
-    print("spare map written")
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "spare_map.json"), "w") as handle:
+        json.dump(spare_map, handle, indent=1)
+    write_rst(os.path.join(args.out, "spare_map.rst"), plan, spare_map, changes)
+    draw(os.path.join(args.out, "pmud_spares.png"), layout, lef, spare_map, args.width)
+    print(f"spare map written to {args.out}")
 
 
 def write_rst(path, plan, spare_map, changes):
@@ -969,7 +1003,7 @@ def write_rst(path, plan, spare_map, changes):
                   f"     - {trial['dropped']}", f"     - {trial['groups']}"]
     lines += [
         "",
-        f"The layout has the spacing of {pitch['spacing_um']:.2f} µm. Its furthest site is "
+        f"The layout uses s = {pitch['spacing_um']:.2f} µm. Its furthest site is "
         f"{spare_map['worst_distance_um']:.2f} µm from a group, at "
         f"({spare_map['worst_site_um'][0]:.2f}, {spare_map['worst_site_um'][1]:.2f}) µm.",
         "",
@@ -1015,7 +1049,11 @@ def write_rst(path, plan, spare_map, changes):
         f"Timing in the stage's own session, with the extracted wires: setup at SS "
         f"{changes['setup'][0]:+.1f} ps before and {changes['setup'][1]:+.1f} ps after, hold at FF "
         f"{changes['hold_ff'][0]:+.1f} ps before and {changes['hold_ff'][1]:+.1f} ps after. "
-        f"The router routed {changes['rerouted'][1]} tie nets and moved the wires of {changes['rerouted'][2]} 1.1 nets. "
+        f"The router routed {changes['rerouted'][1]} tie nets, with "
+        f"{sum(spare_map['tie_wire_um'].values()):.0f} µm of wire ("
+        + ", ".join(f"{layer} {length:.0f} µm" for layer, length in spare_map["tie_wire_um"].items())
+        + f"; the longest is ``{spare_map['longest_tie_net']['net']}`` at "
+        f"{spare_map['longest_tie_net']['wire_um']:.1f} µm), and moved the wires of {changes['rerouted'][2]} 1.1 nets. "
         f"The worst hold slack of a register input within 10 µm of a group is {changes['hold_worst']:+.1f} ps.",
         "",
         "Groups",
@@ -1032,23 +1070,19 @@ def write_rst(path, plan, spare_map, changes):
         "``spare_gNNN_tiehi``. The spare map (``build/pmud_spares/spare_map.json``) gives every cell's place. "
         "Hold is the worst slack of the register inputs within 10 µm of the group.",
         "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - Group",
-        "     - Kind",
-        "     - Region",
-        "     - Centre x, y (µm)",
-        "     - Hold (ps)",
     ]
+    columns = [("Group", 12), ("Kind", 14), ("Region", 11), ("Centre x, y (µm)", 17), ("Hold (ps)", 12)]
+    rule = " ".join("=" * width for _, width in columns)
+    lines += [rule, " ".join(title.ljust(width) for title, width in columns).rstrip(), rule]
     for entry in spare_map["groups"]:
         hold = changes["hold"].get(entry["name"])
-        lines += [f"   * - ``{entry['name']}``", f"     - {entry['kind']}", f"     - {entry['region'] or ''}",
-                  f"     - {entry['x_um']:.2f}, {entry['y_um']:.2f}",
-                  f"     - {hold[1]:+.1f}" if hold else "     - none in reach"]
+        values = [entry["name"], entry["kind"], entry["region"] or "none",
+                  f"{entry['x_um']:.2f}, {entry['y_um']:.2f}", f"{hold[1]:+.1f}" if hold else "none in reach"]
+        lines.append(" ".join(value.ljust(width) for value, (_, width) in zip(values, columns)).rstrip())
+    lines.append(rule)
     text = []
     for line in lines:
-        if line and not line.startswith((" ", ".", "=", "-")) and len(line) > 100:
+        if line and not line.startswith((" ", ".", "=", "-", "spare_g")) and len(line) > 100:
             text += textwrap.wrap(line, 100, break_on_hyphens=False)
         else:
             text.append(line)
