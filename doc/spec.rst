@@ -959,19 +959,24 @@ in no scan chain. The group's cells are named ``spare_gNNN_`` with their role
 ``spare_gNNN_hi``. The spare map (``doc/spare_map.rst``) gives each group's
 place and its tie values.
 
-Groups stand on a square grid of 15 µm pitch over the standard-cell area,
-which puts every standard-cell site within 15 µm (Manhattan distance, to the
-nearest spare cell) of a group. A group whose grid point falls on a macro,
-its halo or a placement blockage, or finds no free sites, moves to the
-nearest free place or is dropped where its neighbours already cover the
-sites, and groups are added where the bound would otherwise fail. Six
-groups stand within 5 µm of the decision's stage registers of t+13, t+14,
-t+15 and t+16, the capture edge and the result flops. Their stages have 20
-to 90 ps of slack at SS, and a gate 15 µm away costs about 20 to 30 ps of
-wire there. Groups that fall in a region (the capture fence or the east
-strip) join that region's group. ``scripts/spare_map.py`` derives the
-count from the 1.1 layout, and the same script writes the spare map and the
-count that the sign-off's goal holds:
+Every standard-cell site must lie within 15 µm (Manhattan distance, to the
+nearest spare cell) of a group. The groups stand on a checkerboard lattice
+over the standard-cell area: columns 15 µm apart, points 30 µm apart in a
+column, and every other column shifted by 15 µm. No point is further than the
+spacing from such a lattice in Manhattan distance, where a square grid would
+need a pitch of 15 µm for the same bound and so twice the groups. A group's
+cells spread about 1.4 µm around its point, so the generator also tries
+spacings down to 13.6 µm and keeps the one that needs the fewest groups. A
+group whose lattice point falls on a macro, its halo or a placement blockage,
+or finds no free sites, moves to the nearest free place. Groups are then
+added where the bound would still fail, and dropped where their neighbours
+already cover the sites. Six groups stand within 5 µm of the decision's stage
+registers of t+13, t+14, t+15 and t+16, the capture edge and the result
+flops. Their stages have 20 to 90 ps of slack at SS, and a gate 15 µm away
+costs about 20 to 30 ps of wire there. Groups that fall in a region (the
+capture fence or the east strip) join that region's group.
+``scripts/spare_map.py`` derives the count from the 1.1 layout, and the same
+script writes the spare map and the count that the sign-off's goal holds:
 
 .. list-table::
    :header-rows: 1
@@ -985,10 +990,10 @@ count that the sign-off's goal holds:
    * - placed standard cells (no fill, taps or macros)
      - 90,821
      - 92,453
-   * - standard-cell area
+   * - cell and macro area
      - 22,371.0 µm²
      - 22,565.8 µm²
-   * - utilization of the core's free area
+   * - utilization of the core
      - 61.14%
      - 61.67%
 
