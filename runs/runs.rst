@@ -160,3 +160,12 @@ Each run has a record beside this file.
      -
      -
      - layouts equal to r17's; views within 1.7 ps of flat timing on inputs, worse on outputs
+   * - r20 release 1.2 spare cells
+     - spare groups on the r17 1.1 layout, sign-off in parts (placement, routing, power, frozen,
+       slack), each passed
+     - +29.5 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - none real
+     - 0 router
+     - 92,453 cells (1,632 spares added, 0 moved, resized or removed), 61.7% utilization
