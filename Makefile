@@ -172,12 +172,14 @@ views-report: views
 	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
 # sign-off: every check on the routed layout, then the project's own checks even if it failed
-signoff: views base-digest eco-views eco-base-digest
+signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares-views spares-base-digest
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(SPARES_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) -D spares=$(SPARES_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) spares-own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout. They have no prerequisites, so that they judge
@@ -424,6 +426,7 @@ SPARES_BUILD = $(BUILD)_spares
 SPARES_OUT = $(abspath $(SPARES_BUILD))
 spares_stage = python3 scripts/stage.py $(1) --build $(SPARES_OUT) --env PLATFORM_DIR THREADS
 SPARE_MAP = python3 scripts/spare_map.py
+SPARES_CONFIG ?= signoff/pmud_spares.toml
 
 spare-plan: eco-layout
 	$(call spares_stage,spare-plan) --in $(ECO_OUT)/6_final.def scripts/spare_map.py flow/settings.tcl $(STAGE_MAP) \
@@ -444,7 +447,8 @@ spares: spare-plan
 spare-map: spares
 	$(call spares_stage,spare-map) --in $(SPARES_OUT)/6_final.def $(SPARES_OUT)/spare_plan.json \
 	  $(SPARES_OUT)/reports/spare_changes.txt scripts/spare_map.py flow/unit_image.py \
-	  --out $(SPARES_OUT)/spare_map.json $(SPARES_OUT)/spare_map.rst $(SPARES_OUT)/pmud_spares.png -- \
+	  --out $(SPARES_OUT)/spare_map.json $(SPARES_OUT)/spare_map.rst $(SPARES_OUT)/pmud_spares.png \
+	  $(SPARES_OUT)/spare_count.toml -- \
 	  "$(SPARE_MAP) map --def $(SPARES_OUT)/6_final.def --plan $(SPARES_OUT)/spare_plan.json \
 	  --changes $(SPARES_OUT)/reports/spare_changes.txt --lef $(PLATFORM_LEF) --out $(SPARES_OUT)"
 	@tail -3 $(SPARES_OUT)/logs/spare-map.log
@@ -452,6 +456,7 @@ spare-map: spares
 spare-map-doc: spare-map
 	cp $(SPARES_OUT)/spare_map.rst doc/spare_map.rst
 	cp $(SPARES_OUT)/pmud_spares.png doc/pmud_spares.png
+	cp $(SPARES_OUT)/spare_count.toml signoff/pmud_spares.count.toml
 
 # the spared netlist against the patched RTL: the spares add no function
 spares-equiv: spares eco-synth

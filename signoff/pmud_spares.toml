@@ -1,4 +1,4 @@
-include = "signoff/pmud.limits.toml"
+include = ["signoff/pmud.limits.toml", "signoff/pmud_spares.count.toml"]
 name = "pmud-spares"
 design = "$eco/src/design.json"
 
@@ -33,11 +33,6 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-min = 1632
-max = 1632
-
-[[goal]]
 figure = "bench_prb_cycles"
 min = 128
 max = 128
@@ -54,6 +49,11 @@ min = 0.026839
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.009182
+
+# the cells_added goal, written by the spare map's generator with the planned count
+[[rebuilt]]
+committed = "signoff/pmud_spares.count.toml"
+built = "$spares/spare_count.toml"
 
 [[rebuilt]]
 committed = "views/spares/pmud.lef"
@@ -198,3 +198,38 @@ sources.VSS = [
 [[retimed]]
 registers = ["u_context.rec_valid", "u_decide.s1_valid", "u_decide.record_valid"]
 reason = "their next state reads registers that synthesis merged or rebuilt (the decision's four noise-mask copies and the s1_noise rows, which have no partner in the netlist), so a register-by-register comparison sees free inputs; the equivalence checker proves the layout netlist equal to the RTL (make equiv), and the bench passes on both netlists in gate simulation"
+
+# Faults of the spared layout and its own checks, each damaging the sign-off's copy of the build
+[[fault]]
+name = "spare_moved_site"
+build = "python3 tests/faults/spare_moved_site.py build/pmud_spares/6_final.def build/pmud_spares/views/pmud.base"
+fails = "rebuilt"
+needs = ["build/pmud_spares/6_final.def", "build/pmud_spares/views/pmud.base"]
+
+[[fault]]
+name = "spare_flop_clocked"
+build = "python3 tests/faults/spare_flop_clocked.py build/pmud_spares/6_final.v build/pmud_spares/6_final.def"
+command = "make check-scan-shift BUILD=build/pmud_spares SPARES=build/pmud_spares/spare_map.json"
+says = "not on a tie-low net"
+needs = ["build/pmud_spares/6_final.v", "build/pmud_spares/6_final.def", "build/pmud_spares/spare_map.json"]
+
+[[fault]]
+name = "spare_name_dropped"
+build = "python3 tests/faults/spare_name_dropped.py build/pmud_spares/spare_map.json"
+command = "make check-floorplan-spares"
+says = "not in the spare list"
+needs = ["build/pmud/synth/pmud.v", "build/pmud_spares/6_final.def", "build/pmud_spares/spare_map.json"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/faults/spare_group_removed.py build/pmud_spares/6_final.def build/pmud_spares/6_final.v"
+command = "make check-spare-map"
+says = "0 of 16 cells in the DEF"
+needs = ["build/pmud_spares/6_final.def", "build/pmud_spares/6_final.v", "build/pmud_spares/spare_map.json"]
+
+[[fault]]
+name = "spare_group_moved"
+build = "python3 tests/faults/spare_group_moved.py build/pmud_spares/6_final.def build/pmud_spares/spare_map.json"
+command = "make check-spare-map"
+says = "from the nearest register of capture, bound 5.0 um"
+needs = ["build/pmud_spares/6_final.def", "build/pmud_spares/6_final.v", "build/pmud_spares/spare_map.json"]
