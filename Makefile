@@ -26,7 +26,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
 .PHONY: all synth floorplan scan power place placed image doc-image unit-image equiv early check-floorplan \
 	check-floorplan-only cts route eco gds views update-views views-report stage-table stage-table-cases macro-free-slack signoff own-checks check-scan-shift \
-	check-reset-x check-targets ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
+	check-reset-x check-targets prove-ncs-mutant ci clean broadcast-registers broadcast-registers-routed cloned-registers harness eco-source \
 	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks
 
 all: placed
@@ -180,6 +180,10 @@ check-targets:
 # the bench with the assertions bound into the RTL, which the sign-off's bench may not hold
 check-assertions:
 	python3 scripts/check_assertions.py
+
+# the sequence n_cs mutant that the main bench cannot catch, proved equivalent at pmud_control's outputs
+prove-ncs-mutant:
+	python3 scripts/prove_ncs_mutant.py --work $(OUT)/ncs_proof
 
 # all four, each run even after another failed; a missing or failing one fails the target
 OWN_CHECKS = check-scan-shift check-reset-x check-targets check-assertions
