@@ -152,3 +152,11 @@ Each run has a record beside this file.
      - none real
      - 0 router; 0 beyond stock rules on 83 of 414 windows
      - 90,406 and 90,821 cells, layouts equal to r13's and r16's
+   * - r19 sequence n_cs mutant
+     - RTL checks: bench of both levels, proof on ``pmud_control``
+     -
+     -
+     -
+     -
+     -
+     - mutant proved equivalent unless two PRB starts are consecutive; bank alternation found
