@@ -53,8 +53,10 @@ no PRB start in two consecutive cycles. PDR proves it in about 10 s.
    $ python3 scripts/prove_ncs_mutant.py --consecutive-starts --work build/pmud/ncs_proof_consecutive
    prove-ncs-mutant: FAIL  force_ncs differs at step 231 (any PRB starts); trace in .../ncs_proof_consecutive/run/engine_0
 
-No command assumption is needed, not even the fabric's refusal of a second
-commit while one is pending. The assumption on starts holds for all
+The assumptions leave runs to refute. With the mutant's write turned to the
+active bank (``~active_bank``) in a scratch copy of the script, the proof
+fails at step 4. No command assumption is needed, not even the fabric's
+refusal of a second commit while one is pending. The assumption on starts holds for all
 traffic the interface describes as normal, since a complete PRB is 128 beats
 and only a beam-0 beat right after another beam-0 beat of another PRB starts
 a PRB in the next cycle. Such a one-beat PRB is damaged, and the framer
