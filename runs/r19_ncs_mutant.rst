@@ -25,13 +25,13 @@ depending on the slot, and then writes what the real design writes. The
 table is read only into ``force_ncs``, and bank 0 is selected only once the
 commit is armed, after the generator's last write, or at a swap.
 
-The interface orders the sequences that could matter as follows. UE-table
-writes, their order and repeats go to the UE banks and never touch the shift
-tables. A second commit is refused while one is pending, and every commit
+The sequences that the interface allows fall into a few kinds. UE-table
+writes, in any order and repeated, go to the UE banks and never touch the
+shift tables. A second commit is refused while one is pending, and every commit
 restarts the generator from symbol 0, so a commit that reuses bank 0
 rewrites entry 0 before it can be armed. A withdraw, a fabric reset or a
-compute reset ends the commit before any swap, and the next commit starts
-over. A late commit keeps the old bank. In every case entry 0 holds the true
+compute reset ends a pending commit without a swap, and the next commit
+starts over. A late commit keeps the old bank. In every case entry 0 holds the true
 value again before bank 0 can be selected.
 
 Proof
@@ -43,7 +43,8 @@ mutant's table beside the real one and asserts that ``force_ncs`` is the
 same with either table. Both tables take the same free value at each write,
 so the proof holds for any sequence byte. The inputs are free (commands,
 resets, ``prb_start``) from a reset in the first cycle, with one assumption:
-no PRB start in two consecutive cycles. PDR proves it in about 10 s.
+no PRB start in two consecutive cycles. PDR proves it in about 10 s. Release 1.1's patch leaves ``pmud_control``
+and ``pmud_sequence`` as they are, so the proof holds for both releases.
 
 .. code-block:: text
 
@@ -56,10 +57,10 @@ no PRB start in two consecutive cycles. PDR proves it in about 10 s.
 The assumptions leave runs to refute. With the mutant's write turned to the
 active bank (``~active_bank``) in a scratch copy of the script, the proof
 fails at step 4. No command assumption is needed, not even the fabric's
-refusal of a second commit while one is pending. The assumption on starts holds for all
-traffic the interface describes as normal, since a complete PRB is 128 beats
-and only a beam-0 beat right after another beam-0 beat of another PRB starts
-a PRB in the next cycle. Such a one-beat PRB is damaged, and the framer
+refusal of a second commit while one is pending. The assumption on starts
+holds for all traffic the interface describes as normal, since a complete
+PRB is 128 beats and only a beam-0 beat right after another beam-0 beat of
+another PRB starts a PRB in the next cycle. Such a one-beat PRB is damaged, and the framer
 defines what it does, so the failing run above is worth a look.
 
 Consecutive starts
@@ -93,8 +94,7 @@ interface would also allow bank 0 with slot 2 (swap first). 40 starts leave
 bank 1 active under slot 2's number, which neither order gives, and 39 leave
 bank 0 active as if the swap had come first. A ``COMMIT`` of slot 3 written
 about 100 clk cycles into a run of 601 such starts was taken and ended in the
-next cycle,
-and the following PRB 20 on symbol 0 was decided with bank 0 under slot 3's
+next cycle, and the following PRB 20 on symbol 0 was decided with bank 0 under slot 3's
 number. With the mutant planted by hand in a copy of the RTL, the same run
 gave other words for that PRB:
 
