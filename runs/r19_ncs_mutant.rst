@@ -130,31 +130,58 @@ On this branch, with the release 1.1 copy made by ``make eco-source``:
    PASS  bench        16 of 16 items passed, 29 s
    figures: bench_prb_cycles=128 bench_latency_cycles=18
 
+The mutants check of both levels ran afterwards, one after the other. The
+sign-off refuses ``--release`` together with ``--only``, so they ran without
+it, and the figure that binds at a release is the note on the main bench
+alone:
+
+::
+
+   signoff run signoff/pmud.toml --only mutants -v -j 8 --out /var/cache/pmud-wt-ncs/so-mutants
+   signoff run signoff/pmud_eco.toml --only mutants -v -j 8 --out /var/cache/pmud-wt-ncs/so-eco-mutants \
+     -D build=build/pmud -D eco=build/pmud_eco
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 400 s                                  (pmud)
+           pass control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 112 (control): rtl/pmud_control.sv:203: u_control.sequence_ncs_write stuck at 1 ...
+   PASS  mutants      2 of 2 items passed, 378 s                                  (pmud-eco)
+           pass control: 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+In the copy's run the check's own proof settled the n_cs mutant as
+equivalent (``112,control,equivalent`` in its ``mutants.csv``), while in the
+1.0 run, on the same control RTL, it stayed undecided and survived. That
+proof has about a minute, so its verdict on this mutant depends on the
+machine's load, and a release run may read either figure.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - r17
+     - r17 (release)
      - r19
    * - mutants caught by the main bench, all modules
      - 28 of 30, both levels
-     - not run again (same design, bench and cases)
+     - 28 of 30, both levels
    * - mutants caught by the main bench, control
      - 18 of 20, both levels
-     - not run again
+     - 18 of 20 (1.0), 19 of 20 (1.1, n_cs mutant proved equivalent by the check)
    * - sequence n_cs mutant
      - survived, not settled by the check's own proof
-     - survives the check; proved equivalent at ``pmud_control``'s
-       outputs unless two PRB starts are consecutive
+     - survived at 1.0, proved at 1.1 by the check; proved equivalent at
+       ``pmud_control``'s outputs by ``make prove-ncs-mutant`` unless two
+       PRB starts are consecutive
    * - bench runs
      - 12 of 12, both levels
      - 12 of 12, both levels
 
-Not run: the mutants check of either level. The RTL, the bench, the cases and
-``eco/pmud_eco.patch`` are those of r17's commit 9e3ddd1, so its figures
-stand. Gate simulation was not run either, for the same reason. The proof
-covers ``pmud_control`` alone. That its inputs may be taken free rests on the
-fact that the mutant touches only ``table_ncs_0`` and that ``force_ncs`` is
-the table's only reader. The scratch runs of the consecutive-start traffic
-used hand-made cases and a bench with probes into the design. They are not
-part of the project and were not run on the netlists.
+Not run: gate simulation, since the RTL, the bench, the cases and
+``eco/pmud_eco.patch`` are those of r17's commit 9e3ddd1. The proof covers
+``pmud_control`` alone. That its inputs may be taken free rests on the fact
+that the mutant touches only ``table_ncs_0`` and that ``force_ncs`` is the
+table's only reader. The scratch runs of the consecutive-start traffic used
+hand-made cases and a bench with probes into the design. They are not part
+of the project and were not run on the netlists.
