@@ -160,6 +160,14 @@ Each run has a record beside this file.
      -
      -
      - layouts equal to r17's; views within 1.7 ps of flat timing on inputs, worse on outputs
+   * - r19 sequence n_cs mutant
+     - RTL checks: bench of both levels, proof on ``pmud_control``
+     -
+     -
+     -
+     -
+     -
+     - mutant proved equivalent unless two PRB starts are consecutive; bank alternation found
    * - r20 release 1.2 spare cells
      - spare groups on the r17 1.1 layout, sign-off in parts (placement, routing, power, frozen,
        slack), each passed
