@@ -30,7 +30,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 	base-digest eco-base-digest \
 	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks check-floorplan-eco \
 	check-floorplan-spares check-spare-map spares-own-checks \
-	spare-plan spares spare-map spare-map-doc spares-equiv spares-gds spares-views spares-base-digest spares-update-views
+	spare-plan spares spare-map spare-leakage spare-map-doc spares-equiv spares-gds spares-views spares-base-digest spares-update-views
 
 all: placed
 
@@ -456,6 +456,10 @@ spare-map: spares
 	  "$(SPARE_MAP) map --def $(SPARES_OUT)/6_final.def --plan $(SPARES_OUT)/spare_plan.json \
 	  --changes $(SPARES_OUT)/reports/spare_changes.txt --lef $(PLATFORM_LEF) --out $(SPARES_OUT)"
 	@tail -3 $(SPARES_OUT)/logs/spare-map.log
+
+# leakage of the spare cells at each corner, from the kit's Liberty
+spare-leakage: spare-map
+	python3 scripts/spare_leakage.py $(SPARES_OUT)/spare_map.json --platform $(PLATFORM_DIR)
 
 spare-map-doc: spare-map
 	cp $(SPARES_OUT)/spare_map.rst doc/spare_map.rst

@@ -338,3 +338,147 @@ Findings on the ECO that adds the noise reference field.
        cell to the host strip's group (``region groups``), and fails when the
        fault ``eco_result_off_strip`` drops one ECO cell from that group (run
        r21).
+
+Release 1.1.1
+-------------
+
+Findings on the records, integration notes and configurations of releases
+1.0.1 and 1.1. None changes the RTL, the constraints or either layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The Liberty views gave more margin than flat timing of the same ports:
+       ``bs_*`` hold at FF 25.2 against 14.2 ps, ``res_*`` setup at SS 216.1
+       against 188.0 ps, while the notes asked for margin on the other side.
+     - medium
+     - The model writer drops the block's derates from the clock-to-output
+       arcs, so the views now scale those arcs by the early and late
+       derates. The harness takes its reference registers behind the bare
+       clock pin, gives each input the flat transition and each output 5 fF.
+       ``make harness`` fails where a group reads more than 5 ps better in
+       the views than flat timing.
+     - Run r18: inputs within 1.7 ps of flat timing, outputs 3 to 19 ps
+       more pessimistic, on 1.0 and 1.1; the r17 views fail the harness
+       (up to 22.8 ps, ``ahb_*`` setup at SS). ``make views-top`` compares
+       the views under the block's own port constraints.
+   * - R2
+     - The sequence ``n_cs`` mutant survives the main bench.
+     - medium
+     - No write order that the interface allows makes it visible: every
+       commit restarts the sequence generator at symbol 0 and rewrites entry
+       0 before bank 0 can be armed. The mutant is argued equivalent, and a
+       proof on ``pmud_control`` holds ``force_ncs`` equal from reset under
+       any commands and resets, with no two PRB starts in consecutive cycles.
+     - ``make prove-ncs-mutant`` (fails at step 231 with consecutive starts
+       allowed, and at step 4 for a mutant that writes the active bank); run
+       r19. Mutants of both levels with the main bench: 28 of 30, and 18 of
+       20 (1.0) or 19 of 20 (1.1, where the check's own proof settled it).
+   * - R3
+     - A withdraw or fabric reset that ends an armed commit one or two cycles
+       before a run of one-beat PRBs makes every start of the run swap the
+       banks, so ``STATUS`` can show one bank under the other slot's number
+       and a commit taken in the run can end without its sequence table.
+     - medium
+     - Open. The bank selection that a start uses should follow a withdraw
+       or fabric reset in the cycle it is taken. The RTL is unchanged in
+       this release, and the case needs a damaged beat stream within two
+       cycles of a withdraw.
+     - Run r19 (the proof's counterexample and scratch runs at the ports).
+       No bench case is committed, since a case written from the interface
+       fails on the RTL as it stands.
+   * - R4
+     - ``pmud-eco`` planted no fault, so the field's tests and the ECO's own
+       checks were shown failing only by hand.
+     - low
+     - Four ``[[fault]]`` entries: the 1.0 operand put back and the exponent
+       off by one (bench), a 15-flop group off its chain (scan shift), an ECO
+       result cell out of the strip's group (floorplan, whose new ``region
+       groups`` row holds group membership).
+     - Run r21: ``signoff run signoff/pmud_eco.toml --only faults``, 4 of 4.
+   * - R5
+     - The 1.1 views' header named ``make views``.
+     - low
+     - The views macro passes the target name to the views script.
+     - ``views/eco/`` headers read ``make eco-views`` (run r18).
+
+Release 1.2
+-----------
+
+Findings on the plan for spare cells on the 1.1 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SP1
+     - 204 spare scan flops, tied and in no chain, fail the scan-shift and
+       floorplan checks, which take every SDFH as a chain member.
+     - high
+     - Both checks take the spare list from the spare map (``--spares``),
+       hold each listed flop tied low on D, SI, SE and CLK and in no chain,
+       and compare the count with the planned one. Without the list they are
+       as before.
+     - ``make spares-own-checks`` on the 1.2 layout. Faults
+       ``spare_flop_clocked`` (scan shift: ``not on a tie-low net``) and
+       ``spare_name_dropped`` (floorplan: ``not in the spare list``), run
+       r21.
+   * - SP2
+     - Nothing held the released base layers, so a rebuilt 1.2 with one
+       spare or fill cell moved would pass.
+     - high
+     - ``scripts/base_digest.py`` writes a digest of master, place and
+       orientation of every instance (macros, logic, taps, fill) beside the
+       views of 1.0, 1.1 and 1.2. The committed digests are held by
+       ``[[rebuilt]]`` in each configuration.
+     - ``rebuilt`` passes on all three levels. The fault ``spare_moved_site``
+       moves one spare by a site and fails ``rebuilt``.
+   * - SP3
+     - A used spare flop on the nearest chain gives 570 flops against the
+       16-flop spread, and an ``hclk`` spare on a ``clk`` chain breaks its
+       domain.
+     - medium
+     - A used flop joins a chain of its own clock domain between two flops
+       of its own leaf; the balance rule is cumulative (specification,
+       Scan).
+     - Release 1.3's floorplan and scan-shift checks. The 1.2 spares are in
+       no chain (chains 169 to 569 flops, unchanged).
+   * - SP4
+     - A metal-only change can add no hold buffer.
+     - medium
+     - Two hold buffers a group, the used flop on the leaf of its launching
+       flops, and the stage reports the FF hold slack next to each group.
+     - Run r20: worst hold within 10 µm of a group +14.21 ps (the design's
+       own worst before the spares). Release 1.3's hold at FF.
+   * - SP5
+     - RVT spares up to 15 µm away cost 20 to 30 ps at SS and fail setup in
+       the decision.
+     - medium
+     - LVT spare gates, six groups within 5 µm of t+13 to t+16, the capture
+       edge and the result flops, and the usable slack of each decision
+       stage in the specification.
+     - Run r20: those groups stand 0.52 to 0.95 µm from their registers;
+       ``check-spare-map`` fails when a group is moved off its distance
+       (fault ``spare_group_moved``). Release 1.3's setup at SS.
+   * - SP6
+     - Smaller points: one ``except`` pattern for cells and tie nets,
+       dont_touch only after the tie nets are connected, groups in a region
+       join its group, the count from one generator, and the power check's
+       annotation with about 3,500 tie-driven pins.
+     - low
+     - ``except = ["spare_*"]``; the spare map's generator writes the
+       ``cells_added`` goal, held by ``[[rebuilt]]``; 26 groups joined the
+       host strip and capture groups.
+     - Run r20: frozen 9 of 9, power annotated 100% of 362,724 pins
+       (67.294 mW); the region groups row of the floorplan check; fault
+       ``spare_group_removed`` fails ``check-spare-map``.

@@ -528,6 +528,18 @@ as noted above.
 The route finished with no violations and no open net on M1 to M7. The whole
 target took about 35 s, most of it in the four flat sessions of about 7 s each.
 
+Release 1.2 spare cells
+-----------------------
+
+Release 1.2 is the 1.1 layout with 102 groups of spare cells on sites that
+held fill (``doc/spare_map.rst`` gives each group's place and cells). Its
+views under ``views/spares/`` are those of 1.1 in pins, obstructions and
+arcs. The 204 spare flops have their clock pin tied low, so a setup check of
+the SoC on the flat netlist lists them as unclocked registers. They drive
+nothing and are in no scan chain. The spare cells add about 0.9 µW of
+leakage at TT and 8.6 µW at SS (``make spare-leakage``, the mean over each
+cell's Liberty states).
+
 Programming sequence
 --------------------
 
