@@ -177,3 +177,11 @@ Each run has a record beside this file.
      - none real
      - 0 router
      - 92,453 cells (1,632 spares added, 0 moved, resized or removed), 61.7% utilization
+   * - r21 faults of 1.1 and the spare checks
+     - faults check of ``pmud-eco`` alone; own checks on a copy of the spared build
+     -
+     -
+     -
+     -
+     -
+     - 4 of 4 ECO faults caught; spare checks pass, and each fails on its fault
