@@ -185,3 +185,11 @@ Each run has a record beside this file.
      -
      -
      - 4 of 4 ECO faults caught; spare checks pass, and each fails on its fault
+   * - r22 recorded sign-off of release 1.2
+     - ``pmud-spares`` whole sign-off with ``--record``: SIGNOFF PASS
+     - +29.5 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - none real
+     - drc passed (3 of 3)
+     - 92,453 placed, 1,632 spares added, 0 moved, resized or removed

@@ -29,3 +29,18 @@ pmud-eco,setup_slack_ns,0.029839
 pmud-eco,synth_cells,73237
 pmud-eco,timed_endpoints,61730
 pmud-eco,wire_length_um,648186
+pmud-spares,bench_latency_cycles,18
+pmud-spares,bench_prb_cycles,128
+pmud-spares,cell_area_um2,13362.4
+pmud-spares,core_area_um2,36590.7
+pmud-spares,die_area_um2,38276.3
+pmud-spares,excepted_endpoints,672
+pmud-spares,exceptions,15
+pmud-spares,hold_slack_ns,0.010969
+pmud-spares,max_delays_ns,13.3138
+pmud-spares,period_ns,0.8138
+pmud-spares,power_mw,67.2937
+pmud-spares,setup_slack_ns,0.029541
+pmud-spares,synth_cells,90821
+pmud-spares,timed_endpoints,61730
+pmud-spares,wire_length_um,649438
