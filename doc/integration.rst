@@ -540,6 +540,14 @@ nothing and are in no scan chain. The spare cells add about 0.9 µW of
 leakage at TT and 8.6 µW at SS (``make spare-leakage``, the mean over each
 cell's Liberty states).
 
+``make harness HARNESS_VIEWS=views/spares BLOCK=build/pmud_spares`` and
+``make views-top`` with the same settings pass on the 1.2 views (run r23).
+The views' margins equal those of 1.1 in the table above within 0.3 ps in
+every group and corner. The flat margins of the spared layout differ by up
+to 8 ps on ``bs_ready`` and the ``res_*`` outputs at SS (``bs_ready`` setup
+74.0 ps, ``res_*`` setup 195.0 ps), so on 1.2 the views are 4.6 to 18.8 ps
+more pessimistic than flat timing on outputs and within 1.7 ps on inputs.
+
 Programming sequence
 --------------------
 

@@ -193,3 +193,11 @@ Each run has a record beside this file.
      - none real
      - drc passed (3 of 3)
      - 92,453 placed, 1,632 spares added, 0 moved, resized or removed
+   * - r23 the release 1.2 views in the harness
+     - ``make harness`` and ``make views-top`` on ``views/spares`` against the r20 spared layout
+     -
+     -
+     -
+     -
+     - harness route: 0 violations
+     - both pass; views within 0.3 ps of 1.1's, within 1.7 ps of flat on inputs, 4.6 to 18.8 ps more pessimistic on outputs
