@@ -201,3 +201,12 @@ Each run has a record beside this file.
      -
      - harness route: 0 violations
      - both pass; views within 0.3 ps of 1.1's, within 1.7 ps of flat on inputs, 4.6 to 18.8 ps more pessimistic on outputs
+   * - r24 release sign-off of 1.1.1 and 1.2
+     - ``make signoff`` with ``--release`` from an empty build, commit acb3b07: SIGNOFF PASS for
+       ``pmud``, ``pmud-eco`` and ``pmud-spares``, own checks passed on all three
+     - +39.6, +29.8, +29.5 (sign-off)
+     - 0
+     - +12.6, +12.2, +11.0 (sign-off)
+     - none real
+     - drc passed on each level (3 of 3)
+     - layouts equal to r17's and r20's; 188 minutes
