@@ -2,7 +2,9 @@
 """Proves a layout netlist of pmud equal to the RTL with eqcheck, in function mode.
 
 The reference comes from gatesyn ref without the scan outputs, the netlist copy loses the
-scan outputs and the tap cells, and scan_en is held low. Exit 0 only on a proof.
+scan outputs and the tap cells, and scan_en is held low. With --golden the reference is that
+netlist instead (a copy without its scan outputs), and gatesyn ref gives only the macro boxes.
+Exit 0 only on a proof.
 """
 
 import argparse
@@ -53,6 +55,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--threads", default=os.environ.get("THREADS", "4"))
     parser.add_argument("--wall", default="3600")
+    parser.add_argument("--golden", help="a synthesized netlist to compare with, in place of the RTL's reference")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -68,10 +71,12 @@ def main():
                     "-o", os.path.join(inputs, "ref.v"), "--findings", os.path.join(inputs, "ref.found"),
                     "--remove-port", "scan_out", *sources], check=True)
     strip_netlist(os.path.realpath(args.netlist), os.path.join(inputs, "net.v"))
+    if args.golden:
+        strip_netlist(os.path.realpath(args.golden), os.path.join(inputs, "ref.v"))
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
     findings = open(os.path.join(inputs, "ref.found")).read().split()
-    dont_care = any(kind in findings for kind in ("x", "undriven", "full_case", "parallel_case"))
+    dont_care = not args.golden and any(kind in findings for kind in ("x", "undriven", "full_case", "parallel_case"))
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
