@@ -30,7 +30,9 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 	base-digest eco-base-digest \
 	eco-synth eco-layout eco-equiv eco-stage-table eco-gds eco-views eco-update-views eco-own-checks check-floorplan-eco \
 	check-floorplan-spares check-spare-map spares-own-checks \
-	spare-plan spares spare-map spare-leakage spare-map-doc spares-equiv spares-gds spares-views spares-base-digest spares-update-views
+	spare-plan spares spare-map spare-leakage spare-map-doc spares-equiv spares-gds spares-views spares-base-digest spares-update-views \
+	metal-source metal-synth metal-netlist metal-netlist-equiv metal-eco metal-gds metal-views metal-base-digest \
+	metal-update-views
 
 all: placed
 
@@ -520,6 +522,91 @@ spares-own-checks:
 	if [ -n "$$failed" ]; then echo "spares-own-checks: failed:$$failed"; exit 1; fi; \
 	echo "spares-own-checks: all passed"
 
+# Release 1.3: the bank selection fixed in metal on the routed 1.2 layout. The copy is the 1.1
+# copy with the 1.3 patch applied after it, and it is synthesized whole for the equivalence check.
+METAL_BUILD = $(BUILD)_metal
+METAL_OUT = $(abspath $(METAL_BUILD))
+METAL_SYNTH = $(METAL_OUT)/synth
+METAL_PATCH ?= eco/pmud_metal.patch
+METAL_CONFIG ?= signoff/pmud_metal.toml
+metal_stage = python3 scripts/stage.py $(1) --build $(METAL_OUT) --env PLATFORM_DIR THREADS
+metal_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_BUILD)/src/design.json)
+
+metal-source:
+	@python3 scripts/stage.py metal-source --build $(METAL_OUT) \
+	  --in $(ECO_PATCH) $(METAL_PATCH) eco/make_copy.py $(ECO_FILES) --out $(METAL_BUILD)/src/design.json -- \
+	  "python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --out $(METAL_BUILD)/src $(ECO_SOURCES)"
+
+metal-synth: metal-source
+	$(call metal_stage,synth) --in $(metal_rtl) tools/synth.tcl scripts/synth_units.py $(SDC_FILES) \
+	  --out $(METAL_SYNTH)/pmud.v $(METAL_SYNTH)/units.txt $(METAL_SYNTH)/synchronizers.txt -- \
+	  "mkdir -p $(METAL_SYNTH) && SYNTH_DIR=$(METAL_SYNTH) SDC=$(FUNC_SDC) RTL_FILES='$(metal_rtl)' $(SYNTHESIS) \
+	  && python3 scripts/synth_units.py $(METAL_SYNTH)/pmud_hier.v $(METAL_SYNTH)/cells_by_module.txt \
+	  --sync-list $(METAL_SYNTH)/synchronizers.txt > $(METAL_SYNTH)/units.txt"
+
+# the mapping table applied to the routed 1.2 netlist, and the used spares
+METAL_TABLE = eco/metal_map.tsv
+metal-netlist: spares
+	$(call metal_stage,metal-netlist) --in $(METAL_TABLE) $(SPARES_OUT)/6_final.v $(SPARES_OUT)/spare_map.json \
+	  scripts/metal_netlist.py --out $(METAL_OUT)/edited_1_2.v $(METAL_OUT)/used_spares.json -- \
+	  "python3 scripts/metal_netlist.py --table $(METAL_TABLE) --netlist $(SPARES_OUT)/6_final.v \
+	  --spare-map $(SPARES_OUT)/spare_map.json --out $(METAL_OUT)/edited_1_2.v --used $(METAL_OUT)/used_spares.json"
+
+# the edited 1.2 netlist against the resynthesized 1.3 netlist, before any layout step
+metal-netlist-equiv: metal-netlist metal-synth
+	$(call metal_stage,netlist-equiv) --in $(METAL_OUT)/edited_1_2.v $(METAL_SYNTH)/pmud.v $(metal_rtl) tools/equiv.py \
+	  --out $(METAL_OUT)/netlist_equiv/passed -- \
+	  "$(EQUIVALENCE) --netlist $(METAL_OUT)/edited_1_2.v --golden $(METAL_SYNTH)/pmud.v \
+	  --stages $(METAL_SYNTH)/stages --work $(METAL_OUT)/netlist_equiv $(metal_rtl)"
+
+# The metal-only change on the routed 1.2 database: the table applied, every other wire held while
+# the changed nets are routed, their routes spliced back, and the result extracted and reported.
+metal-eco: metal-netlist-equiv
+	$(call metal_stage,metal-edit) --in $(SPARES_OUT)/6_final.odb $(METAL_TABLE) flow/metal_edit.tcl $(FLOW_COMMON) \
+	  --out $(METAL_OUT)/metal_edit.def -- \
+	  "BUILD_DIR=$(METAL_OUT) METAL_BASE=$(SPARES_OUT) METAL_TABLE=$(METAL_TABLE) $(LAYOUT) flow/metal_edit.tcl"
+	$(call metal_stage,metal-hold) --in $(METAL_OUT)/metal_edit.def $(METAL_OUT)/used_spares.json scripts/metal_route.py \
+	  --out $(METAL_OUT)/metal_hold.def -- \
+	  "python3 scripts/metal_route.py hold $(METAL_OUT)/metal_edit.def --used $(METAL_OUT)/used_spares.json \
+	  --out $(METAL_OUT)/metal_hold.def"
+	$(call metal_stage,metal-route) --in $(METAL_OUT)/metal_hold.def flow/metal_route.tcl $(FLOW_COMMON) \
+	  --out $(METAL_OUT)/metal_routed.def -- \
+	  "BUILD_DIR=$(METAL_OUT) $(LAYOUT) flow/metal_route.tcl"
+	$(call metal_stage,metal-splice) --in $(METAL_OUT)/metal_edit.def $(METAL_OUT)/metal_routed.def \
+	  $(METAL_OUT)/used_spares.json scripts/metal_route.py --out $(METAL_OUT)/metal_spliced.def -- \
+	  "python3 scripts/metal_route.py splice $(METAL_OUT)/metal_edit.def $(METAL_OUT)/metal_routed.def \
+	  --used $(METAL_OUT)/used_spares.json --out $(METAL_OUT)/metal_spliced.def"
+	$(call metal_stage,metal-final) --in $(METAL_OUT)/metal_spliced.def $(METAL_OUT)/used_spares.json \
+	  flow/metal_final.tcl flow/reports.tcl $(FLOW_COMMON) \
+	  --out $(METAL_OUT)/6_final.odb $(METAL_OUT)/6_final.def $(METAL_OUT)/6_final.v $(METAL_OUT)/6_final.spef \
+	  $(METAL_OUT)/6_final.sdc $(METAL_OUT)/reports/metal_changes.txt -- \
+	  "BUILD_DIR=$(METAL_OUT) METAL_USED=$(METAL_OUT)/used_spares.json SDC=$(LAYOUT_SDC) $(LAYOUT) flow/metal_final.tcl"
+	$(call metal_stage,metal-layers) --in $(SPARES_OUT)/6_final.def $(METAL_OUT)/6_final.def scripts/metal_route.py \
+	  scripts/base_digest.py --out $(METAL_OUT)/reports/metal_layers.json $(METAL_OUT)/reports/metal_base.txt -- \
+	  "python3 scripts/metal_route.py layers $(SPARES_OUT)/6_final.def $(METAL_OUT)/6_final.def \
+	  --out $(METAL_OUT)/reports/metal_layers.json \
+	  && python3 scripts/base_digest.py $(METAL_OUT)/6_final.def --target 'make metal-eco' \
+	  --out $(METAL_OUT)/reports/metal_base.txt \
+	  && python3 scripts/base_digest.py $(SPARES_OUT)/6_final.def --target 'make metal-eco' \
+	  --out $(METAL_OUT)/reports/spares_base.txt \
+	  && diff -q $(METAL_OUT)/reports/metal_base.txt $(METAL_OUT)/reports/spares_base.txt"
+	@head -2 $(METAL_OUT)/reports/metal_changes.txt
+
+metal-gds: metal-eco
+	$(call gds_of,$(METAL_OUT),metal_stage)
+
+metal-views: metal-gds
+	$(call views_of,$(METAL_OUT),metal_stage,metal-views)
+
+metal-base-digest: metal-eco
+	$(call digest_of,$(METAL_OUT),metal_stage,metal-base-digest)
+
+# the metal-only layout's committed LEF, Liberty and base digest, in a folder of their own
+metal-update-views: metal-views metal-base-digest
+	mkdir -p views/metal
+	cp $(METAL_OUT)/views/pmud.lef $(METAL_OUT)/views/pmud_ss.lib $(METAL_OUT)/views/pmud_ff.lib \
+	  $(METAL_OUT)/views/pmud.base views/metal/
+
 # checks
 equiv: place
 	$(call stage,equiv) --in $(OUT)/3_place.v $(RTL_FILES) tools/equiv.py --out $(OUT)/equiv/passed -- \
@@ -541,4 +628,4 @@ check-floorplan-only:
 ci: placed equiv early check-floorplan
 
 clean:
-	rm -rf $(OUT) $(abspath $(ECO_BUILD)) $(abspath $(SPARES_BUILD))
+	rm -rf $(OUT) $(abspath $(ECO_BUILD)) $(abspath $(SPARES_BUILD)) $(METAL_OUT)

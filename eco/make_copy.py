@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies the tracked design sources into a folder, applies the ECO patch there and writes the copy's design.json."""
+"""Copies the tracked design sources into a folder, applies the release patches there in order and writes the copy's design.json."""
 
 import argparse
 import json
@@ -12,7 +12,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append", help="a patch, applied in the order given")
     parser.add_argument("--out", required=True, help="copy folder, relative to the repository root")
     parser.add_argument("sources", nargs="+", help="git pathspecs of the files to copy")
     args = parser.parse_args()
@@ -36,13 +36,14 @@ def main():
 
     # A hunk that needs an offset or fuzz means the patch was made on other
     # sources, so it counts as a failure even though patch accepts it.
-    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
-                             "-d", str(out), "-i", os.path.abspath(args.patch)], capture_output=True, text=True)
-    print(result.stdout, end="")
-    print(result.stderr, end="", file=sys.stderr)
-    loose = [line for line in result.stdout.splitlines() if "offset" in line or "fuzz" in line]
-    if result.returncode != 0 or loose:
-        sys.exit(f"make_copy: {args.patch} does not apply cleanly to the sources")
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                                 "-d", str(out), "-i", os.path.abspath(patch)], capture_output=True, text=True)
+        print(result.stdout, end="")
+        print(result.stderr, end="", file=sys.stderr)
+        loose = [line for line in result.stdout.splitlines() if "offset" in line or "fuzz" in line]
+        if result.returncode != 0 or loose:
+            sys.exit(f"make_copy: {patch} does not apply cleanly to the sources")
 
     # design.json of the copy, its paths from the repository root
     design = json.loads((out / "design.json").read_text())
@@ -59,7 +60,7 @@ def main():
     bench["plusargs"] = [f"{run} +cases={out / 'tests' / 'cases'}" for run in bench["plusargs"]]
     design["model"] = moved(design["model"])
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"make_copy: {len(files)} files in {out}, patched with {args.patch}")
+    print(f"make_copy: {len(files)} files in {out}, patched with {' then '.join(args.patch)}")
 
 
 if __name__ == "__main__":
