@@ -8,8 +8,6 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-CONTROL = ROOT / "rtl" / "pmud_control.sv"
-SOURCES = [ROOT / "rtl" / "pmud_pkg.sv", ROOT / "rtl" / "pmud_sequence.sv"]
 
 PORT = "  input  logic                clk,\n"
 
@@ -74,11 +72,11 @@ def fail(message):
     sys.exit(1)
 
 
-def build_miter(consecutive):
-    text = CONTROL.read_text()
+def build_miter(consecutive, control):
+    text = control.read_text()
     for piece in ("module pmud_control\n", PORT, WRITE, ANCHOR):
         if text.count(piece) != 1:
-            fail(f"{CONTROL.relative_to(ROOT)} no longer holds exactly one '{piece.strip().splitlines()[0]}'")
+            fail(f"{control} no longer holds exactly one '{piece.strip().splitlines()[0]}'")
     text = text.replace("module pmud_control\n", "module pmud_control_miter\n")
     text = text.replace(PORT, PORT + "  input  logic [3:0]          free_value,\n")
     text = text.replace(WRITE, WRITE.replace("<= sequence_ncs;", "<= free_value;"))
@@ -88,6 +86,8 @@ def build_miter(consecutive):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"),
+                        help="folder with pmud_control.sv, pmud_pkg.sv and pmud_sequence.sv (default: rtl)")
     parser.add_argument("--work", default=str(ROOT / "build" / "pmud" / "ncs_proof"))
     parser.add_argument("--consecutive-starts", action="store_true",
                         help="drop the assumption that no two PRB starts are consecutive")
@@ -101,10 +101,12 @@ def main():
         shutil.rmtree(work)
     source = work / "src"
     source.mkdir(parents=True)
-    for path in SOURCES:
+    rtl = pathlib.Path(args.rtl).resolve()
+    sources = [rtl / "pmud_pkg.sv", rtl / "pmud_sequence.sv"]
+    for path in sources:
         shutil.copy(path, source / path.name)
-    (source / "pmud_control_miter.sv").write_text(build_miter(args.consecutive_starts))
-    names = [path.name for path in SOURCES] + ["pmud_control_miter.sv"]
+    (source / "pmud_control_miter.sv").write_text(build_miter(args.consecutive_starts, rtl / "pmud_control.sv"))
+    names = [path.name for path in sources] + ["pmud_control_miter.sv"]
 
     job = work / "miter.sby"
     job.write_text("\n".join([
