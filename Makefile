@@ -32,7 +32,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 	check-floorplan-spares check-spare-map spares-own-checks \
 	spare-plan spares spare-map spare-leakage spare-map-doc spares-equiv spares-gds spares-views spares-base-digest spares-update-views \
 	metal-source metal-synth metal-netlist metal-netlist-equiv metal-eco metal-gds metal-views metal-base-digest \
-	metal-update-views
+	metal-update-views prove-bank-selection prove-ncs-mutant-metal bench-known-fault spares-unit-slack
 
 all: placed
 
@@ -482,6 +482,15 @@ spares-views: spares-gds
 spares-base-digest: spares
 	$(call digest_of,$(SPARES_OUT),spares_stage,spares-base-digest)
 
+# the worst setup slack at SS of the control, the sequence generator and the context on the
+# spared layout, for the specification's table of slack that a metal-only change may use
+spares-unit-slack: spares
+	$(call spares_stage,stage-paths) --in $(SPARES_OUT)/6_final.odb $(SPARES_OUT)/6_final.spef flow/stage_paths.tcl \
+	  flow/load.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES) --out $(SPARES_OUT)/reports/stage_paths.tsv -- \
+	  "STAGE_INPUT=6_final.odb BUILD_DIR=$(SPARES_OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/stage_paths.tcl"
+	python3 scripts/unit_slack.py $(SPARES_OUT)/reports/stage_paths.tsv --unit 'sequence=u_control\.u_sequence\.' \
+	  --unit 'control=u_control\.' --unit 'context=u_context\.'
+
 # the spared layout's committed LEF, Liberty and base digest, in a folder of their own
 spares-update-views: spares-views spares-base-digest
 	mkdir -p views/spares
@@ -548,9 +557,10 @@ metal-synth: metal-source
 METAL_TABLE = eco/metal_map.tsv
 metal-netlist: spares
 	$(call metal_stage,metal-netlist) --in $(METAL_TABLE) $(SPARES_OUT)/6_final.v $(SPARES_OUT)/spare_map.json \
-	  scripts/metal_netlist.py --out $(METAL_OUT)/edited_1_2.v $(METAL_OUT)/used_spares.json -- \
+	  scripts/metal_netlist.py --out $(METAL_OUT)/edited_1_2.v $(METAL_OUT)/used_spares.json $(METAL_OUT)/metal_count.toml -- \
 	  "python3 scripts/metal_netlist.py --table $(METAL_TABLE) --netlist $(SPARES_OUT)/6_final.v \
-	  --spare-map $(SPARES_OUT)/spare_map.json --out $(METAL_OUT)/edited_1_2.v --used $(METAL_OUT)/used_spares.json"
+	  --spare-map $(SPARES_OUT)/spare_map.json --out $(METAL_OUT)/edited_1_2.v --used $(METAL_OUT)/used_spares.json \
+	  --count $(METAL_OUT)/metal_count.toml"
 
 # the edited 1.2 netlist against the resynthesized 1.3 netlist, before any layout step
 metal-netlist-equiv: metal-netlist metal-synth
@@ -606,6 +616,29 @@ metal-update-views: metal-views metal-base-digest
 	mkdir -p views/metal
 	cp $(METAL_OUT)/views/pmud.lef $(METAL_OUT)/views/pmud_ss.lib $(METAL_OUT)/views/pmud_ff.lib \
 	  $(METAL_OUT)/views/pmud.base views/metal/
+
+# The known fault of releases 1.0 to 1.2: the 1.3 bench and cases on the 1.2 RTL. The target passes
+# when the commit run fails on a word or STATUS read that no allowed order explains.
+FAULT_BUILD = $(BUILD)_fault
+bench-known-fault: metal-source eco-source
+	rm -rf $(FAULT_BUILD)/src
+	python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --out $(FAULT_BUILD)/src $(ECO_SOURCES)
+	cp $(ECO_BUILD)/src/rtl/*.sv $(FAULT_BUILD)/src/rtl/
+	@if $(SIGNOFF) run $(METAL_CONFIG) --only design,bench -D metal=$(FAULT_BUILD) -D build=$(BUILD) \
+	  -D eco=$(ECO_BUILD) -D spares=$(SPARES_BUILD) --out $(FAULT_BUILD)/signoff > $(FAULT_BUILD)/bench.log 2>&1; then \
+	  echo "bench-known-fault: FAIL  the 1.3 bench passed on the 1.2 RTL"; exit 1; fi
+	@grep -E "^(PASS|FAIL) +bench|fits no alternative" $(FAULT_BUILD)/bench.log | head -3
+	@grep -q "run/test=commit.*fits no alternative" $(FAULT_BUILD)/bench.log \
+	  || { echo "bench-known-fault: FAIL  the bench failed, but not on the commit case's alternatives"; exit 1; }
+	@echo "bench-known-fault: PASS  the commit run fails on the 1.2 RTL"
+
+# the bank selection of the 1.3 control, proved with PRB starts in consecutive cycles
+prove-bank-selection: metal-source
+	python3 scripts/prove_bank_selection.py --rtl $(METAL_BUILD)/src/rtl --work $(METAL_OUT)/bank_proof
+
+# the sequence n_cs mutant on the 1.3 control, with consecutive starts allowed
+prove-ncs-mutant-metal: metal-source
+	python3 scripts/prove_ncs_mutant.py --rtl $(METAL_BUILD)/src/rtl --consecutive-starts --work $(METAL_OUT)/ncs_proof
 
 # checks
 equiv: place
