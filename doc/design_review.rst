@@ -386,13 +386,13 @@ Findings on the records, integration notes and configurations of releases
        banks, so ``STATUS`` can show one bank under the other slot's number
        and a commit taken in the run can end without its sequence table.
      - medium
-     - Open. The bank selection that a start uses should follow a withdraw
-       or fabric reset in the cycle it is taken. The RTL is unchanged in
-       this release, and the case needs a damaged beat stream within two
-       cycles of a withdraw.
+     - Open for releases 1.0 to 1.2, whose RTL is unchanged: a known fault
+       (README). Closed in release 1.3, which fixes it in metal on the 1.2
+       layout (Release 1.3, M1 below).
      - Run r19 (the proof's counterexample and scratch runs at the ports).
-       No bench case is committed, since a case written from the interface
-       fails on the RTL as it stands.
+       The bench case of release 1.3 fails on the 1.2 RTL (``make
+       bench-known-fault``, run r25), and ``make prove-bank-selection``
+       fails on the 1.2 control (run r26).
    * - R4
      - ``pmud-eco`` planted no fault, so the field's tests and the ECO's own
        checks were shown failing only by hand.
@@ -482,3 +482,93 @@ Findings on the plan for spare cells on the 1.1 layout.
      - Run r20: frozen 9 of 9, power annotated 100% of 362,724 pins
        (67.294 mW); the region groups row of the floorplan check; fault
        ``spare_group_removed`` fails ``check-spare-map``.
+
+Release 1.3
+-----------
+
+Findings on the plan to fix the bank selection in metal on the 1.2 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A term on the swap alone leaves a PRB's values and its bank apart: a
+       withdraw at W and a complete PRB framed at W+1 is despread with the
+       armed slot's sequence but walks the old bank. Moving the order point
+       by a cycle moves the conflict to a complete PRB right after a one-beat
+       PRB that swapped.
+     - high
+     - A start is ordered at the selection of its values, so the swap-first
+       outcome of 1.2 stands. A start in the cycle right after a swap whose
+       values name the bank swapped out does not swap; its PRB is damaged
+       (``frame_error``), the context gets no valid bank for it and it gets
+       no word (specification, "Bank selection at a start"). Departure from
+       the plan: the plan's damaged PRB would give error words for its UEs.
+       Those would need the walk of the active bank under the active slot,
+       about six more gates, and a walk of the bank that the stale values
+       name would move the walk pointer of the next PRB.
+     - ``make prove-bank-selection`` passes on 1.3 and fails on 1.2 (run
+       r26). The ``commit`` run's 15 withdraw rounds frame a complete PRB at
+       waits of 0 to 4 cycles, alone and right after a one-beat PRB; at a
+       wait of 2 the second start is damaged (run r25).
+   * - M2
+     - ``[frozen]`` keeping logic and netlist fails by construction, since a
+       changed swap reaches about 110 registers.
+     - high
+     - ``[frozen]`` keeps ports, pins, pin order, outline, placement, base
+       layers and clock tree (``spare_g067_flop0`` under ``except``) and the
+       layers from V5 up; equivalence against the resynthesized 1.3 netlist
+       and the RTL check against the 1.3 RTL hold the function.
+     - ``pmud-metal`` sign-off, frozen 18 of 18 (run r28).
+   * - M3
+     - The new case in the released benches would turn 1.0 to 1.2 to FAIL.
+     - high
+     - The case, the model rule and the bench's choices go into
+       ``eco/pmud_metal.patch``; ``tb/`` and the released benches stay as
+       they are. The fault is recorded on the 1.2 RTL and listed as a known
+       fault.
+     - ``make bench-known-fault`` (run r25): the ``commit`` run fails on the
+       1.2 RTL with ``error word 0741970000000000 at edge 33126 fits no
+       alternative``; all twelve runs pass on 1.3.
+   * - M4
+     - Copying the next-state cones of the changed registers would take
+       hundreds of cells.
+     - medium
+     - The patch is written by hand as an edit of the routed 1.2 netlist at
+       the existing swap logic (``eco/metal_map.tsv``): one flop and ten
+       gates of groups g067 and g073, against the plan's one flop and two to
+       four gates. The new term enters the C input of the 1.2 swap gate
+       ``_10107_``, so no spare drives the buffered swap net.
+     - ``make metal-netlist-equiv``: the edited 1.2 netlist is equivalent to
+       the resynthesized 1.3 netlist; the unedited one is not proved
+       (inconclusive, exit 2) (run r27).
+   * - M5
+     - An unbounded proof under free commands fails on a correct 1.3, since
+       a ``COMMIT`` may reach the control while a commit is received.
+     - medium
+     - The proof assumes that no ``COMMIT`` or table write reaches the
+       control while a commit is received or in the cycle after. A bench
+       assertion in the 1.3 patch (``pmud_command_order_check``) holds it.
+     - Run r26: the proof passes on 1.3 and fails on 1.2 at step 230 to
+       233; the assertion passes in all twelve runs and fired on a copy of
+       the slave that clears ``commit_pending`` on any status copy.
+   * - M6
+     - Smaller points: the used flop on the leaf of ``active_bank``, the
+       rerouted-net goal bounded by the table, the slack table's rows for
+       the control, the sequence generator and the context, FF hold in shift
+       mode on the splice, the patch leaving ``tb/`` alone, UEs in both
+       banks, and the error queue's overflow in the model.
+     - low
+     - ``spare_g067_flop0`` on ``clknet_leaf_375_clk``, spliced between
+       ``u_control.valid_in_force`` and ``u_control.active_bank``; the
+       ``nets_rerouted`` goal (23) is written from the table; the rows come
+       from ``make spares-unit-slack``; the model bounds the error queue and
+       stops on a case that could overflow it.
+     - Run r27: splice hold +18.8 ps at FF with scan enable free, setup
+       through the patch +106.5 ps at SS; runs r25 and r28.
+

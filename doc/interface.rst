@@ -310,7 +310,17 @@ Meeting cases
    * - ``WITHDRAW`` and a PRB start that would swap meet on the compute side
      - the command order on the compute side decides: a swap that happened
        first stands, and the withdraw has no effect; otherwise the commit is
-       withdrawn and no swap happens. ``STATUS`` shows which
+       withdrawn and no swap happens. ``STATUS`` shows which. A start is
+       ordered at the cycle in which the compute side selects its values,
+       two ``clk`` cycles before it reaches the context, so a withdraw taken
+       in that cycle or later comes after it (release 1.3; the specification,
+       "Bank selection at a start")
+   * - a PRB start in the cycle right after a swap, whose values were selected
+       before the swap and name the bank swapped out (only after a one-beat
+       PRB)
+     - release 1.3: no swap; the PRB is damaged, ``frame_error`` is set, and
+       it gets no word. Releases 1.0 to 1.2 swap back to that bank instead
+       (a known fault, see the README)
    * - parameter write and a PRB start meet
      - the PRB uses the set in force at its first beat; the new set applies
        from the next PRB start

@@ -581,6 +581,60 @@ swap has no effect. ``STATUS`` shows afterwards which happened: the pending
 bit is clear in both cases, and ``active_slot`` and ``active_bank`` show
 whether the swap took place.
 
+Bank selection at a start (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control selects the values for a start (bank, sequence table, slot) two
+cycles before ``prb_start``. The framer takes the sequence table's shift and
+phase in the cycle before ``prb_start``, and the context takes the bank and
+slot at ``prb_start``. Release 1.3 fixes the order of a start and a
+``WITHDRAW`` or fabric reset in cycles, with no window left open:
+
+* A start is ordered at the cycle in which its values are selected, and a
+  withdraw or fabric reset at the cycle in which the control takes it.
+* A withdraw or fabric reset taken in that cycle or later comes after the
+  start. If a ready commit was selected for the start, it swaps, and the
+  withdraw then only ends a commit that has already ended (``resolved``
+  toggles once, at the swap).
+* A start in the cycle right after a swap had its values selected before the
+  swap. If they name the bank that was just swapped out, the start does not
+  swap. Its PRB is taken as damaged: the sticky bit ``frame_error`` is set,
+  the context gets no valid bank for it, so no table is walked, and the PRB
+  gets no word. The walk of the active bank goes on from where the previous
+  PRB left it.
+
+Every other PRB keeps the bank, sequence table and slot that it started with,
+``STATUS`` agrees with them, and a commit taken during a run of starts keeps
+its sequence table until a later start swaps it in. Only a one-beat PRB
+allows a start in the cycle after another start, and that PRB is damaged
+anyway, since the next start cuts it short. A damaged start of this kind
+therefore gives no ``error`` word for the UEs of its PRB. The review table
+lists that departure from the error-word rule of `Error words`_ (Release 1.3,
+M1).
+
+In releases 1.0 to 1.2 such a start swaps back to the bank that no commit
+armed, and with one-beat PRBs in consecutive cycles every later start swaps
+again (review table, Release 1.1.1, R3; the README's known faults).
+
+The change is one register and four terms in ``pmud_control``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+   * - ``swap_before``
+     - register of ``swap``, cleared by the compute reset
+   * - ``swap``
+     - ``prb_start & (force_bank != active_bank) & ~swap_before``
+   * - ``stale_start``
+     - ``prb_start & (force_bank != active_bank) & swap_before``
+   * - ``start_bank_valid``
+     - ``force_bank_valid & ~stale_start``, the bank-valid flag that the
+       context takes at the start
+   * - ``frame_error_seen``
+     - set by ``frame_error | stale_start``
+
 Clocks, resets and modes
 ------------------------
 
@@ -1030,9 +1084,13 @@ slack of the paths next to each group (``reports/spare_changes.txt``).
 The setup slack that such a change may use in each decision stage is the
 stage's worst slack at SS on the 1.1 layout (the stage table of the ECO
 database, ``make eco-stage-table``), less 10 ps for the rerouted neighbours
-and the difference between the layout tool's timing and the sign-off's. A
-spare LVT gate within 5 µm costs an estimated 12 to 15 ps at SS, with its
-wires, which is not measured here.
+and the difference between the layout tool's timing and the sign-off's. The
+last three rows are the worst slack at SS of the registers of the control,
+its sequence generator and the context on the routed 1.2 layout (``make
+spares-unit-slack``). A spare LVT gate within 5 µm costs an estimated 12 to
+15 ps at SS, with its wires, which is not measured here. Release 1.3 used
+the control's row: its paths through the used spares have at least +106.5 ps
+at SS in the stage's own timing (``reports/metal_changes.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -1077,6 +1135,33 @@ wires, which is not measured here.
      - 145.9 ps
      - 135 ps
      - in the stage
+   * - control (``pmud_control``), on 1.2
+     - 157.7 ps
+     - 147 ps
+     - in the unit
+   * - sequence generator, on 1.2
+     - 100.5 ps
+     - 90 ps
+     - in the unit
+   * - context (``pmud_context``), on 1.2
+     - 102.1 ps
+     - 92 ps
+     - in the unit
+
+Release 1.3 is the first such change (`Bank selection at a start (release
+1.3)`_). ``eco/metal_map.tsv`` lists every pin that it moves, and ``make
+metal-eco`` applies the table to the routed 1.2 database. It uses the flop,
+both inverters, both NAND2, both NOR2, the XOR2, the AOI22 and the OAI22 of
+group g067, 3 µm from the swap logic, and one inverter of g073. The AOI22
+and the OAI22 serve as NAND2 gates, with their other inputs on the group's
+tie-low net. The flop ``spare_g067_flop0`` holds ``swap_before``. It hangs on
+``clknet_leaf_375_clk``, the leaf of ``u_control.active_bank``, takes
+``swap & ~rst`` from the 1.2 gate that already resets ``active_bank``, and
+is spliced into the chain between ``u_control.valid_in_force`` and
+``u_control.active_bank``, so that chain gains one inversion and one flop.
+The stage then routes only the 23 nets that the table names, on M2 to M5,
+with every other wire of 1.2 held, so V5 and the layers above it are those
+of 1.2.
 
 Where no slack is left, the change takes one of the two spare latency
 cycles. Its new signal is registered in a spare flop of the group beside
