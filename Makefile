@@ -32,7 +32,8 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 	check-floorplan-spares check-spare-map spares-own-checks \
 	spare-plan spares spare-map spare-leakage spare-map-doc spares-equiv spares-gds spares-views spares-base-digest spares-update-views \
 	metal-source metal-synth metal-netlist metal-netlist-equiv metal-eco metal-gds metal-views metal-base-digest \
-	metal-update-views prove-bank-selection prove-ncs-mutant-metal bench-known-fault spares-unit-slack
+	metal-update-views prove-bank-selection prove-ncs-mutant-metal bench-known-fault spares-unit-slack \
+	check-floorplan-metal check-spare-map-metal compare-masks metal-own-checks metal-spare-use-doc
 
 all: placed
 
@@ -174,7 +175,8 @@ views-report: views
 	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
 # sign-off: every check on the routed layout, then the project's own checks even if it failed
-signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares-views spares-base-digest
+signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares-views spares-base-digest \
+	metal-views metal-base-digest metal-gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
@@ -182,12 +184,15 @@ signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares
 	$(MAKE) eco-own-checks BUILD=$(BUILD) || status=1; \
 	$(SIGNOFF) run $(SPARES_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) -D spares=$(SPARES_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) spares-own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(METAL_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) -D spares=$(SPARES_BUILD) \
+	  -D metal=$(METAL_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) metal-own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout. They have no prerequisites, so that they judge
 # the built files as they stand (also in a copied build, whose stamps would remake every stage).
 check-scan-shift:
-	python3 scripts/check_scan_shift.py $(OUT)/6_final.v $(if $(SPARES),--spares $(SPARES))
+	python3 scripts/check_scan_shift.py $(OUT)/6_final.v $(if $(SPARES),--spares $(SPARES)) $(if $(USED),--used $(USED))
 
 check-reset-x:
 	python3 scripts/check_reset_x.py $(SYNTH)/pmud.v $(OUT)/6_final.v
@@ -631,6 +636,47 @@ bench-known-fault: metal-source eco-source
 	@grep -q "run/test=commit.*fits no alternative" $(FAULT_BUILD)/bench.log \
 	  || { echo "bench-known-fault: FAIL  the bench failed, but not on the commit case's alternatives"; exit 1; }
 	@echo "bench-known-fault: PASS  the commit run fails on the 1.2 RTL"
+
+# Release 1.3: the own checks of the metal-only layout. The used spares come from the stage's list,
+# and the masks are compared with those of 1.2 layer by layer.
+METAL_USED_FILE = $(METAL_OUT)/used_spares.json
+
+check-floorplan-metal:
+	python3 scripts/check_floorplan.py --def $(METAL_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
+	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --eco-flops $(ECO_CHAIN_FLOPS) \
+	  --spares $(SPARES_MAP_FILE) --used $(METAL_USED_FILE)
+
+check-spare-map-metal:
+	python3 scripts/check_spare_map.py --def $(METAL_OUT)/6_final.def --netlist $(METAL_OUT)/6_final.v \
+	  --map $(SPARES_MAP_FILE) --settings flow/settings.tcl --platform $(PLATFORM_DIR) --used $(METAL_USED_FILE) \
+	  --used-report $(METAL_OUT)/spare_use.rst
+
+# the spare map of 1.3: the used spares and what each group has left, for a commit
+metal-spare-use-doc: check-spare-map-metal
+	cp $(METAL_OUT)/spare_use.rst doc/spare_use.rst
+
+compare-masks:
+	$(PYTHON_EXE) scripts/compare_masks.py $(SPARES_OUT)/6_final.gds $(METAL_OUT)/6_final.gds \
+	  --report $(METAL_OUT)/reports/masks.txt
+
+METAL_OWN_CHECKS = check-floorplan-metal check-spare-map-metal compare-masks
+metal-own-checks:
+	@failed=""; \
+	echo "== check-scan-shift on the metal-only layout"; \
+	$(MAKE) --no-print-directory check-scan-shift BUILD=$(METAL_BUILD) SPARES=$(SPARES_MAP_FILE) USED=$(METAL_USED_FILE) \
+	  || failed="$$failed check-scan-shift"; \
+	for check in check-reset-x check-targets; do \
+	  echo "== $$check on the metal-only layout"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(METAL_BUILD) SYNTH=$(METAL_SYNTH) || failed="$$failed $$check"; \
+	done; \
+	echo "== check-assertions on the 1.3 copy"; \
+	python3 scripts/check_assertions.py --config $(METAL_CONFIG) --work $(METAL_OUT)/assertions || failed="$$failed check-assertions"; \
+	for check in $(METAL_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "metal-own-checks: all passed"
 
 # the bank selection of the 1.3 control, proved with PRB starts in consecutive cycles
 prove-bank-selection: metal-source

@@ -15,7 +15,7 @@ import re
 import sys
 from collections import defaultdict
 
-from spare_list import SpareMap, SpareMapError
+from spare_list import SpareMap, SpareMapError, UsedSpares, plain as unescaped
 
 TOLERANCE = 0.1
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
@@ -153,10 +153,14 @@ def main():
     parser.add_argument("--eco-flops", type=int, default=0,
                         help="most flops that an ECO may add to one chain, beyond the balance of one")
     parser.add_argument("--spares", help="spare map of a spared layout, whose listed flops stay out of the chains")
+    parser.add_argument("--used", help="used list of a metal change, whose flops join the chains (with --spares)")
     args = parser.parse_args()
 
     try:
         spares = SpareMap(args.spares) if args.spares else None
+        used = UsedSpares(args.used) if args.used else None
+        if used and not spares:
+            raise SpareMapError("--used needs --spares")
     except SpareMapError as error:
         print(f"FAIL  spare flops: could not run: {error}")
         sys.exit(1)
@@ -435,17 +439,23 @@ def main():
             problems.append(f"chain {index} clocked by {sorted(str(d) for d in domains)}, wants {want[index]}")
         if len(members) > limit:
             problems.append(f"chain {index} holds {len(members)} flops, over {limit}")
+    # The balance of one widens by every flop that a change added to a chain since the layout was stitched.
+    spread = 1 + args.eco_flops + (len(used.flops) if used else 0)
     for name, group in (("clk", range(clk_chains)), ("hclk", range(clk_chains, clk_chains + hclk_chains))):
         lengths = [len(chains[index]) for index in group]
-        if lengths and max(lengths) - min(lengths) > 1 + args.eco_flops:
-            problems.append(f"{name} chains range from {min(lengths)} to {max(lengths)} flops")
+        if lengths and max(lengths) - min(lengths) > spread:
+            problems.append(f"{name} chains range from {min(lengths)} to {max(lengths)} flops, "
+                            f"more than {spread} apart")
     unchained = [inst for inst in flops if inst not in chained]
     if args.spares:
-        listed = set(spares.flops)
+        used_flops = set(used.flops) if used else set()
+        listed = set(spares.flops) - used_flops
         spare_problems = []
         tie_low = {net for net, connections in layout.nets.items()
                    if any(pin == "L" and master(inst).startswith("TIELO") for inst, pin in connections)}
         for spare in spares.flops:
+            if spare in used_flops:
+                continue
             if not master(spare).startswith("SDFH"):
                 spare_problems.append(f"spare flop {spare} is {master(spare) or 'not in the DEF'}")
                 continue
@@ -461,14 +471,52 @@ def main():
                                   f"such as {unlisted[0]}")
         if len(spares.flops) != spares.planned["flops"]:
             spare_problems.append(f"the spare list names {len(spares.flops)} flops, planned {spares.planned['flops']}")
-        if len(unchained) != spares.planned["flops"]:
-            spare_problems.append(f"{len(unchained)} scan flops in no chain, planned {spares.planned['flops']}")
+        if len(unchained) != spares.planned["flops"] - len(used_flops):
+            spare_problems.append(f"{len(unchained)} scan flops in no chain, planned {spares.planned['flops']}"
+                                  + (f" less {len(used_flops)} used" if used else ""))
         check("spare flops", not spare_problems,
               f"{len(unchained)} scan flops in no chain, {len(spares.flops)} in the spare list "
-              f"({spares.planned['flops']} planned); " + ("; ".join(spare_problems[:4]) or "each tied low"))
+              f"({spares.planned['flops']} planned" + (f", {len(used_flops)} used" if used else "") + "); "
+              + ("; ".join(spare_problems[:4]) or "each tied low"))
         flops = [inst for inst in flops if inst not in listed]
     elif unchained:
         problems.append(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")
+
+    # Each used flop sits in a chain between two flops of its own clock leaf, so that the splice
+    # adds no skew between neighbours of the chain.
+    if used:
+        position = {unescaped(inst): (index, at) for index, members in chains.items()
+                    for at, inst in enumerate(members)}
+        clock_of = {unescaped(inst): unescaped(pins_of[inst].get("CLK") or "nothing") for inst in layout.components}
+        def_names = {unescaped(inst): inst for inst in layout.components}
+        used_problems = []
+        placed = []
+        for name, flop in sorted(used.flops.items()):
+            if name not in position:
+                used_problems.append(f"used flop {name} is in no scan chain")
+                continue
+            index, at = position[name]
+            members = [unescaped(inst) for inst in chains[index]]
+            before = members[at - 1] if at > 0 else f"scan_in[{index}]"
+            after = members[at + 1] if at + 1 < len(members) else f"scan_out[{index}]"
+            clock = clock_of.get(name)
+            if clock != flop["clock"]:
+                used_problems.append(f"used flop {name} is clocked by {clock}, the used list gives {flop['clock']}")
+            if after != flop["scan_to"] or flop.get("scan_from", before) != before:
+                used_problems.append(f"used flop {name} sits between {before} and {after} in chain {index}, "
+                                     f"the used list gives {flop.get('scan_from', 'any flop')} and {flop['scan_to']}")
+            scan_in = unescaped(pins_of[def_names[name]].get("SI") or "nothing")
+            if flop.get("scan_driver_net", scan_in) != scan_in:
+                used_problems.append(f"used flop {name} SI on {scan_in}, the used list gives {flop['scan_driver_net']}")
+            leaves = [clock_of.get(neighbour, "a port") for neighbour in (before, after)]
+            if leaves != [clock, clock]:
+                used_problems.append(f"used flop {name} on {clock} sits in chain {index} between {before} on "
+                                     f"{leaves[0]} and {after} on {leaves[1]}, not between two flops of its own leaf")
+            placed.append(f"{name} in chain {index} between {before} and {after}, all on {clock}")
+        check("used flops", not used_problems,
+              f"{len(used.flops)} used, chain spread allowed {spread} ({args.eco_flops} ECO flops and "
+              f"{len(used.flops)} used); " + ("; ".join(used_problems[:4]) or "; ".join(placed) or "none listed"))
+
     plain = [inst for inst in layout.components if re.match(r"^DFF", master(inst))]
     lengths = [len(chains[index]) for index in sorted(chains)]
     check("scan chains", not problems and len(chains) == clk_chains + hclk_chains,

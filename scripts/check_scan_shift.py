@@ -12,7 +12,7 @@ import sys
 import tempfile
 from collections import defaultdict
 
-from spare_list import SpareMap, SpareMapError
+from spare_list import SpareMap, SpareMapError, UsedSpares, plain
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "pmud")
@@ -214,13 +214,17 @@ def trace_chains(netlist, chains):
     return results
 
 
-def spare_flop_problems(netlist, spares, chained, unchained):
-    """Listed spare flops tied low and in no chain, and no other scan flop left out of the chains."""
+def spare_flop_problems(netlist, spares, chained, unchained, used=None):
+    """Listed spare flops tied low and in no chain, and no other scan flop left out of the chains.
+    The flops of a used list are left to used_flop_problems."""
     tie_low = {netlist.find(pins["L"]) for cell, pins in netlist.instances.values()
                if cell.startswith("TIELO") and isinstance(pins.get("L"), str)}
     plain = {name.lstrip("\\"): name for name in netlist.instances}
+    used_flops = set(used.flops) if used else set()
     problems = []
     for spare in spares.flops:
+        if spare in used_flops:
+            continue
         name = plain.get(spare)
         if name is None:
             problems.append(f"spare flop {spare} of the spare list is not in the netlist")
@@ -234,15 +238,59 @@ def spare_flop_problems(netlist, spares, chained, unchained):
                 problems.append(f"spare flop {spare}: {pin} on {net or 'nothing'}, not on a tie-low net")
         if name in chained:
             problems.append(f"spare flop {spare} is in a scan chain")
-    listed = set(spares.flops)
+    listed = set(spares.flops) - used_flops
     unlisted = [name for name in unchained if name.lstrip("\\") not in listed]
     if unlisted:
         problems.append(f"{len(unlisted)} scan flops in no chain and not in the spare list, such as {unlisted[0]}")
     if len(spares.flops) != spares.planned["flops"]:
         problems.append(f"the spare list names {len(spares.flops)} flops, planned {spares.planned['flops']}")
-    if len(unchained) != spares.planned["flops"]:
-        problems.append(f"{len(unchained)} scan flops in no chain, planned {spares.planned['flops']} spare flops")
+    if len(unchained) != spares.planned["flops"] - len(used_flops):
+        problems.append(f"{len(unchained)} scan flops in no chain, planned {spares.planned['flops']} spare flops"
+                        + (f" less {len(used_flops)} used" if used else ""))
     return problems
+
+
+def used_flop_problems(netlist, spares, used, chains):
+    """Each used flop off the tie nets, clocked by its listed leaf and in a chain between its listed
+    neighbours. The chain's polarity comes from the trace, which counts the flop's QN."""
+    tie_low = {netlist.find(pins["L"]) for cell, pins in netlist.instances.values()
+               if cell.startswith("TIELO") and isinstance(pins.get("L"), str)}
+    names = {plain(name): name for name in netlist.instances}
+    position = {plain(name): (chain, at) for chain in chains for at, name in enumerate(chain["flops"])}
+    problems = []
+    notes = []
+    for spare, flop in sorted(used.flops.items()):
+        if spare not in spares.flops:
+            problems.append(f"used flop {spare} is no spare flop of the spare map")
+            continue
+        if spare not in names:
+            problems.append(f"used flop {spare} is not in the netlist")
+            continue
+        cell, pins = netlist.instances[names[spare]]
+        for pin in ("CLK", "SI", "SE"):
+            net = pins.get(pin)
+            if not isinstance(net, str) or netlist.find(net) in tie_low:
+                problems.append(f"used flop {spare}: {pin} on {net or 'nothing'}, still tied")
+        clock = pins.get("CLK")
+        if isinstance(clock, str) and flop["clock"] not in (plain(clock), plain(netlist.find(clock))):
+            problems.append(f"used flop {spare} is clocked by {plain(clock)}, the used list gives {flop['clock']}")
+        if spare not in position:
+            problems.append(f"used flop {spare} is in no scan chain")
+            continue
+        chain, at = position[spare]
+        members = [plain(name) for name in chain["flops"]]
+        before = members[at - 1] if at > 0 else f"scan_in[{chain['index']}]"
+        after = members[at + 1] if at + 1 < len(members) else f"scan_out[{chain['index']}]"
+        if after != flop["scan_to"] or flop.get("scan_from", before) != before:
+            problems.append(f"used flop {spare} sits between {before} and {after} in chain {chain['index']}, "
+                            f"the used list gives {flop.get('scan_from', 'any flop')} and {flop['scan_to']}")
+        scan_in = pins.get("SI")
+        if "scan_driver_net" in flop and isinstance(scan_in, str) and \
+                flop["scan_driver_net"] not in (plain(scan_in), plain(netlist.find(scan_in))):
+            problems.append(f"used flop {spare} SI on {plain(scan_in)}, the used list gives {flop['scan_driver_net']}")
+        notes.append(f"used flop {spare} in chain {chain['index']} between {before} and {after}, "
+                     f"{len(members)} flops, output {'inverted' if chain['inverted'] else 'true'}")
+    return problems, notes
 
 
 def liberty_models(platform, work, cells):
@@ -333,6 +381,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--spares", help="spare map of a spared layout, whose listed flops stay out of the chains")
+    parser.add_argument("--used", help="used list of a metal change, whose flops join the chains (with --spares)")
     args = parser.parse_args()
 
     work = args.work or tempfile.mkdtemp(prefix="pmud_scan_shift_")
@@ -368,12 +417,21 @@ def main():
                 failures.append(f"chain {chain['index']} holds {length} flops, over {args.limit}")
         unchained = [name for name in scan_flops if name not in chained]
         print(f"{len(chained)} of {len(scan_flops)} scan flops in the chains")
+        if args.used and not args.spares:
+            raise CheckError("--used needs --spares")
         if args.spares:
             spares = SpareMap(args.spares)
-            problems = spare_flop_problems(netlist, spares, chained, unchained)
+            used = UsedSpares(args.used) if args.used else None
+            problems = spare_flop_problems(netlist, spares, chained, unchained, used)
             failures += problems
             print(f"{len(unchained)} scan flops in no chain, {len(spares.flops)} in the spare list "
-                  f"({spares.planned['flops']} planned)" + ("" if problems else ", each tied low"))
+                  f"({spares.planned['flops']} planned" + (f", {len(used.flops)} used" if used else "") + ")"
+                  + ("" if problems else ", each tied low"))
+            if used:
+                problems, notes = used_flop_problems(netlist, spares, used, chains)
+                failures += problems
+                for note in notes:
+                    print(note)
         elif unchained:
             failures.append(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")
         if any(chain["problem"] for chain in chains):

@@ -10,7 +10,7 @@ from collections import Counter, defaultdict
 
 import numpy as np
 
-from spare_list import SpareMap, SpareMapError
+from spare_list import SpareMap, SpareMapError, UsedSpares, plain
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPARE = re.compile(r"^(spare_g\d{3})_\w+$")
@@ -204,11 +204,14 @@ class Netlist:
             raise CheckError(f"no cells in {path}")
 
 
-def connection_problems(source, pins_of, members_of, spare_map, lef):
+def connection_problems(source, pins_of, members_of, spare_map, lef, used=None):
     """Inputs on their group's tie nets, tie nets driven by the group's tie cells and loading only
-    the group, outputs open. pins_of(cell) gives {pin: net}, members_of(net) the net's pins."""
+    the group, outputs open. pins_of(cell) gives {pin: net}, members_of(net) the net's pins. The
+    cells of a used list are left to used_problems."""
     problems = []
     tie_nets = 0
+    used = used or {}
+    unlisted = "" if not used else ", a used spare that is not in the used list"
     for group in spare_map.groups:
         cells = {cell["name"]: cell["master"] for cell in group["cells"]}
         expected = {}
@@ -216,8 +219,9 @@ def connection_problems(source, pins_of, members_of, spare_map, lef):
             ties = [name for name, master in cells.items() if master.startswith(family)]
             net = f"{group['name']}_{suffix}"
             expected[net] = ties[0] if len(ties) == 1 else None
-            if len(ties) == 1 and pins_of(ties[0]).get(pin) != net:
-                problems.append(f"{source}: {ties[0]} drives {pins_of(ties[0]).get(pin) or 'nothing'}, not {net}")
+            if len(ties) == 1 and ties[0] not in used and pins_of(ties[0]).get(pin) != net:
+                problems.append(f"{source}: {ties[0]} drives {pins_of(ties[0]).get(pin) or 'nothing'}, not {net}"
+                                + unlisted)
         for net, tie in expected.items():
             members = members_of(net)
             if not members:
@@ -225,24 +229,118 @@ def connection_problems(source, pins_of, members_of, spare_map, lef):
                 continue
             tie_nets += 1
             outside = [f"{inst} {pin}" for inst, pin in members if inst not in cells]
-            if outside:
+            if outside and tie not in used:
                 problems.append(f"{source}: tie net {net} reaches {outside[0]} outside its group")
         for name, master in cells.items():
-            if master not in lef:
+            if master not in lef or name in used:
                 continue
             pins = pins_of(name)
             for pin in lef[master]["inputs"]:
                 if pins.get(pin) not in expected:
                     problems.append(f"{source}: {name} {pin} on {pins.get(pin) or 'nothing'}, "
-                                    f"not on {group['name']}_lo or _hi")
+                                    f"not on {group['name']}_lo or _hi" + unlisted)
             if FAMILY.match(master) and FAMILY.match(master).group(1) in TIE_OUTPUT:
                 continue
             for pin in lef[master]["outputs"]:
                 net = pins.get(pin)
                 others = [member for member in members_of(net) if member != (name, pin)] if net else []
                 if others:
-                    problems.append(f"{source}: output {name} {pin} loads {others[0][0]} {others[0][1]} on {net}")
+                    problems.append(f"{source}: output {name} {pin} loads {others[0][0]} {others[0][1]} on {net}"
+                                    + unlisted)
     return problems, tie_nets
+
+
+def used_problems(source, pins_of, members_of, spare_map, lef, used):
+    """Each used spare as its entry lists it: listed pins on their nets, at least one input off the
+    tie nets, other inputs still on the group's tie nets, other outputs open. A listed input may stay
+    on its own group's tie net, as a constant of the change."""
+    problems = []
+    groups = {cell["name"]: (group["name"], cell["master"]) for group in spare_map.groups for cell in group["cells"]}
+    tie_nets = {f"{group['name']}_{suffix}" for group in spare_map.groups for suffix in ("lo", "hi")}
+    for name, entry in sorted(used.cells.items()):
+        if name not in groups:
+            problems.append(f"{source}: used spare {name} is no cell of the spare map")
+            continue
+        group, master = groups[name]
+        if entry["group"] != group:
+            problems.append(f"{source}: used spare {name} is of {group}, the used list gives {entry['group']}")
+        if entry["master"] != master:
+            problems.append(f"{source}: used spare {name} is a {master}, the used list gives {entry['master']}")
+        if master not in lef:
+            problems.append(f"{source}: used spare {name} has no LEF master {master}")
+            continue
+        raw = {pin: net for pin, net in pins_of(name).items() if net}
+        pins = {pin: plain(net) for pin, net in raw.items()}
+        inputs, outputs = lef[master]["inputs"], lef[master]["outputs"]
+        own_ties = (f"{group}_lo", f"{group}_hi")
+        for pin, net in sorted(entry["pins"].items()):
+            if pin not in inputs and pin not in outputs:
+                problems.append(f"{source}: used spare {name} has no pin {pin}")
+            elif pins.get(pin) != net:
+                problems.append(f"{source}: used spare {name} {pin} on {pins.get(pin) or 'nothing'}, "
+                                f"the used list gives {net}")
+            elif net in tie_nets and (pin in outputs or net not in own_ties):
+                problems.append(f"{source}: used spare {name} {pin} is on the tie net {net}")
+        if not any(pins.get(pin) not in tie_nets for pin in inputs):
+            problems.append(f"{source}: used spare {name} has every input still on the tie nets")
+        for pin in inputs:
+            if pin not in entry["pins"] and pins.get(pin) not in (f"{group}_lo", f"{group}_hi"):
+                problems.append(f"{source}: used spare {name} {pin} on {pins.get(pin) or 'nothing'}, "
+                                f"neither listed nor on {group}_lo or _hi")
+        for pin in outputs:
+            if pin in entry["pins"] or not pins.get(pin):
+                continue
+            others = [member for member in members_of(raw[pin]) if member != (name, pin)]
+            if others:
+                problems.append(f"{source}: used spare {name} output {pin} loads {others[0][0]} {others[0][1]} "
+                                f"on {pins[pin]}, not listed")
+    return problems
+
+
+def used_report(path, spare_map, used):
+    """Table of the cells each group has used and has left, for the spare map's document."""
+    roles = re.compile(r"^spare_g\d{3}_([a-z]+)\d*$")
+    rows = []
+    untouched = 0
+    for group in spare_map.groups:
+        cells = [cell["name"] for cell in group["cells"]]
+        taken = [name for name in cells if name in used.cells]
+        if not taken:
+            untouched += 1
+            continue
+        left = Counter(roles.match(name).group(1) for name in cells if name not in used.cells)
+        rows.append((group["name"], ", ".join(f"``{name[len(group['name']) + 1:]}``" for name in taken),
+                     ", ".join(f"{count} {role}" for role, count in left.items())))
+    lines = [".. Generated by scripts/check_spare_map.py --used-report (make metal-spare-use-doc); do not edit.", "",
+             "Used spare cells", "================", "",
+             f"The metal change uses {counted(len(used.cells), 'spare cell')} of {counted(len(rows), 'group')}, "
+             "connected as the second table gives. A pin left on its "
+             "group's tie net there holds a constant input. Every other spare cell is tied as before, and the "
+             f"other {untouched} groups keep all their cells.", "",
+             ".. list-table::", "   :header-rows: 1", "", "   * - Group", "     - Used", "     - Left"]
+    for group, taken, left in rows:
+        lines += [f"   * - ``{group}``", f"     - {taken}", f"     - {left}"]
+    lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Cell", "     - Pins"]
+    for name, entry in sorted(used.cells.items()):
+        lines += [f"   * - ``{name}``",
+                  "     - " + ", ".join(f"{pin} ``{net}``" for pin, net in sorted(entry["pins"].items()))]
+    if used.flops:
+        lines += ["", "A used flop joins the scan chain of its clock leaf, between two flops of that leaf. Its "
+                  "only output is QN, so it inverts the polarity of that chain at scan_out.", "",
+                  ".. list-table::", "   :header-rows: 1", "", "   * - Flop", "     - Clock", "     - SI",
+                  "     - QN to the SI of"]
+        for name, flop in sorted(used.flops.items()):
+            source = " ".join(text for key, text in (("scan_driver_net", f"``{flop.get('scan_driver_net')}``"),
+                                                     ("scan_from", f"(from ``{flop.get('scan_from')}``)"))
+                              if key in flop)
+            lines += [f"   * - ``{name}``", f"     - ``{flop['clock']}``", f"     - {source or 'not listed'}",
+                      f"     - ``{flop['scan_to']}``"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def counted(number, noun):
+    return f"{number} {noun}{'' if number == 1 else 's'}"
 
 
 def stage_registers(stage_map, stage):
@@ -270,6 +368,8 @@ def main():
     parser.add_argument("--stage-map", default=os.path.join(ROOT, "scripts", "stage_map.tsv"))
     parser.add_argument("--dedicated-bound", type=float, default=5.0,
                         help="most distance of a dedicated group from its registers, where the map states none")
+    parser.add_argument("--used", help="used list of a metal change, whose spares are off their tie nets")
+    parser.add_argument("--used-report", help="reStructuredText table of the cells each group used and has left")
     args = parser.parse_args()
 
     failures = []
@@ -286,6 +386,9 @@ def main():
         lef = read_lef(args.platform)
         layout = Layout(args.layout)
         netlist = Netlist(args.netlist)
+        used = UsedSpares(args.used) if args.used else None
+        if args.used_report and not used:
+            raise CheckError("--used-report needs --used")
     except (CheckError, SpareMapError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  spare map: could not run: {error}")
         sys.exit(1)
@@ -358,7 +461,8 @@ def main():
     for source, pins_of, members_of in (
             ("netlist", netlist_pins, lambda net: netlist.nets.get(net, [])),
             ("DEF", lambda cell: def_pins.get(cell, {}), lambda net: layout.nets.get(net, []))):
-        problems, tie_nets = connection_problems(source, pins_of, members_of, spare_map, lef)
+        problems, tie_nets = connection_problems(source, pins_of, members_of, spare_map, lef,
+                                                 used.cells if used else None)
         listed = set()
         for entry in spare_map.tie_nets:
             listed.update([entry] if isinstance(entry, str) else
@@ -370,7 +474,18 @@ def main():
                             f"such as {sorted(listed ^ wanted)[0]}")
         check(f"ties and open outputs ({source})", not problems,
               f"{tie_nets} tie nets of {2 * len(spare_map.groups)}; every input on its group's TIELO or TIEHI, "
-              "every other output open; " + ("; ".join(problems[:4]) or "none out of place"))
+              "every other output open" + (f", apart from {counted(len(used.cells), 'used spare')}" if used else "")
+              + "; " + ("; ".join(problems[:4]) or "none out of place"))
+        if used:
+            problems = used_problems(source, pins_of, members_of, spare_map, lef, used)
+            groups = sorted({entry["group"] for entry in used.cells.values()})
+            constants = sum(1 for entry in used.cells.values() for net in entry["pins"].values()
+                            if net in (f"{entry['group']}_lo", f"{entry['group']}_hi"))
+            check(f"used spares ({source})", used.cells and not problems,
+                  f"{counted(len(used.cells), 'used spare')} of {counted(len(groups), 'group')}, "
+                  f"{len(used.flops)} of them flops; "
+                  + ("; ".join(problems[:4]) or "each connected as its entry lists and off the tie nets, "
+                     f"{constants} listed inputs left on their group's tie nets"))
 
     # places: on the rows, off macros, halos and placement blockages, in the map's place
     halo = float(settings["macro_halo"])
@@ -517,6 +632,11 @@ def main():
           f"{len(spare_map.dedicated)} groups, centre to the nearest register centre {max(measured, default=0):.2f} um "
           "at most; " + ("; ".join(problems[:3]) or "each within its bound and as the map states"))
 
+    if args.used_report and not failures:
+        used_report(args.used_report, spare_map, used)
+        print(f"used spares and what each group has left written to {args.used_report}")
+    elif args.used_report:
+        print(f"{args.used_report} not written, since a check failed")
     print(f"{len(failures)} failed" if failures else "every spare group complete, tied, open, placed and in reach")
     sys.exit(1 if failures else 0)
 

@@ -69,3 +69,53 @@ class SpareMap:
     def group_of(self, cell):
         found = CELL_NAME.match(cell)
         return found.group(1) if found else None
+
+
+def plain(name):
+    """An instance or net name as the netlist and the DEF both give it, without escapes."""
+    return name.replace("\\", "").strip()
+
+
+class UsedSpares:
+    """Spare cells that a metal change uses, and where its spare flops join the scan chains."""
+
+    def __init__(self, path):
+        try:
+            with open(path) as handle:
+                data = json.load(handle)
+        except (OSError, ValueError) as error:
+            raise SpareMapError(f"used list {path}: {error}")
+        self.path = path
+        if not isinstance(data, dict) or not isinstance(data.get("used"), list) \
+                or not isinstance(data.get("flops"), list):
+            raise SpareMapError(f"used list {path} has no 'used' and 'flops' lists")
+        self.cells = {}
+        for entry in data["used"]:
+            if not isinstance(entry, dict) or not all(isinstance(entry.get(key), str)
+                                                      for key in ("name", "group", "master")):
+                raise SpareMapError(f"used list {path}: entry not understood: {entry!r}")
+            pins = entry.get("pins")
+            if not isinstance(pins, dict) or not pins or \
+                    not all(isinstance(pin, str) and isinstance(net, str) and net for pin, net in pins.items()):
+                raise SpareMapError(f"used list {path}: {entry['name']} has no pins as {{pin: net}}")
+            name = plain(entry["name"])
+            if name in self.cells:
+                raise SpareMapError(f"used list {path}: {name} is listed twice")
+            self.cells[name] = {"group": entry["group"], "master": entry["master"],
+                                "pins": {pin: plain(net) for pin, net in pins.items()}}
+
+        # The flop ahead of a used flop may be given by name (scan_from), by the net into its SI
+        # (scan_driver_net), or both.
+        self.flops = {}
+        for entry in data["flops"]:
+            keys = ("name", "clock", "scan_to")
+            if not isinstance(entry, dict) or not all(isinstance(entry.get(key), str) for key in keys) or \
+                    not all(isinstance(entry.get(key, ""), str) for key in ("scan_from", "scan_driver_net")):
+                raise SpareMapError(f"used list {path}: flop entry not understood: {entry!r}")
+            name = plain(entry["name"])
+            if name in self.flops:
+                raise SpareMapError(f"used list {path}: flop {name} is listed twice")
+            if name not in self.cells:
+                raise SpareMapError(f"used list {path}: flop {name} of the flop list is not in the used list")
+            self.flops[name] = {key: plain(entry[key]) for key in ("clock", "scan_to", "scan_from", "scan_driver_net")
+                                if key in entry}

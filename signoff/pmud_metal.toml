@@ -212,3 +212,26 @@ build = "python3 tests/faults/metal_swap_back.py build/pmud_metal/src/rtl/pmud_c
 fails = "bench"
 needs = ["build/pmud_metal/src/design.json", "build/pmud_metal/src/rtl/pmud_control.sv",
          "build/pmud_metal/src/tests/cases/workload/beats.hex"]
+
+[[fault]]
+name = "metal_spare_unlisted"
+build = "python3 tests/faults/used_spare_unlisted.py build/pmud_metal/used_spares.json"
+command = "make check-spare-map-metal"
+says = "a used spare that is not in the used list"
+needs = ["build/pmud_metal/6_final.def", "build/pmud_metal/6_final.v", "build/pmud_metal/used_spares.json",
+         "build/pmud_spares/spare_map.json"]
+
+[[fault]]
+name = "metal_flop_other_leaf"
+build = "python3 tests/faults/used_flop_other_leaf.py build/pmud_metal/6_final.v build/pmud_metal/6_final.def build/pmud_metal/used_spares.json"
+command = "make check-floorplan-metal"
+says = "not between two flops of its own leaf"
+needs = ["build/pmud/synth/pmud.v", "build/pmud_metal/6_final.def", "build/pmud_metal/6_final.v",
+         "build/pmud_metal/used_spares.json", "build/pmud_spares/spare_map.json"]
+
+[[fault]]
+name = "metal_cell_moved"
+build = "python3 tests/faults/gds_cell_moved.py build/pmud_metal/6_final.gds"
+command = "make compare-masks"
+says = "base layers differ"
+needs = ["build/pmud_spares/6_final.gds", "build/pmud_metal/6_final.gds"]
