@@ -548,6 +548,27 @@ to 8 ps on ``bs_ready`` and the ``res_*`` outputs at SS (``bs_ready`` setup
 74.0 ps, ``res_*`` setup 195.0 ps), so on 1.2 the views are 4.6 to 18.8 ps
 more pessimistic than flat timing on outputs and within 1.7 ps on inputs.
 
+Release 1.3 bank selection
+--------------------------
+
+Release 1.3 is the 1.2 layout with a change in metal and vias only: the
+masks V1 to M5 differ, and every base layer, M1 and V5 to M9 are those of
+1.2 (run r27). Its views under ``views/metal/`` have the pins, obstructions
+and port arcs of 1.2. One thing differs at the ports. A PRB start in the
+cycle right after a swap, whose values were selected before the swap and
+name the bank swapped out, no longer swaps back. Its PRB is damaged, sets
+``frame_error`` and gets no word (specification, "Bank selection at a
+start"). Only one-beat PRBs, which are damaged anyway, can cause it, so
+normal traffic sees no change.
+
+The change uses 11 spare cells of groups g067 and g073
+(``eco/metal_map.tsv``). The spare flop ``spare_g067_flop0`` is now a
+clocked register in the scan chain that holds ``u_control.active_bank``,
+between ``u_control.valid_in_force`` and ``u_control.active_bank``. That
+chain is one flop longer and, since the flop has only an inverting output,
+its ``scan_out`` carries one more inversion than in 1.2. The other 203 spare
+flops stay unclocked.
+
 Programming sequence
 --------------------
 

@@ -210,3 +210,30 @@ Each run has a record beside this file.
      - none real
      - drc passed on each level (3 of 3)
      - layouts equal to r17's and r20's; 188 minutes
+   * - r25 the release 1.3 bench case
+     - the ``commit`` run's withdraw rounds on the 1.3 copy and, by ``make bench-known-fault``, on the
+       1.2 RTL; six hand-planted mutants of the patch
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass on 1.3; ``commit`` fails on 1.2; 4 of 6 mutants killed, 2 argued equivalent
+   * - r26 the bank selection proved
+     - ``make prove-bank-selection`` on 1.3 and on 1.2, ``make prove-ncs-mutant-metal``
+     -
+     -
+     -
+     -
+     -
+     - pass on 1.3, fail on 1.2 (step 230 to 233); n_cs mutant proved with consecutive starts on 1.3
+   * - r27 the metal-only stage of release 1.3
+     - ``make metal-netlist-equiv``, ``make metal-eco`` and ``make compare-masks`` on the r20 layout
+     - +20.6 (layout tool)
+     - 0
+     - +14.2 (layout tool)
+     - none
+     - 0 router
+     - edited netlist equivalent to 1.3's; 11 spares, 23 nets on M2 to M5; 8 masks (V1 to M5) changed,
+       no base layer
+
