@@ -33,7 +33,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 	spare-plan spares spare-map spare-leakage spare-map-doc spares-equiv spares-gds spares-views spares-base-digest spares-update-views \
 	metal-source metal-synth metal-netlist metal-netlist-equiv metal-eco metal-gds metal-views metal-base-digest \
 	metal-update-views prove-bank-selection prove-ncs-mutant-metal bench-known-fault spares-unit-slack \
-	check-floorplan-metal check-spare-map-metal compare-masks metal-own-checks metal-spare-use-doc
+	check-floorplan-metal check-spare-map-metal compare-masks metal-own-checks metal-spare-use-doc metal-image
 
 all: placed
 
@@ -650,6 +650,11 @@ check-spare-map-metal:
 	python3 scripts/check_spare_map.py --def $(METAL_OUT)/6_final.def --netlist $(METAL_OUT)/6_final.v \
 	  --map $(SPARES_MAP_FILE) --settings flow/settings.tcl --platform $(PLATFORM_DIR) --used $(METAL_USED_FILE) \
 	  --used-report $(METAL_OUT)/spare_use.rst
+
+# close-up of the 1.3 change around the swap logic, for the README
+metal-image: metal-eco
+	python3 flow/patch_image.py $(METAL_OUT)/6_final.def doc/pmud_metal.png --used $(METAL_USED_FILE) \
+	  --lef $(PLATFORM_LEF) --window 105 88 140 112
 
 # the spare map of 1.3: the used spares and what each group has left, for a commit
 metal-spare-use-doc: check-spare-map-metal

@@ -29,6 +29,21 @@ pmud-eco,setup_slack_ns,0.029839
 pmud-eco,synth_cells,73237
 pmud-eco,timed_endpoints,61730
 pmud-eco,wire_length_um,648186
+pmud-metal,bench_latency_cycles,18
+pmud-metal,bench_prb_cycles,128
+pmud-metal,cell_area_um2,13362.4
+pmud-metal,core_area_um2,36590.7
+pmud-metal,die_area_um2,38276.3
+pmud-metal,excepted_endpoints,672
+pmud-metal,exceptions,15
+pmud-metal,hold_slack_ns,0.010969
+pmud-metal,max_delays_ns,13.3138
+pmud-metal,period_ns,0.8138
+pmud-metal,power_mw,67.2958
+pmud-metal,setup_slack_ns,0.029541
+pmud-metal,synth_cells,73402
+pmud-metal,timed_endpoints,61734
+pmud-metal,wire_length_um,649515
 pmud-spares,bench_latency_cycles,18
 pmud-spares,bench_prb_cycles,128
 pmud-spares,cell_area_um2,13362.4
