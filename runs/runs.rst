@@ -237,3 +237,11 @@ Each run has a record beside this file.
      - edited netlist equivalent to 1.3's; 11 spares, 23 nets on M2 to M5; 8 masks (V1 to M5) changed,
        no base layer
 
+   * - r28 recorded sign-off of release 1.3
+     - ``pmud-metal`` whole sign-off with ``--record``: SIGNOFF PASS; ``make metal-own-checks``
+     - +29.5 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - none real
+     - drc passed (one of the 31 checks)
+     - 0 cells added, removed, moved or resized; 23 nets rerouted; 4 of 4 faults caught
