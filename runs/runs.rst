@@ -245,3 +245,12 @@ Each run has a record beside this file.
      - none real
      - drc passed (one of the 31 checks)
      - 0 cells added, removed, moved or resized; 23 nets rerouted; 4 of 4 faults caught
+   * - r29 release sign-off of 1.0.1, 1.1.1, 1.2 and 1.3
+     - ``make signoff`` with ``--release`` from an empty build, commit 97b7976: SIGNOFF PASS for
+       ``pmud``, ``pmud-eco``, ``pmud-spares`` and ``pmud-metal``, own checks passed on all four
+     - +39.6, +29.8, +29.5, +29.5 (sign-off)
+     - 0
+     - +12.6, +12.2, +11.0, +11.0 (sign-off)
+     - none real
+     - drc passed on each level (3 of 3)
+     - base digests and views equal to the committed ones; 116 minutes
