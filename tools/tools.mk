@@ -14,3 +14,6 @@ VIEWER = openroad -no_init -exit
 
 # four-state simulation of a netlist from X, without the cells' specify blocks
 SIMULATION = poppy sim -nospecify
+
+# heat maps of a DEF, which need the viewer's window
+MAP_VIEWER = openroad -gui -no_init -exit
