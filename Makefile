@@ -63,8 +63,8 @@ power: scan
 	  "STAGE_INPUT=2_2_scan.odb $(LAYOUT_RUN) flow/power.tcl"
 
 place: power
-	$(call stage,place) --in $(OUT)/2_3_power.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) \
-	  --out $(OUT)/3_place.odb $(OUT)/3_place.def $(OUT)/3_place.v -- \
+	$(call stage,place) --in $(OUT)/2_3_power.odb flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/pins_west.tcl \
+	  $(FLOW_COMMON) --out $(OUT)/3_place.odb $(OUT)/3_place.def $(OUT)/3_place.v -- \
 	  "STAGE_INPUT=2_3_power.odb $(LAYOUT_RUN) flow/place.tcl"
 	@cat $(OUT)/reports/place_slack.txt
 
@@ -134,19 +134,21 @@ gds: eco
 
 # hand-off views, one session a view and a corner, under the build folder only; $(3) is the make
 # target, which the views' header line names
-views_inputs = $(1)/6_final.odb flow/views.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+# $(4), where given, is the settings file of a derivative outline
+views_inputs = $(1)/6_final.odb flow/views.tcl flow/setup.tcl $(if $(2),$(2),flow/settings.tcl) $(SDC_FILES)
 views_run = VIEWS_DIR=$(1)/views SCRATCH_DIR=$(1)/views_scratch STAGE_INPUT=6_final.odb BUILD_DIR=$(1) VIEWS_TARGET=$(2)
+views_layout = $(if $(1),LAYOUT_SETTINGS=$(1) )$(LAYOUT)
 define views_of
-	$(call $(2),views) --in $(call views_inputs,$(1)) --out $(1)/views/pmud.lef $(1)/views/pmud.v $(1)/views/pmud.spef -- \
-	  "VIEW=abstract $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
-	$(call $(2),view-func) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_func.sdc -- \
-	  "VIEW=constraints SDC=$(FUNC_SDC) $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
-	$(call $(2),view-shift) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_shift.sdc -- \
-	  "VIEW=constraints SDC=$(SHIFT_SDC) $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
-	$(call $(2),view-ss) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_ss.lib -- \
-	  "VIEW=liberty CORNERS=slow SDC=$(FUNC_SDC) $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
-	$(call $(2),view-ff) --in $(call views_inputs,$(1)) --out $(1)/views/pmud_ff.lib -- \
-	  "VIEW=liberty CORNERS=fast SDC=$(FUNC_SDC) $(call views_run,$(1),$(3)) $(LAYOUT) flow/views.tcl"
+	$(call $(2),views) --in $(call views_inputs,$(1),$(4)) --out $(1)/views/pmud.lef $(1)/views/pmud.v $(1)/views/pmud.spef -- \
+	  "VIEW=abstract $(call views_run,$(1),$(3)) $(call views_layout,$(4)) flow/views.tcl"
+	$(call $(2),view-func) --in $(call views_inputs,$(1),$(4)) --out $(1)/views/pmud_func.sdc -- \
+	  "VIEW=constraints SDC=$(FUNC_SDC) $(call views_run,$(1),$(3)) $(call views_layout,$(4)) flow/views.tcl"
+	$(call $(2),view-shift) --in $(call views_inputs,$(1),$(4)) --out $(1)/views/pmud_shift.sdc -- \
+	  "VIEW=constraints SDC=$(SHIFT_SDC) $(call views_run,$(1),$(3)) $(call views_layout,$(4)) flow/views.tcl"
+	$(call $(2),view-ss) --in $(call views_inputs,$(1),$(4)) --out $(1)/views/pmud_ss.lib -- \
+	  "VIEW=liberty CORNERS=slow SDC=$(FUNC_SDC) $(call views_run,$(1),$(3)) $(call views_layout,$(4)) flow/views.tcl"
+	$(call $(2),view-ff) --in $(call views_inputs,$(1),$(4)) --out $(1)/views/pmud_ff.lib -- \
+	  "VIEW=liberty CORNERS=fast SDC=$(FUNC_SDC) $(call views_run,$(1),$(3)) $(call views_layout,$(4)) flow/views.tcl"
 	cp $(1)/6_final.gds $(1)/views/pmud.gds
 endef
 
@@ -712,4 +714,229 @@ check-floorplan-only:
 ci: placed equiv early check-floorplan
 
 clean:
-	rm -rf $(OUT) $(abspath $(ECO_BUILD)) $(abspath $(SPARES_BUILD)) $(METAL_OUT)
+	rm -rf $(OUT) $(abspath $(ECO_BUILD)) $(abspath $(SPARES_BUILD)) $(METAL_OUT) $(COMPACT_OUT)
+
+# Release 2.0: the resynthesized 1.3 netlist laid out again in the compact outline, with settings
+# of its own. The base layout's stages run under base/, and the spared layout, which is signed
+# off and handed over, lands at the top of the build folder.
+COMPACT_BUILD = $(BUILD)_compact
+COMPACT_OUT = $(abspath $(COMPACT_BUILD))
+COMPACT_BASE = $(COMPACT_OUT)/base
+COMPACT_SETTINGS = flow/settings_compact.tcl
+COMPACT_CONFIG ?= signoff/pmud_compact.toml
+COMPACT_COMMON = flow/setup.tcl $(COMPACT_SETTINGS) flow/load.tcl $(SDC_FILES)
+compact_stage = python3 scripts/stage.py $(1) --build $(COMPACT_BASE) --env PLATFORM_DIR THREADS
+compact_top_stage = python3 scripts/stage.py $(1) --build $(COMPACT_OUT) --env PLATFORM_DIR THREADS
+COMPACT_RUN = LAYOUT_SETTINGS=$(COMPACT_SETTINGS) BUILD_DIR=$(COMPACT_BASE) SDC=$(LAYOUT_SDC) $(LAYOUT)
+
+compact-floorplan: metal-synth
+	$(call compact_stage,floorplan) --in $(METAL_SYNTH)/pmud.v flow/floorplan.tcl $(COMPACT_COMMON) \
+	  --out $(COMPACT_BASE)/2_1_floorplan.odb -- \
+	  "SYNTH_NETLIST=$(METAL_SYNTH)/pmud.v $(COMPACT_RUN) flow/floorplan.tcl"
+	@cat $(COMPACT_BASE)/reports/floorplan.txt
+
+compact-scan: compact-floorplan
+	$(call compact_stage,scan) --in $(COMPACT_BASE)/2_1_floorplan.odb $(METAL_SYNTH)/synchronizers.txt \
+	  flow/scan_swap.tcl $(COMPACT_COMMON) --out $(COMPACT_BASE)/2_2_scan.odb -- \
+	  "STAGE_INPUT=2_1_floorplan.odb SYNC_LIST=$(METAL_SYNTH)/synchronizers.txt $(COMPACT_RUN) flow/scan_swap.tcl"
+
+compact-power: compact-scan
+	$(call compact_stage,power) --in $(COMPACT_BASE)/2_2_scan.odb flow/power.tcl $(COMPACT_COMMON) \
+	  --out $(COMPACT_BASE)/2_3_power.odb -- \
+	  "STAGE_INPUT=2_2_scan.odb $(COMPACT_RUN) flow/power.tcl"
+
+compact-place: compact-power
+	$(call compact_stage,place) --in $(COMPACT_BASE)/2_3_power.odb flow/place.tcl flow/scan_stitch.tcl \
+	  flow/pins_compact.tcl flow/pins_west.tcl views/pmud.lef $(COMPACT_COMMON) \
+	  --out $(COMPACT_BASE)/3_place.odb $(COMPACT_BASE)/3_place.def $(COMPACT_BASE)/3_place.v -- \
+	  "STAGE_INPUT=2_3_power.odb $(COMPACT_RUN) flow/place.tcl"
+	@cat $(COMPACT_BASE)/reports/place_slack.txt
+
+compact-cts: compact-place
+	$(call compact_stage,cts) --in $(COMPACT_BASE)/3_place.odb flow/cts.tcl flow/reports.tcl $(COMPACT_COMMON) \
+	  --out $(COMPACT_BASE)/4_cts.odb -- \
+	  "STAGE_INPUT=3_place.odb $(COMPACT_RUN) flow/cts.tcl"
+	@head -3 $(COMPACT_BASE)/reports/cts_slack.txt; head -1 $(COMPACT_BASE)/reports/cts_ports.txt
+
+compact-route: compact-cts
+	$(call compact_stage,route) --in $(COMPACT_BASE)/4_cts.odb flow/route.tcl flow/reports.tcl $(COMPACT_COMMON) \
+	  --out $(COMPACT_BASE)/5_route.odb $(COMPACT_BASE)/5_route.def -- \
+	  "STAGE_INPUT=4_cts.odb $(COMPACT_RUN) flow/route.tcl"
+	@cat $(COMPACT_BASE)/reports/route_global.txt
+
+compact-eco: compact-route
+	$(call compact_stage,eco) --in $(COMPACT_BASE)/5_route.odb flow/eco.tcl flow/reports.tcl $(COMPACT_COMMON) \
+	  --out $(COMPACT_BASE)/6_final.odb $(COMPACT_BASE)/6_final.def $(COMPACT_BASE)/6_final.v \
+	  $(COMPACT_BASE)/6_final.spef $(COMPACT_BASE)/6_final.sdc -- \
+	  "STAGE_INPUT=5_route.odb $(COMPACT_RUN) flow/eco.tcl"
+	@head -3 $(COMPACT_BASE)/reports/final_slack.txt
+
+# Spares on the routed base layout, by the 1.2 stage and rules. They go in last, so that they
+# take sites that closure left free and no repair moves or sizes them.
+compact-spare-plan: compact-eco
+	$(call compact_top_stage,spare-plan) --in $(COMPACT_BASE)/6_final.def scripts/spare_map.py $(COMPACT_SETTINGS) $(STAGE_MAP) \
+	  --out $(COMPACT_OUT)/spare_plan.json $(COMPACT_OUT)/spare_plan.tcl -- \
+	  "$(SPARE_MAP) plan --base $(COMPACT_BASE)/6_final.def --lef $(PLATFORM_LEF) --settings $(COMPACT_SETTINGS) \
+	  --out $(COMPACT_OUT)/spare_plan.json"
+	@grep -A1 '^planned' $(COMPACT_OUT)/logs/spare-plan.log || true
+
+compact-spares: compact-spare-plan
+	$(call compact_top_stage,spares) --in $(COMPACT_BASE)/6_final.odb $(COMPACT_BASE)/6_final.spef $(COMPACT_OUT)/spare_plan.tcl \
+	  flow/spares.tcl flow/reports.tcl $(COMPACT_COMMON) \
+	  --out $(COMPACT_OUT)/6_final.odb $(COMPACT_OUT)/6_final.def $(COMPACT_OUT)/6_final.v $(COMPACT_OUT)/6_final.spef \
+	  $(COMPACT_OUT)/6_final.sdc $(COMPACT_OUT)/reports/spare_changes.txt -- \
+	  "LAYOUT_SETTINGS=$(COMPACT_SETTINGS) BUILD_DIR=$(COMPACT_OUT) SPARES_BASE=$(COMPACT_BASE) \
+	  SPARES_PLAN=$(COMPACT_OUT)/spare_plan.tcl SDC=$(LAYOUT_SDC) $(LAYOUT) flow/spares.tcl"
+	@grep -E '^(spare groups|setup|hold|nets rerouted|worst hold)' $(COMPACT_OUT)/reports/spare_changes.txt
+
+compact-spare-map: compact-spares
+	$(call compact_top_stage,spare-map) --in $(COMPACT_OUT)/6_final.def $(COMPACT_OUT)/spare_plan.json \
+	  $(COMPACT_OUT)/reports/spare_changes.txt scripts/spare_map.py flow/unit_image.py \
+	  --out $(COMPACT_OUT)/spare_map.json $(COMPACT_OUT)/spare_map.rst $(COMPACT_OUT)/pmud_spares.png \
+	  $(COMPACT_OUT)/spare_count.toml -- \
+	  "$(SPARE_MAP) map --def $(COMPACT_OUT)/6_final.def --plan $(COMPACT_OUT)/spare_plan.json \
+	  --changes $(COMPACT_OUT)/reports/spare_changes.txt --lef $(PLATFORM_LEF) --out $(COMPACT_OUT) \
+	  --release 2.0 --base base --target compact-spare-map"
+	@tail -3 $(COMPACT_OUT)/logs/spare-map.log
+
+compact-gds: compact-spares
+	$(call gds_of,$(COMPACT_OUT),compact_top_stage)
+
+compact-views: compact-gds
+	$(call views_of,$(COMPACT_OUT),compact_top_stage,compact-views,$(COMPACT_SETTINGS))
+
+compact-base-digest: compact-spares
+	$(call digest_of,$(COMPACT_OUT),compact_top_stage,compact-base-digest)
+
+# the compact layout's committed LEF, Liberty and base digest, in a folder of their own
+compact-update-views: compact-views compact-base-digest compact-feed-points
+	mkdir -p views/compact
+	cp $(COMPACT_OUT)/views/pmud.lef $(COMPACT_OUT)/views/pmud_ss.lib $(COMPACT_OUT)/views/pmud_ff.lib \
+	  $(COMPACT_OUT)/views/pmud.base views/compact/
+	cp $(COMPACT_OUT)/feed_points.toml signoff/pmud_compact.power.toml
+
+# the spared compact netlist against the 1.3 RTL
+compact-equiv: compact-spares metal-synth
+	$(call compact_top_stage,equiv) --in $(COMPACT_OUT)/6_final.v $(metal_rtl) tools/equiv.py --out $(COMPACT_OUT)/equiv/passed -- \
+	  "$(EQUIVALENCE) --netlist $(COMPACT_OUT)/6_final.v --stages $(METAL_SYNTH)/stages --work $(COMPACT_OUT)/equiv $(metal_rtl)"
+
+# The global-route trial of the placed arrangement with its straps, before the clock tree: region
+# densities at global placement and after legalization, the tracks the straps take, and overflow by
+# layer with a congestion picture, for the run record.
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TRIAL = $(COMPACT_BASE)/trial
+compact-trial: compact-place
+	mkdir -p $(TRIAL)
+	python3 scripts/region_density.py $(COMPACT_BASE)/3_1_global.def --platform $(PLATFORM_DIR) \
+	  --settings $(COMPACT_SETTINGS) --limit 72 > $(TRIAL)/density_global.txt
+	python3 scripts/region_density.py $(COMPACT_BASE)/3_place.def --platform $(PLATFORM_DIR) \
+	  --settings $(COMPACT_SETTINGS) > $(TRIAL)/density_placed.txt
+	python3 scripts/strap_tracks.py $(COMPACT_BASE)/3_place.def --tech-lef $(TECH_LEF) > $(TRIAL)/straps.txt
+	$(call compact_stage,trial) --in $(COMPACT_BASE)/3_place.def flow/congestion_map.tcl $(COMPACT_SETTINGS) \
+	  --out $(TRIAL)/trial_congestion.png -- \
+	  "QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) TRIAL_SETTINGS=$(COMPACT_SETTINGS) \
+	  TRIAL_DEF=$(COMPACT_BASE)/3_place.def TRIAL_DIR=$(TRIAL) $(MAP_VIEWER) -threads $(THREADS) flow/congestion_map.tcl"
+	sed -n '/Final congestion report/,/^Total/p' $(COMPACT_BASE)/logs/trial.log > $(TRIAL)/overflow.txt
+	@test -s $(TRIAL)/overflow.txt || { echo "compact-trial: no congestion table in the trial's log"; exit 1; }
+	@cat $(TRIAL)/density_global.txt $(TRIAL)/straps.txt $(TRIAL)/overflow.txt $(COMPACT_BASE)/reports/place_slack.txt
+
+# static drop by region on the placed compact layout, scaled by the same analysis of the placed 1.0
+# layout and its sign-off drop of 10.435 mV (run r29)
+IR_REFERENCE_MV = 10.435
+compact-ir: compact-place place
+	mkdir -p $(TRIAL)/ir $(TRIAL)/ir_reference
+	python3 scripts/feed_points.py $(COMPACT_BASE)/3_place.def --vsrc $(TRIAL)/ir/vdd.src $(TRIAL)/ir/vss.src
+	python3 scripts/feed_points.py $(OUT)/3_place.def --vsrc $(TRIAL)/ir_reference/vdd.src $(TRIAL)/ir_reference/vss.src
+	$(call compact_stage,ir) --in $(COMPACT_BASE)/3_place.odb $(TRIAL)/ir/vdd.src $(TRIAL)/ir/vss.src flow/ir_map.tcl \
+	  $(COMPACT_COMMON) --out $(TRIAL)/ir/voltage_VDD.csv $(TRIAL)/ir/voltage_VSS.csv -- \
+	  "IR_DIR=$(TRIAL)/ir IR_SOURCES_VDD=$(TRIAL)/ir/vdd.src IR_SOURCES_VSS=$(TRIAL)/ir/vss.src STAGE_INPUT=3_place.odb \
+	  SCRATCH_DIR=$(TRIAL)/ir LAYOUT_SETTINGS=$(COMPACT_SETTINGS) BUILD_DIR=$(COMPACT_BASE) SDC=$(FUNC_SDC) \
+	  $(LAYOUT) flow/ir_map.tcl"
+	$(call compact_stage,ir-reference) --in $(OUT)/3_place.odb $(TRIAL)/ir_reference/vdd.src $(TRIAL)/ir_reference/vss.src \
+	  flow/ir_map.tcl $(FLOW_COMMON) --out $(TRIAL)/ir_reference/voltage_VDD.csv $(TRIAL)/ir_reference/voltage_VSS.csv -- \
+	  "IR_DIR=$(TRIAL)/ir_reference IR_SOURCES_VDD=$(TRIAL)/ir_reference/vdd.src \
+	  IR_SOURCES_VSS=$(TRIAL)/ir_reference/vss.src STAGE_INPUT=3_place.odb SCRATCH_DIR=$(TRIAL)/ir_reference \
+	  BUILD_DIR=$(OUT) SDC=$(FUNC_SDC) $(LAYOUT) flow/ir_map.tcl"
+	python3 scripts/ir_regions.py $(TRIAL)/ir --def $(COMPACT_BASE)/3_place.def --settings $(COMPACT_SETTINGS) \
+	  --reference $(TRIAL)/ir_reference $(OUT)/3_place.def flow/settings.tcl --reference-mv $(IR_REFERENCE_MV) \
+	  --platform $(PLATFORM_DIR) | tee $(TRIAL)/ir_regions.txt
+
+# the sign-off's feed points on the compact outline's M9 straps, which compact-update-views commits
+compact-feed-points: compact-spares
+	$(call compact_top_stage,feed-points) --in $(COMPACT_OUT)/6_final.def scripts/feed_points.py \
+	  --out $(COMPACT_OUT)/feed_points.toml -- \
+	  "python3 scripts/feed_points.py $(COMPACT_OUT)/6_final.def --toml $(COMPACT_OUT)/feed_points.toml \
+	  --source 'Generated by make compact-feed-points (scripts/feed_points.py) from the compact layout; do not edit.'"
+
+# Release 2.0: the own checks of the compact layout, against the derivative's settings. The outline's
+# starting utilization is that of the frozen 1.0 netlist.
+COMPACT_MAP_FILE = $(COMPACT_OUT)/spare_map.json
+
+check-floorplan-compact:
+	python3 scripts/check_floorplan.py --def $(COMPACT_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
+	  --settings $(COMPACT_SETTINGS) --platform $(PLATFORM_DIR) --spares $(COMPACT_MAP_FILE)
+
+check-spare-map-compact:
+	python3 scripts/check_spare_map.py --def $(COMPACT_OUT)/6_final.def --netlist $(COMPACT_OUT)/6_final.v \
+	  --map $(COMPACT_MAP_FILE) --settings $(COMPACT_SETTINGS) --platform $(PLATFORM_DIR)
+
+check-scan-shift-compact:
+	python3 scripts/check_scan_shift.py $(COMPACT_OUT)/6_final.v --spares $(COMPACT_MAP_FILE)
+
+check-reset-x-compact:
+	python3 scripts/check_reset_x.py $(METAL_SYNTH)/pmud.v $(COMPACT_OUT)/6_final.v
+
+check-targets-compact:
+	python3 scripts/check_targets.py $(COMPACT_OUT)/6_final.v --synth $(SYNTH)/pmud.v --settings $(COMPACT_SETTINGS)
+
+COMPACT_OWN_CHECKS = check-scan-shift-compact check-reset-x-compact check-targets-compact check-floorplan-compact \
+	check-spare-map-compact
+compact-own-checks:
+	@failed=""; \
+	for check in $(COMPACT_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	done; \
+	echo "== check-assertions on the 1.3 copy"; \
+	python3 scripts/check_assertions.py --config $(COMPACT_CONFIG) --work $(COMPACT_OUT)/assertions || failed="$$failed check-assertions"; \
+	if [ -n "$$failed" ]; then echo "compact-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "compact-own-checks: all passed"
+
+# hand-off documents of the compact layout: pictures, stage table and cloned registers
+compact-doc-image: compact-spares
+	$(call compact_top_stage,doc-image) --in $(COMPACT_OUT)/6_final.def flow/image.tcl --out $(COMPACT_OUT)/pmud_layout.png -- \
+	  "QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) IMAGE_DEF=$(COMPACT_OUT)/6_final.def \
+	  IMAGE_WIDTH=420 IMAGE_PNG=$(COMPACT_OUT)/pmud_layout.png $(VIEWER) flow/image.tcl"
+	cp $(COMPACT_OUT)/pmud_layout.png doc/pmud_compact_layout.png
+
+compact-unit-image: compact-spares
+	$(call compact_top_stage,unit-image) --in $(COMPACT_OUT)/6_final.def flow/unit_image.py --out $(COMPACT_OUT)/pmud_units.png -- \
+	  "python3 flow/unit_image.py $(COMPACT_OUT)/6_final.def $(COMPACT_OUT)/pmud_units.png --width 420 --lef $(PLATFORM_LEF) \
+	  --note 'Generated by make compact-unit-image from 6_final.def'"
+	cp $(COMPACT_OUT)/pmud_units.png doc/pmud_compact_units.png
+
+compact-spare-map-doc: compact-spare-map
+	cp $(COMPACT_OUT)/spare_map.rst doc/compact_spare_map.rst
+	cp $(COMPACT_OUT)/pmud_spares.png doc/pmud_compact_spares.png
+
+compact-stage-table: compact-spares
+	$(call compact_top_stage,stage-paths) --in $(COMPACT_OUT)/6_final.odb $(COMPACT_OUT)/6_final.spef flow/stage_paths.tcl \
+	  flow/load.tcl flow/setup.tcl $(COMPACT_SETTINGS) $(SDC_FILES) --out $(COMPACT_OUT)/reports/stage_paths.tsv -- \
+	  "STAGE_INPUT=6_final.odb LAYOUT_SETTINGS=$(COMPACT_SETTINGS) BUILD_DIR=$(COMPACT_OUT) SDC=$(FUNC_SDC) $(LAYOUT) \
+	  flow/stage_paths.tcl"
+	python3 scripts/stage_table.py $(COMPACT_OUT)/reports/stage_paths.tsv --map $(STAGE_MAP) \
+	  --run "release 2.0, compact layout of $(STAGE_RUN)" --out doc/compact_stage_table.rst
+
+compact-cloned-registers: compact-spares
+	mkdir -p $(COMPACT_OUT)/reports
+	CORNERS=slow REGISTER_DB=$(COMPACT_OUT)/6_final.odb REGISTER_SPEF=$(COMPACT_OUT)/6_final.spef \
+	  REGISTER_DATA=$(COMPACT_OUT)/reports/register_fanout_final.tsv LAYOUT_SETTINGS=$(COMPACT_SETTINGS) \
+	  BUILD_DIR=$(COMPACT_OUT) SDC=$(LAYOUT_SDC) $(LAYOUT) $(REGISTER_SCRIPT)
+	python3 scripts/broadcast_registers.py clones $(COMPACT_OUT)/reports/register_fanout_final.tsv \
+	  --baseline $(REGISTER_BASELINE) --database $(COMPACT_BUILD)/6_final.odb --doc doc/compact_cloned_registers.rst \
+	  --target compact-cloned-registers
+
+# the compact floorplan and scan targets on the placed DEF, before spares
+check-floorplan-compact-placed:
+	python3 scripts/check_floorplan.py --def $(COMPACT_BASE)/3_place.def --netlist $(SYNTH)/pmud.v \
+	  --settings $(COMPACT_SETTINGS) --platform $(PLATFORM_DIR)

@@ -131,12 +131,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "capture column: $captured flops within $capture_depth um of the west edge"
-# result and host strip: the result flops and the AHB slave east of the UE-table macros
-set strip_left [expr {$table_x + $table_width + $macro_halo}]
+# result and host strip: the result flops and the AHB slave east of the UE-table macros, or
+# between them where the tables stand flush with the east edge
 set strip [odb::dbRegion_create $block host_strip]
 $strip setRegionType INCLUSIVE
-odb::dbBox_create $strip [expr {round($strip_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+if {[info exists host_place] && $host_place eq "between"} {
+  set south_box [[dict get $uetables 0] getBBox]
+  set north_box [[dict get $uetables 1] getBBox]
+  set strip_left $table_x
+  set strip_bottom [expr {[$south_box yMax] / double($dbu) + $macro_halo}]
+  set strip_top [expr {[$north_box yMin] / double($dbu) - $macro_halo}]
+  odb::dbBox_create $strip [expr {round($strip_left * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round($strip_top * $dbu)}]
+} else {
+  set strip_left [expr {$table_x + $table_width + $macro_halo}]
+  odb::dbBox_create $strip [expr {round($strip_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+}
 set strip_group [odb::dbGroup_create $strip host_strip]
 set result_flops 0
 set host_cells 0

@@ -8,36 +8,8 @@ global_placement -skip_io -density $place_density
 
 source flow/scan_stitch.tcl
 
-# west pins spread evenly over the middle two thirds, element 0 of bs_data northmost as the
-# despreader slices stand, with the clock, reset and sideband in the middle
-set west_low [expr {[lindex $west_pin_span 0] * $die_height}]
-set west_high [expr {[lindex $west_pin_span 1] * $die_height}]
-set west_pins {}
-for {set bit 0} {$bit < 192} {incr bit} {
-  lappend west_pins "bs_data\[$bit\]"
-}
-lappend west_pins clk rst_n bs_valid bs_ready
-foreach {bus width} {bs_beam 6 bs_symbol 4 bs_prb 9} {
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend west_pins "$bus\[$bit\]"
-  }
-}
-for {set bit 192} {$bit < 384} {incr bit} {
-  lappend west_pins "bs_data\[$bit\]"
-}
-set step [expr {($west_high - $west_low) / [llength $west_pins]}]
-set index 0
-foreach pin $west_pins {
-  set layer [lindex $edge_pin_layers [expr {$index % 2}]]
-  set y [expr {$west_high - ($index + 0.5) * $step}]
-  place_pin -pin_name $pin -layer $layer -location [list 0 $y] -force_to_die_boundary
-  incr index
-}
-
-# east and south pins where the placement wants them
-set_io_pin_constraint -pin_names {hclk hresetn res_valid res_data[*] ahb_*} -region right:*
-set_io_pin_constraint -pin_names {scan_en scan_in[*] scan_out[*]} -region bottom:*
-place_pins -hor_layers $edge_pin_layers -ver_layers $south_pin_layers
+# pins, by the outline's own script
+source $pin_script
 
 # A buffer at every switching port. With no direction given, the AHB ports were left
 # without one, so each direction is asked for on its own.
@@ -46,9 +18,15 @@ buffer_ports -outputs
 
 global_placement -timing_driven -density $place_density
 write_db $build/3_1_global.odb
+write_def $build/3_1_global.def
 
 estimate_parasitics -placement
 repair_design
+# The compact outline's worst placed paths ran through slew buffers sized for slew alone, so
+# that outline sizes them for delay here too.
+if {[info exists place_setup_repair] && $place_setup_repair} {
+  repair_timing -setup -repair_tns 100
+}
 detailed_placement
 check_placement
 write_db $build/3_place.odb

@@ -23,6 +23,7 @@ set capture_depth 10.0
 set edge_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
 set west_pin_span {0.1667 0.8333}
+set pin_script flow/pins.tcl
 
 # taps
 set tap_distance 25.0

@@ -1,5 +1,10 @@
 # Libraries, corners and wire values shared by every stage
-source flow/settings.tcl
+# A derivative outline names its own settings file.
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(BUILD_DIR)

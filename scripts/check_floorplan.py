@@ -190,6 +190,12 @@ def main():
             else:
                 cell_area += w * h
     utilization = (cell_area + macro_area) / (width * height)
+    # A derivative outline is sized at a starting utilization of its own, from the frozen netlist,
+    # so the netlist given may stand a point off it.
+    if "start_utilization" in settings:
+        check("starting utilization", abs(utilization - settings["start_utilization"]) < 0.01,
+              f"{100 * utilization:.2f}% of the core from the netlist, sized at {100 * settings['start_utilization']:.1f}% "
+              "(within one point)")
     check("outline", abs(width - settings["core_width"]) < TOLERANCE and abs(height - settings["core_height"]) < TOLERANCE,
           f"core {width:.3f} x {height:.3f} um, frozen at {settings['core_width']} x {settings['core_height']}; "
           f"{100 * utilization:.2f}% starting utilization from {cell_area:.0f} um2 of cells "
@@ -287,18 +293,35 @@ def main():
           f"{len(capture) - len(far)} of {len(capture)} capture flops within {depth} um of the west edge"
           + (f", such as {far[0]} outside" if far else ""))
 
-    # result flops and AHB slave in the strip east of the UE-table macros
-    table_east = max((m["box"][2] for m in macros.values() if m["master"] == "fakeram_256x128"), default=None)
+    # result flops and AHB slave in the strip east of the UE-table macros, or between them where
+    # the tables stand flush with the east edge
+    table_boxes = [m["box"] for m in macros.values() if m["master"] == "fakeram_256x128"]
+    table_east = max((box[2] for box in table_boxes), default=None)
+    between = settings.get("host_place") == "between"
     host = [(name, entry) for name, entry in layout.components.items() if entry["placed"] and (
         name.startswith("u_ahb.") or name.startswith("u_decide.res_eco_")
         or (re.match(r"u_decide\.res_(valid|data)", name) and entry["master"].startswith(("DFF", "SDF"))))]
-    west_of = [name for name, entry in host if table_east is None or entry["x"] < table_east + settings["macro_halo"] - TOLERANCE]
+    if between and len(table_boxes) == 2:
+        table_west = min(box[0] for box in table_boxes)
+        gap = (min(box[3] for box in table_boxes) + settings["macro_halo"] - TOLERANCE,
+               max(box[1] for box in table_boxes) - settings["macro_halo"] + TOLERANCE)
+        strip = (table_west - TOLERANCE, gap[0], core[2] + TOLERANCE, gap[1])
+        place = "between the UE tables"
+    elif table_east is not None and not between:
+        strip = (table_east + settings["macro_halo"] - TOLERANCE, core[1] - TOLERANCE, core[2] + TOLERANCE,
+                 core[3] + TOLERANCE)
+        place = "east of the UE tables"
+    else:
+        strip = None
+        place = "in the host region, which the UE tables do not give"
+    outside = [name for name, entry in host if strip is None
+               or not (strip[0] <= entry["x"] and strip[1] <= entry["y"] and entry["y"] <= strip[3])]
     results = sum(1 for name, _ in host if name.startswith("u_decide.res_") and not name.startswith("u_decide.res_eco_"))
     eco_cells = sum(1 for name, _ in host if name.startswith("u_decide.res_eco_"))
-    check("host strip", table_east is not None and results > 0 and len(host) > results and not west_of,
-          f"{len(host) - len(west_of)} of {len(host)} result flops ({results}), ECO result cells ({eco_cells}) "
-          f"and AHB slave cells east of the UE tables"
-          + (f", such as {west_of[0]} west of them" if west_of else ""))
+    check("host strip", strip is not None and results > 0 and len(host) > results and not outside,
+          f"{len(host) - len(outside)} of {len(host)} result flops ({results}), ECO result cells ({eco_cells}) "
+          f"and AHB slave cells {place}"
+          + (f", such as {outside[0]} outside" if outside else ""))
 
     # Region groups: the placer keeps a cell in its region only while the cell is a member of the
     # region's group, so a cell left out of the group can drift out in a later stage or ECO.
@@ -308,9 +331,11 @@ def main():
                 return layout.regions.get(group["region"])
         return None
 
-    strip_edge = None if table_east is None else table_east + settings["macro_halo"] - TOLERANCE
-    outside_strip = [name for name, _ in host
-                     if strip_edge is None or (group_region(name) or [0])[0] < strip_edge]
+    def inside_strip(box):
+        return box is not None and strip is not None and box[0] >= strip[0] and box[1] >= strip[1] - TOLERANCE \
+            and box[3] <= strip[3] + TOLERANCE
+
+    outside_strip = [name for name, _ in host if not inside_strip(group_region(name))]
     outside_capture = [name for name, _ in capture
                        if (group_region(name) or [0, 0, core[2]])[2] > core[0] + depth + TOLERANCE]
     check("region groups", layout.regions and layout.groups and host and capture
@@ -336,6 +361,10 @@ def main():
         elif re.match(r"^(res_|ahb_|hclk$|hresetn$)", name):
             side, layers = "east", settings["edge_pin_layers"]
             ok = abs(pin["x"] - die[2]) < 1
+            # in front of a UE table only the layers that pass over it
+            if "east_front_layers" in settings and any(box[1] - settings["macro_halo"] < pin.get("y", 0)
+                                                       < box[3] + settings["macro_halo"] for box in table_boxes):
+                layers = settings["east_front_layers"]
         elif name.startswith("scan_"):
             side, layers = "south", settings["south_pin_layers"]
             ok = abs(pin["y"] - die[1]) < 1
