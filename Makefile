@@ -32,7 +32,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 	check-floorplan-spares check-spare-map spares-own-checks \
 	spare-plan spares spare-map spare-leakage spare-map-doc spares-equiv spares-gds spares-views spares-base-digest spares-update-views \
 	metal-source metal-synth metal-netlist metal-netlist-equiv metal-eco metal-gds metal-views metal-base-digest \
-	metal-update-views prove-bank-selection prove-ncs-mutant-metal bench-known-fault spares-unit-slack \
+	metal-update-views prove-bank-selection prove-ncs-mutant-metal bench-known-fault bench-walk-queue spares-unit-slack \
 	check-floorplan-metal check-spare-map-metal compare-masks metal-own-checks metal-spare-use-doc metal-image
 
 all: placed
@@ -176,9 +176,9 @@ views-report: views
 	python3 scripts/read_views.py --lef $(VIEWS)/pmud.lef --ss $(VIEWS)/pmud_ss.lib --ff $(VIEWS)/pmud_ff.lib \
 	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
-# sign-off: every check on the routed layout, then the project's own checks even if it failed
+# sign-off of the five levels: every check on each routed layout, then the project's own checks even if it failed
 signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares-views spares-base-digest \
-	metal-views metal-base-digest metal-gds
+	metal-views metal-base-digest metal-gds compact-views compact-base-digest compact-feed-points compact-spare-map
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
@@ -189,6 +189,9 @@ signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares
 	$(SIGNOFF) run $(METAL_CONFIG) -D build=$(BUILD) -D eco=$(ECO_BUILD) -D spares=$(SPARES_BUILD) \
 	  -D metal=$(METAL_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) metal-own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) -D build=$(BUILD) -D metal=$(METAL_BUILD) -D compact=$(COMPACT_BUILD) \
+	  $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) compact-own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout. They have no prerequisites, so that they judge
@@ -638,6 +641,13 @@ bench-known-fault: metal-source eco-source
 	@grep -q "run/test=commit.*fits no alternative" $(FAULT_BUILD)/bench.log \
 	  || { echo "bench-known-fault: FAIL  the bench failed, but not on the commit case's alternatives"; exit 1; }
 	@echo "bench-known-fault: PASS  the commit run fails on the 1.2 RTL"
+
+# The walk-queue case on the 1.3 copy, outside the signed-off benches: a damaged PRB's start finds the
+# context's four walk jobs busy. Exit 0 is an outcome that the interface allows, 1 the known fault,
+# which stays listed, and 2 a case that can't judge, such as one where no start was dropped.
+WALK_QUEUE_OUT = $(METAL_OUT)/walk_queue
+bench-walk-queue: metal-source
+	python3 scripts/walk_queue_case.py run --copy $(METAL_BUILD)/src --work $(WALK_QUEUE_OUT) --simulator "$(SIMULATION)"
 
 # Release 1.3: the own checks of the metal-only layout. The used spares come from the stage's list,
 # and the masks are compared with those of 1.2 layer by layer.

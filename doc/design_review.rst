@@ -572,3 +572,17 @@ Findings on the plan to fix the bank selection in metal on the 1.2 layout.
      - Run r27: splice hold +18.8 ps at FF with scan enable free, setup
        through the patch +106.5 ps at SS; runs r25 and r28.
 
+   * - M7
+     - A damaged PRB whose start finds the context's four walk jobs busy
+       gets no walk, so its UEs get no error word and ``error_overflow``
+       stays clear. A walk holds its job for four cycles or more, so the
+       fifth start in consecutive cycles is the first dropped. Listed from
+       the RTL in run r25.
+     - medium
+     - None in releases 1.0 to 1.3 or 2.0; the fix waits for the next change
+       of function. Listed as a known fault in the README, and the interface
+       states the outcome (meeting cases).
+     - ``make bench-walk-queue`` (case ``walk_queue``, run r31): 4 of 12
+       starts dropped, PRB 10 gives 0 of 3 error words with
+       ``error_overflow`` 0, PRB 20 gives 3 of 3. The same on the 1.0 and
+       1.1 RTL.

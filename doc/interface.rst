@@ -344,4 +344,12 @@ Meeting cases
    * - first beat in the cycle after ``bs_ready`` rises
      - taken; a PRB start is framed at once
    * - damaged PRB (sideband error or truncation)
-     - ``frame_error`` set; every UE of the PRB gets an error word
+     - ``frame_error`` set; every UE of the PRB gets an error word (but see
+       the next row)
+   * - PRB start while four earlier starts still hold walk jobs, queued or
+       walking (runs of PRBs cut short by the next start, such as one-beat
+       PRBs in consecutive cycles, where the fifth start is the first)
+     - the start gets no table walk. If its PRB is damaged, ``frame_error``
+       is set, but its UEs get no error word and ``error_overflow`` stays
+       clear. The next walk skips the PRB's entries. Releases 1.0 to 1.3 and
+       2.0 (a known fault, see the README; case ``walk_queue``)
