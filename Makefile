@@ -935,7 +935,7 @@ compact-stage-table: compact-spares
 	  "STAGE_INPUT=6_final.odb LAYOUT_SETTINGS=$(COMPACT_SETTINGS) BUILD_DIR=$(COMPACT_OUT) SDC=$(FUNC_SDC) $(LAYOUT) \
 	  flow/stage_paths.tcl"
 	python3 scripts/stage_table.py $(COMPACT_OUT)/reports/stage_paths.tsv --map $(STAGE_MAP) \
-	  --run "release 2.0, compact layout of $(STAGE_RUN)" --out doc/compact_stage_table.rst
+	  --run "release 2.0, compact layout of $(STAGE_RUN)" --target compact-stage-table --out doc/compact_stage_table.rst
 
 compact-cloned-registers: compact-spares
 	mkdir -p $(COMPACT_OUT)/reports

@@ -1171,3 +1171,164 @@ a group, this serves a narrow change (a flag or a few bits). Delaying the
 whole result word by a cycle, which would raise the latency from 18 to 19
 cycles against the bound of 20, needs more flops than the groups near the
 decision hold, and so needs new base layers.
+
+Derivative: the compact outline (release 2.0)
+---------------------------------------------
+
+Release 2.0 is the function of release 1.3 laid out again on new base layers
+in a smaller outline, for an SoC that carries two of these blocks. Every
+target of ``pmud`` holds for it except the outline, which is the
+derivative's own: 62% starting utilization instead of the 53% that the
+requirements set for releases 1.0 to 1.3. Those releases keep their outline
+and stay released. The source is the 1.3 copy (``make metal-source``),
+resynthesized (``make metal-synth``), with no RTL change. The flow is that of
+1.0 with the settings file ``flow/settings_compact.tcl`` and the build
+folder ``build/pmud_compact``. 2.0 gets its own views, so integration places
+it again. Its pins keep their names, sides and order.
+
+Outline
+~~~~~~~
+
+The rule of the 1.0 outline at 62% gives (10,349 + 9,033) / 0.62 = 31,261
+µm² of core, 1.3 times as tall as wide. On the site and row grid that is
+2,872 sites by 747 rows, a core of 155.088 × 201.690 µm, and with the
+2.16 µm margin a die of 159.408 × 206.010 µm (32,840 µm², 14.2% less than
+1.0). The outline comes from the frozen 1.0 netlist and does not follow the
+resynthesized one, whose 10,478 µm² of cells give 62.6%.
+
+Floorplan
+~~~~~~~~~
+
+Across the core the capture column (10 µm), the buffer block (2 × 33.25 µm
+and the 10 µm channel), the UE-table column (16.72 µm) and the halos take
+about 111 µm of 155.1 µm. The 1.0 arrangement, with the tables 20 µm in from
+the east edge and a strip east of them for the result and host logic, leaves
+that strip at a few percent density (4.2% on the routed 1.3 layout) while
+the bands around the block fill up. So the UE tables stand flush with the
+east edge, and with the north and south edges, since the 14 µm rule would
+leave them less than 2 µm apart otherwise. The result flops and the AHB
+slave stand in the 33.6 µm gap between them, in the region ``host_strip``.
+The east strip and two halos go to the logic, and the capture column's ends
+beyond the west pin span take logic as in 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place (die coordinates, µm; the core starts at 2.16)
+   * - capture column
+     - x 2.16 to 12.16, the flops in the west pin span (34.3 to 171.7)
+   * - despreader band
+     - x 12.16 to 31.10 beside the block, 18.9 µm
+   * - buffer block
+     - x 33.102 to 109.602, y 55.200 to 150.816; west column MY (pins
+       east), east column R0; 10 µm channel, rows 2.016 µm apart
+   * - gap before the UE tables
+     - x 111.60 to 138.51, 26.9 µm
+   * - UE tables
+     - x 140.508 to 157.228 (0.020 µm short of the core edge, one site),
+       y 2.160 to 86.160 and 119.808 to 203.808, R0, pins west
+   * - host region
+     - x 140.508 to 157.248, y 88.16 to 117.81, between the tables
+   * - bands north and south of the block
+     - 51.0 µm each, over the width from the capture column to the tables
+
+The widths follow from the units' cell areas. The despreader's 1,003 µm²
+and its share of buffers fill the 18.9 µm band beside the block at about
+70%, and the placer puts the lane and the context in the south band, the
+combiner and the decision in the north band and the control, the CDC and the
+late decision stages in the gap before the tables. Each region is held to
+about 70%. The placement density is 0.62 and the placer spreads every region
+that it can reach to within a point of 63% at global placement, which leaves
+room for the clock tree, the repair and the spares. The routed layout with
+spares reaches 67 to 70% in the bands and the gap, 63.6% over all rows beside
+the macros (51.4% in 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (µm²)
+     - Global placement
+     - Routed, with spares
+   * - capture column
+     - 2,017
+     - 28.7%
+     - 34.6%
+   * - despreader band
+     - 1,882
+     - 61.3%
+     - 70.1%
+   * - north band
+     - 6,445
+     - 63.1%
+     - 67.2%
+   * - south band
+     - 6,445
+     - 63.1%
+     - 68.2%
+   * - gap before the UE tables
+     - 2,675
+     - 61.6%
+     - 68.2%
+   * - host region
+     - 552
+     - 26.2%
+     - 29.4%
+
+``scripts/region_density.py`` measures these from the DEF, and ``make
+compact-trial`` records them with a global-route trial of the placed
+arrangement, straps in, before the clock tree (run r32). That trial ended
+with no overflow on any layer.
+
+Pins
+~~~~
+
+The west pins are those of 1.0, spread over the middle two thirds of the
+west edge on M4 and M6. The east and south pins keep the order of the 1.0
+views (``views/pmud.lef``). The 161 east pins spread over the middle half of
+the east edge (51.8 to 154.2 µm). The 47 in the gap between the tables
+alternate on M4 and M6, and the 114 in front of a table or its halo are on
+M6, which passes over the tables, since the tables block M1 to M4. The 57
+scan pins take their 1.0 places scaled to the part of the south edge west of
+the UE tables, each on its 1.0 layer (M5 or M7).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the structure and pitches of 1.0: M5 and M6 straps at
+5.4 µm, M7 at 10.8 µm, and the M8 and M9 mesh at 21.6 µm, the M9 straps being
+the supply pins, so the strap density over the macros is that of 1.0. The
+straps take 6.1% of the M5 tracks, 14.2% of M6 and 12.0% of M7 in every band.
+The macros keep their power on the same area, so the logic's share rises by
+about a quarter per area of rows, not by the core's 17%. We derived the drop
+region by region from the router's static analysis of the placed layout,
+scaled by the same analysis of 1.0 to its sign-off figure (run r32). The
+worst point is on VSS in the south band, at an estimated 1.76% against the
+2% limit (1.49% in 1.0), where the compact die loses the top row of VSS
+bumps. With every region under 2% on both rails, denser M5 and M6 straps
+would only take tracks from the busiest bands. The feed points follow the
+1.0 rule on the compact die (``scripts/feed_points.py``): 100 on VDD and 80
+on VSS.
+
+Clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock keeps one trunk from the west edge, the macros' clock pins on the
+register tree, and the 40 ps bar on the port registers around the mean
+arrival. Scan is stitched by location on the new placement with the 28 chains
+that 1.0 froze: 26 on ``clk`` of 556 or 557 flops and 2 on ``hclk`` of 169.
+
+The spares follow the 1.2 rules: every site within 15 µm of a group and
+dedicated groups beside the decision's late stages, the capture edge and the
+result flops. They are placed by the 1.2 stage (``flow/spares.tcl``) on the
+routed compact layout, after the ECO stage, so that they take the sites that
+closure left free and no repair moves or resizes them, and they route only
+their tie nets. On the smaller rows that gives 77 groups of 16 cells (1,232
+cells, 147.1 µm²) against 102 on 1.2. ``doc/compact_spare_map.rst`` and its
+picture give their places.
+
+.. image:: pmud_compact_units.png
+
+The picture (``make compact-unit-image``) is the routed 2.0 layout with each
+unit in its own colour, in the colours of the 1.0 picture.

@@ -151,5 +151,5 @@ needs = ["build/pmud_compact/6_final.def", "build/pmud_compact/6_final.v", "buil
 name = "compact_chain_cut"
 build = "python3 tests/faults/compact_chain_cut.py build/pmud_compact/6_final.v"
 command = "make check-scan-shift-compact"
-says = "does not come out"
+says = "the chain reaches nothing"
 needs = ["build/pmud_compact/6_final.v", "build/pmud_compact/spare_map.json"]
