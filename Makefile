@@ -32,7 +32,7 @@ LAYOUT_RUN = BUILD_DIR=$(OUT) SDC=$(LAYOUT_SDC) $(LAYOUT)
 	check-floorplan-spares check-spare-map spares-own-checks \
 	spare-plan spares spare-map spare-leakage spare-map-doc spares-equiv spares-gds spares-views spares-base-digest spares-update-views \
 	metal-source metal-synth metal-netlist metal-netlist-equiv metal-eco metal-gds metal-views metal-base-digest \
-	metal-update-views prove-bank-selection prove-ncs-mutant-metal bench-known-fault bench-walk-queue spares-unit-slack \
+	metal-update-views prove-bank-selection prove-ncs-mutant-metal bench-known-fault bench-walk-queue prove-survivors spares-unit-slack \
 	check-floorplan-metal check-spare-map-metal compare-masks metal-own-checks metal-spare-use-doc metal-image
 
 all: placed
@@ -698,6 +698,10 @@ metal-own-checks:
 # the bank selection of the 1.3 control, proved with PRB starts in consecutive cycles
 prove-bank-selection: metal-source
 	python3 scripts/prove_bank_selection.py --rtl $(METAL_BUILD)/src/rtl --work $(METAL_OUT)/bank_proof
+
+# the three survivors of release 1.3, each proved to change no output, beside a variant that must fail
+prove-survivors: metal-source
+	python3 scripts/prove_survivors.py --rtl $(METAL_BUILD)/src/rtl --work $(METAL_OUT)/survivor_proofs
 
 # the sequence n_cs mutant on the 1.3 control, with consecutive starts allowed
 prove-ncs-mutant-metal: metal-source

@@ -586,3 +586,89 @@ Findings on the plan to fix the bank selection in metal on the 1.2 layout.
        starts dropped, PRB 10 gives 0 of 3 error words with
        ``error_overflow`` 0, PRB 20 gives 3 of 3. The same on the 1.0 and
        1.1 RTL.
+   * - M8
+     - Three survivors of release 1.3 were argued equivalent without a proof:
+       the reset of ``swap_before`` dropped, ``stale_start`` dropped from the
+       set of ``frame_error_seen`` (both r25), and the reset of ``rec_mode``
+       held off in ``pmud_context`` (r29).
+     - low
+     - ``make prove-survivors`` proves each with PDR from reset, the first two
+       at the control's outputs and the third at ``res_data`` of the context
+       and the decision together. Each proof runs beside a variant that must
+       fail. The only input assumption, a start in the cycle after another
+       start comes with ``frame_error``, is proved on the framer and held by
+       ``pmud_start_error_check``, a new extra bench of ``pmud-metal``.
+     - Run r30: all three proved; the variants fail at steps 229, 231 and 25.
+       At the context's own port ``rec_mode`` differs only in records whose
+       ``ctx_rec_valid`` is low.
+
+Release 2.0
+-----------
+
+Findings on the plan for the compact derivative: the 1.3 function laid out
+again at 62% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The 2.0 outline is not the 53% starting utilization that the
+       requirements set: (10,349 + 9,033) / 31,280 = 62.0%. A document that
+       put 2.0 beside the requirements' outline would claim a target that it
+       does not meet.
+     - high
+     - ``pmud`` and releases 1.0 to 1.3 keep the required outline and stay
+       released. 2.0 is a derivative whose outline is its own target, in its
+       own locked limits file (``signoff/pmud_compact.limits.toml``), in the
+       specification's derivative section and in the README, whose 2.0 table
+       gives the 53% outline as that of 1.0 to 1.3 beside 2.0's own.
+     - The ``pmud`` level's die goal is unchanged and met at 38,276 µm² (the
+       1.0 layout rebuilt byte for byte with the changed flow scripts in this
+       job); ``pmud-compact`` meets 32,840 µm² (run r33).
+   * - D2
+     - The 66% average hides about 80% in the region of the lane, the
+       combiner and the decision with the 1.0 arrangement, while the capture
+       column and the east strip stay light.
+     - high
+     - The UE tables stand flush with the east, north and south edges, with
+       the result flops and the AHB slave between them and the east pins
+       there and on M6 in front of the tables. The capture column's ends take
+       logic. Densities are budgeted by region and measured from the DEF
+       (``scripts/region_density.py``).
+     - Run r32 (``make compact-trial``): at global placement every region is
+       at or under 63.1%; the global-route trial with the straps in has no
+       overflow on any layer, and its congestion picture is in the record.
+       Routed with spares the densest region is 70.1% (run r33). Placed slack
+       +25.1 ps at SS with ideal clocks, after a placement setup repair that
+       the first trial (−62.2 ps) showed to be needed.
+   * - D3
+     - Pitches scaled by the core's 17% would land 5 to 8% over their design
+       drop, since the logic sees about 25% more power per area, and denser
+       M5 and M6 straps would take tracks in the densest region.
+     - medium
+     - Pitches from the placed 2.0 power map, region by region, against 2%
+       per rail. The estimate keeps the 1.0 pitches, and with them the strap
+       density over the macros. The straps' tracks are counted.
+     - Run r32 (``make compact-ir``): worst region the south band on VSS,
+       estimated 1.76%; straps take 6.1% of M5, 14.2% of M6 and 12.0% of M7.
+       The sign-off's IR check on the routed 2.0 layout: 1.82% (run r33).
+   * - D4
+     - Smaller points: the placed-cell figure with spares, the outline from
+       the frozen netlist, unchanged wire lengths across the block, fewer
+       spare groups on smaller rows, 161 east pins on about 30 µm between
+       flush tables, the frozen scan ports, equivalence against a patched
+       copy, and the SLVT share measured by the project's own check.
+     - low
+     - The outline is fixed in the settings from the frozen 1.0 netlist. The
+       east pins spread over the middle half of the edge, 114 on M6 in front
+       of the tables. No RTL patch was needed, so equivalence and the RTL
+       check run against the 1.3 copy. Scan keeps the 28 frozen chains.
+     - Run r33: 77 spare groups (1,232 cells) against 102 in 1.2; chains of
+       556 and 557 flops on ``clk``; SLVT 4.2% (``make
+       check-targets-compact``); equivalence and the RTL check passed against
+       the 1.3 copy.

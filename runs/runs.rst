@@ -254,3 +254,29 @@ Each run has a record beside this file.
      - none real
      - drc passed on each level (3 of 3)
      - base digests and views equal to the committed ones; 116 minutes
+   * - r30 the three 1.3 survivors proved
+     - ``make prove-survivors`` on the 1.3 copy (PDR from reset), 8 min 17 s
+     -
+     -
+     -
+     -
+     -
+     - three mutants proved to change no output; each failing variant fails (steps 229, 231, 25);
+       one assumption held by the new extra bench ``pmud_start_error_check``
+   * - r31 walk-queue case on the 1.3 copy
+     - ``make bench-walk-queue`` (case ``walk_queue``), outside the signed-off benches
+     -
+     -
+     -
+     -
+     -
+     - the fault shows: 4 of 12 starts dropped, PRB 10 gets 0 of 3 error words, ``error_overflow`` 0;
+       the same on the 1.0 and 1.1 RTL; a listed miss
+   * - r32 compact floorplan and global-route trial (release 2.0)
+     - ``make compact-trial`` and ``make compact-ir`` on the placed compact layout, straps in
+     - +25.1 placed (−62.2 in the first trial, before the placement setup repair)
+     - 0
+     - −6.6 placed
+     - none on any layer
+     -
+     - regions at or under 63.1% at global placement; IR estimate 1.76% (south band, VSS)

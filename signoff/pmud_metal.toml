@@ -89,6 +89,19 @@ plusargs = ["+test=workload +cases=$metal/src/tests/cases", "+test=context +case
             "+test=ahb +cases=$metal/src/tests/cases", "+test=walk +cases=$metal/src/tests/cases",
             "+test=boundary +cases=$metal/src/tests/cases", "+test=status +cases=$metal/src/tests/cases"]
 
+# The check that holds the assumption of the frame_error_seen survivor's proof (make prove-survivors)
+[[extra_bench]]
+top = "pmud_tb"
+files = ["$metal/src/tb/models/fakeram7_64x256.sv", "$metal/src/tb/models/fakeram_256x128.sv",
+         "$metal/src/tb/pmud_check_pkg.sv", "$metal/src/tests/cases/start_error/pmud_start_error_check.sv",
+         "$metal/src/tb/pmud_tb.sv"]
+plusargs = ["+test=workload +cases=$metal/src/tests/cases", "+test=context +cases=$metal/src/tests/cases",
+            "+test=commit +cases=$metal/src/tests/cases", "+test=noise +cases=$metal/src/tests/cases",
+            "+test=params +cases=$metal/src/tests/cases", "+test=creset +cases=$metal/src/tests/cases",
+            "+test=hreset +cases=$metal/src/tests/cases", "+test=frame +cases=$metal/src/tests/cases",
+            "+test=ahb +cases=$metal/src/tests/cases", "+test=walk +cases=$metal/src/tests/cases",
+            "+test=boundary +cases=$metal/src/tests/cases", "+test=status +cases=$metal/src/tests/cases"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pmud_func.sdc"]
