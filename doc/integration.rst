@@ -569,6 +569,71 @@ chain is one flop longer and, since the flop has only an inverting output,
 its ``scan_out`` carries one more inversion than in 1.2. The other 203 spare
 flops stay unclocked.
 
+Release 2.0 compact derivative
+------------------------------
+
+Release 2.0 is the function of 1.3 on new base layers in a smaller outline
+(specification, "Derivative: the compact outline (release 2.0)"). It is a
+new hard macro, placed again, with its own views under ``views/compact/``
+and in ``build/pmud_compact/views/`` from ``make compact-views``. The pins
+keep their names, sides, layers and order, and the ports' function and
+budgets are those of 1.3, walk-queue fault included (README, "Known
+faults"). What changes for the SoC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.3
+     - Release 2.0
+   * - Outline
+     - 172.044 × 222.480 µm (38,276 µm²)
+     - 159.408 × 206.010 µm (32,840 µm²)
+   * - West pins
+     - 37.25 to 185.21 µm
+     - 34.5 to 171.5 µm, the same order and layers, spread over the middle
+       two thirds as before
+   * - East pins
+     - where the placement wanted them, over the whole edge
+     - the 1.0 order over 51.8 to 154.2 µm. The 47 between the UE tables
+       (86.2 to 119.8 µm) alternate on M4 and M6, and the 114 in front of a
+       table are on M6, so the SoC reaches them on M6 or above
+   * - South pins
+     - where the placement wanted them
+     - the 1.0 order over 3.5 to 126.2 µm, each on its 1.0 layer
+   * - M9 supply straps
+     - 8 VSS and 8 VDD, y 2.151 to about 220.3 µm
+     - 8 VSS at x = 4.16 + 21.6·k µm (k = 0 to 7) and 7 VDD at
+       x = 7.36 + 21.6·k µm (k = 0 to 6), y 2.151 to 203.859 µm
+   * - Feed points of the IR figure
+     - 100 on VDD, 96 on VSS
+     - 100 on VDD, 80 on VSS: the same bump pattern, which loses its top VSS
+       row on the shorter die (``signoff/pmud_compact.power.toml``)
+   * - Power and IR drop (workload)
+     - 67.3 mW, 1.49% on the worse rail (run r29)
+     - 66.9 mW, 1.82% (run r33)
+   * - Port margins in the views, SS setup and FF hold
+     - see `Ports and budgets`_
+     - ``bs_*`` inputs 5.6 ps and 19.1 ps, ``res_*`` outputs 157.6 ps and
+       21.4 ps, AHB inputs 886.1 ps and 19.9 ps (``make views-report`` on
+       the 2.0 views)
+
+The supply pattern keeps its 43.2 µm pitch, so two copies side by side still
+step by a multiple of 43.2 µm in x (172.8 µm, as for 1.0, with 13.4 µm
+between them). The saving shows north to south, where a step of 216.0 µm
+(against 259.2 µm for 1.0) keeps both copies on the feed pattern. M9 is free
+between the strap pairs as in 1.0: 16.8 µm between one pair and the next,
+3.36 µm at the west edge and about 3.2 µm east of the last VSS strap. The
+mirror figures under `Two copies`_ were computed for 1.0 and were not
+computed again for 2.0.
+
+``make harness HARNESS_VIEWS=views/compact BLOCK=build/pmud_compact`` and
+``make views-top`` with the same variables passed on the 2.0 views: every
+pin was timed in both, every margin was met, and no port group came out
+better in the views than in the flat timing by over 5 ps. The views give up
+to 14.9 ps less setup margin and 13.9 ps less hold margin than the flat
+timing (``bs_ready`` and the output groups at SS), and at most 0.4 ps more.
+
 Programming sequence
 --------------------
 
