@@ -280,3 +280,12 @@ Each run has a record beside this file.
      - none on any layer
      -
      - regions at or under 63.1% at global placement; IR estimate 1.76% (south band, VSS)
+   * - r33 recorded sign-off of release 2.0
+     - ``pmud-compact`` whole sign-off with ``--record``: SIGNOFF PASS (30 passed); ``make compact-own-checks``,
+       ``make harness`` and ``make views-top`` on the 2.0 views
+     - +22.0 (sign-off)
+     - 0
+     - +14.9 (sign-off)
+     - none
+     - drc passed (one of the 30 checks)
+     - 91,285 placed with 1,232 spares; die 32,840 µm²; IR 1.82%; 5 of 5 faults caught (4 of 5 in the first run)

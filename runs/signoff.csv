@@ -14,6 +14,21 @@ pmud,setup_slack_ns,0.039625
 pmud,synth_cells,73606
 pmud,timed_endpoints,61490
 pmud,wire_length_um,642111
+pmud-compact,bench_latency_cycles,18
+pmud-compact,bench_prb_cycles,128
+pmud-compact,cell_area_um2,13157.8
+pmud-compact,core_area_um2,31279.7
+pmud-compact,die_area_um2,32839.6
+pmud-compact,excepted_endpoints,672
+pmud-compact,exceptions,15
+pmud-compact,hold_slack_ns,0.014873
+pmud-compact,max_delays_ns,13.3138
+pmud-compact,period_ns,0.8138
+pmud-compact,power_mw,66.8693
+pmud-compact,setup_slack_ns,0.022011
+pmud-compact,synth_cells,73402
+pmud-compact,timed_endpoints,61734
+pmud-compact,wire_length_um,605031
 pmud-eco,bench_latency_cycles,18
 pmud-eco,bench_prb_cycles,128
 pmud-eco,cell_area_um2,13167.6
