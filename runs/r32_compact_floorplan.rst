@@ -1,5 +1,5 @@
 r32: the compact floorplan and its global-route trial (release 2.0)
-==================================================================
+===================================================================
 
 Release 2.0 lays out the resynthesized 1.3 copy (``make metal-synth``) in
 the compact outline: 2,872 sites by 747 rows, a core of 155.088 × 201.690 µm
@@ -29,8 +29,8 @@ Region densities
 
 ``make compact-trial`` measures the standard-cell area over the rows of each
 region (``scripts/region_density.py``; rows are cut at the macro halos, taps
-and fill left out). At the timing-driven global placement, before legalization and repair,
-every region is at or under 63.1%:
+and fill left out). At the timing-driven global placement, before
+legalization and repair, every region is at or under 63.1%:
 
 .. list-table::
    :header-rows: 1
