@@ -1276,6 +1276,12 @@ the macros (51.4% in 1.3):
      - 26.2%
      - 29.4%
 
+The wires between the bands do not set the widths. On the placed layout only
+35 nets join the north and south bands directly (62 in 1.0), and 541 nets
+cross the block's west edge within its rows (408 in 1.0). That is 5.4 a
+micron, against about 13 a micron on M6 alone after its straps, which is
+where they pass over the west column of buffer macros.
+
 ``scripts/region_density.py`` measures these from the DEF, and ``make
 compact-trial`` records them with a global-route trial of the placed
 arrangement, straps in, before the clock tree (run r32). That trial ended
