@@ -289,3 +289,12 @@ Each run has a record beside this file.
      - none
      - drc passed (one of the 30 checks)
      - 91,285 placed with 1,232 spares; die 32,840 µm²; IR 1.82%; 5 of 5 faults caught (4 of 5 in the first run)
+   * - r34 release sign-off of 1.0.1 to 1.3 and 2.0
+     - ``make signoff`` with ``--release`` from an empty build, commit c7521b5: SIGNOFF PASS for all five
+       levels, own checks passed on all five
+     - +39.6, +29.8, +29.5, +29.5, +22.0 (sign-off)
+     - 0
+     - +12.6, +12.2, +11.0, +11.0, +14.9 (sign-off)
+     - none real
+     - drc passed on each level
+     - 1.0 to 1.3 DEFs and netlists equal to r29's byte for byte; 2.0 equal to r33's; 140 minutes
