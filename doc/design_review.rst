@@ -200,9 +200,9 @@ or the layout.
        over 580 ps, by 3.0 to 19.6 ps. ``make stage-table-cases`` (damaged
        path lists refused).
    * - S7
-     - The README gave the clk setup and hold slack with no mark, though the
-       paths into and out of the six SRAM macros are timed on typical views
-       with a doubled derate.
+     - The 1.0 target table (release notes, "Release 1.0") gave the clk setup
+       and hold slack with no mark, though the paths into and out of the six
+       SRAM macros are timed on typical views with a doubled derate.
      - low
      - The figures are marked as estimates for the macro paths, and the worst
        slack of the paths that touch no macro stands beside them.
@@ -387,8 +387,8 @@ Findings on the records, integration notes and configurations of releases
        and a commit taken in the run can end without its sequence table.
      - medium
      - Open for releases 1.0 to 1.2, whose RTL is unchanged: a known fault
-       (README). Closed in release 1.3, which fixes it in metal on the 1.2
-       layout (Release 1.3, M1 below).
+       (release notes, "Known faults"). Closed in release 1.3, which fixes it
+       in metal on the 1.2 layout (Release 1.3, M1 below).
      - Run r19 (the proof's counterexample and scratch runs at the ports).
        The bench case of release 1.3 fails on the 1.2 RTL (``make
        bench-known-fault``, run r25), and ``make prove-bank-selection``
@@ -580,8 +580,9 @@ Findings on the plan to fix the bank selection in metal on the 1.2 layout.
        the RTL in run r25.
      - medium
      - None in releases 1.0 to 1.3 or 2.0; the fix waits for the next change
-       of function. Listed as a known fault in the README, and the interface
-       states the outcome (meeting cases).
+       of function. Listed as a known fault in the README and in the release
+       notes ("Known faults"), and the interface states the outcome (meeting
+       cases).
      - ``make bench-walk-queue`` (case ``walk_queue``, run r31): 4 of 12
        starts dropped, PRB 10 gives 0 of 3 error words with
        ``error_overflow`` 0, PRB 20 gives 3 of 3. The same on the 1.0 and
@@ -625,8 +626,10 @@ again at 62% starting utilization.
      - ``pmud`` and releases 1.0 to 1.3 keep the required outline and stay
        released. 2.0 is a derivative whose outline is its own target, in its
        own locked limits file (``signoff/pmud_compact.limits.toml``), in the
-       specification's derivative section and in the README, whose 2.0 table
-       gives the 53% outline as that of 1.0 to 1.3 beside 2.0's own.
+       specification's derivative section, in the release notes ("Release
+       2.0"), whose 2.0 table gives the 53% outline as that of 1.0 to 1.3
+       beside 2.0's own, and in the README's target table, which does the
+       same for 1.3.1.
      - The ``pmud`` level's die goal is unchanged and met at 38,276 µm² (the
        1.0 layout rebuilt byte for byte with the changed flow scripts in this
        job); ``pmud-compact`` meets 32,840 µm² (run r33).

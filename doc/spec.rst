@@ -614,7 +614,7 @@ M1).
 
 In releases 1.0 to 1.2 such a start swaps back to the bank that no commit
 armed, and with one-beat PRBs in consecutive cycles every later start swaps
-again (review table, Release 1.1.1, R3; the README's known faults).
+again (review table, Release 1.1.1, R3; release notes, Known faults).
 
 The change is one register and four terms in ``pmud_control``:
 

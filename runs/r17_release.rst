@@ -79,9 +79,10 @@ After the run
 
 So no target of the sign-off wrote into ``views/``, and the committed 1.0
 and 1.1 views equal the ones that r17 built (``rebuilt`` 3 of 3 at each
-level). The README's target tables name this run and commit 9e3ddd1. The
-commits after 9e3ddd1 change only documents and run records.
+level). The target tables of the release notes (Release 1.0 and Release
+1.1) name this run, and their Release runs section gives its commit 9e3ddd1.
+The commits after 9e3ddd1 change only documents and run records.
 
-Not covered: as listed in r13, r16 and the README, DRC ran on 83 of 414
-windows, the SRAMs are black boxes with typical timing only, LVS traces metal
-only, and some RTL-to-netlist points rest on random cycles.
+Not covered: as listed in r13, r16 and the release notes (Open items), DRC
+ran on 83 of 414 windows, the SRAMs are black boxes with typical timing only,
+LVS traces metal only, and some RTL-to-netlist points rest on random cycles.
