@@ -239,6 +239,14 @@ doc-image: eco
 	  IMAGE_WIDTH=420 IMAGE_PNG=$(OUT)/pmud_layout.png $(VIEWER) flow/image.tcl"
 	cp $(OUT)/pmud_layout.png doc/pmud_layout.png
 
+# two-copy figures of the integration notes for 1.0 and 2.0, from the committed LEFs and the built layouts
+.PHONY: mirror-figures
+mirror-figures:
+	python3 scripts/mirror_figures.py --lef views/pmud.lef --def $(OUT)/6_final.def --settings flow/settings.tcl \
+	  --platform $(PLATFORM_DIR) --release 1.0
+	python3 scripts/mirror_figures.py --lef views/compact/pmud.lef --def $(COMPACT_OUT)/6_final.def \
+	  --settings $(COMPACT_SETTINGS) --platform $(PLATFORM_DIR) --release 2.0
+
 # registers with a large fanout or a wide spread of sinks, on the placed or the routed layout
 FANOUT_MIN ?= 8
 SPAN_MIN ?= 60

@@ -235,20 +235,95 @@ version of the views did over the block's own supply pins.
 Two copies
 ----------
 
-Both copies should be placed unmirrored (R0). Their origins must be on a
-multiple of 0.192 µm in x and y, so that every pin lands on the SoC's tracks
-(assuming the SoC's tracks start where the block's do), and on the feed
-pattern above. Side by side, an x step that is a multiple of 43.2 µm (for
-example 172.8 µm) keeps both.
+Both copies should be placed unmirrored (R0), with their origins on a
+multiple of 0.192 µm in x and y. Every signal pin then lands on a routing
+track of its layer, as long as the SoC's tracks start where the block's do.
+The M9 supply straps and the feed that the IR figure assumed repeat every
+43.2 µm in x and in y, so the step from one copy's origin to the other's
+must be a multiple of 43.2 µm in both directions to keep both copies on one
+bump pattern. The rails (0.54 µm) and the M5 to M8 straps repeat within that
+step.
 
-A mirrored copy cannot keep all its pins on track. Mirrored north to south,
-M4 pins land 24 nm and M6 pins 48 nm off their tracks, and no vertical shift
-fixes both, because the pitches are 48 and 64 nm. Mirrored east to west, the
-beamspace pins face away from the beamformer, the scan pins on M5 and M7 fall
-36 and 44 nm off track, and VDD and VSS swap sides within each pair of
-straps, so the SoC's straps over that copy would need a pattern of their own.
-These figures were computed from the LEF pins and the layout's tracks. No
-top-level route or DRC was run with either orientation.
+The step must also leave room for the pins that face the gap. Side by side,
+the east pins of the west copy and the west pins of the east copy (568 in
+all) face each other. Because the LEF blocks M1 to M8 over both copies, every
+wire from them leaves the gap through its north or south end, and one end
+carries at least 284 of them. On the vertical tracks of the platform's
+routing layers (M3, M5 and M7, 64.2 tracks a micron) they need a gap of at
+least 4.42 µm. Stacked, only the upper copy's 57 scan pins face the gap,
+which then needs at least 0.46 µm on M2, M4 and M6. These are lower bounds
+from track counts, and the SoC's own straps in the gap come on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.0 to 1.3
+     - Release 2.0
+   * - Outline
+     - 172.044 × 222.480 µm
+     - 159.408 × 206.010 µm
+   * - Origin grid with every pin on track (R0)
+     - 0.192 µm in x and y
+     - 0.192 µm in x and y
+   * - Step that keeps one supply pattern (R0)
+     - a multiple of 43.2 µm in x and y
+     - a multiple of 43.2 µm in x and y
+   * - Side by side, smallest step
+     - 172.8 µm, leaving 0.756 µm, less than the 4.42 µm the facing pins
+       need
+     - 172.8 µm, leaving 13.392 µm
+   * - Side by side, step and keep-out
+     - 216.0 µm, 43.956 µm between the copies
+     - 172.8 µm, 13.392 µm between the copies
+   * - Stacked, step and keep-out
+     - 259.2 µm, 36.720 µm between the copies
+     - 216.0 µm, 9.990 µm between the copies
+   * - Mirrored east to west (MY), origin on the grid
+     - M5 pins 36 nm and M7 pins 44 nm past a track (12 and 20 nm from the
+       nearest)
+     - M5 pins 24 nm and M7 pins 16 nm past a track (also the nearest)
+   * - Mirrored north to south (MX), origin on the grid
+     - M4 pins 24 nm and M6 pins 48 nm past a track (24 and 16 nm from the
+       nearest)
+     - M4 pins 18 nm and M6 pins 26 nm past a track (also the nearest)
+   * - Supply of an MY copy beside an R0 copy
+     - no step, VDD and VSS swap places in every pair of M9 straps
+     - no step, as in 1.0
+   * - Supply of an MX copy beside an R0 copy
+     - M9 straps and feed on the pattern at a y step of 36.72 µm plus a
+       multiple of 43.2 µm
+     - the same at 9.99 µm plus a multiple of 43.2 µm
+
+A mirrored copy cannot keep all its pins on track in either release, and no
+shift of its origin helps. The two layers of each direction have pitches of
+48 and 64 nm, which share only 16 nm, and the shifts that would fix each
+layer differ by 8 nm modulo 16 nm. Mirrored east to west, the beamspace pins
+also face away from the beamformer, and VDD and VSS swap sides within each
+pair of M9 straps, so the SoC's feed over that copy would need a pattern of
+its own. Mirrored north to south, the M9 straps stay in place, but the M6 and
+M8 straps inside swap VDD and VSS, which matters only if the SoC continues
+those layers in line with the block's.
+
+``make mirror-figures`` (``scripts/mirror_figures.py``) gives every figure
+of this section for both releases. It reads the committed LEF of each
+release, the supply straps of its routed layout
+(``build/pmud/6_final.def``, ``build/pmud_compact/6_final.def``), the strap
+pitches that ``flow/power.tcl`` takes from the release's settings file, the
+bump pattern of ``scripts/feed_points.py`` and the platform's tracks, layer
+directions, row site and routing layers. It stops with an error when a pin
+is off its track at R0, when the LEF's size or M9 pins differ from the
+layout, when a layout's strap pitch differs from the settings, or when the
+LEF leaves one of M2 to M7 open over the block. A copy of the 2.0 LEF with
+``bs_data[0]`` moved 10 nm off its track failed that way.
+
+The table holds the target's output on the views of commit c0fcdcc and the
+layouts of run r34 (byte for byte those of runs r29 and r33). Run on the
+views of 1.1, 1.2 and 1.3 with their layouts, the script gives the 1.0
+figures. The 1.0 mirror offsets first given in these notes (commit 00c5ae9)
+were computed from the LEF pins and the layout's tracks without a committed
+script, and the target gives the same offsets. No top-level route, DRC or IR
+analysis was run with two copies in either orientation.
 
 Top-level harness
 -----------------
@@ -577,7 +652,7 @@ Release 2.0 is the function of 1.3 on new base layers in a smaller outline
 new hard macro, placed again, with its own views under ``views/compact/``
 and in ``build/pmud_compact/views/`` from ``make compact-views``. The pins
 keep their names, sides, layers and order, and the ports' function and
-budgets are those of 1.3, walk-queue fault included (README, "Known
+budgets are those of 1.3, walk-queue fault included (release notes, "Known
 faults"). What changes for the SoC:
 
 .. list-table::
@@ -619,13 +694,13 @@ faults"). What changes for the SoC:
        the 2.0 views)
 
 The supply pattern keeps its 43.2 µm pitch, so two copies side by side still
-step by a multiple of 43.2 µm in x (172.8 µm, as for 1.0, with 13.4 µm
-between them). The saving shows north to south, where a step of 216.0 µm
-(against 259.2 µm for 1.0) keeps both copies on the feed pattern. M9 is free
-between the strap pairs as in 1.0: 16.8 µm between one pair and the next,
-3.36 µm at the west edge and about 3.2 µm east of the last VSS strap. The
-mirror figures under `Two copies`_ were computed for 1.0 and were not
-computed again for 2.0.
+step by a multiple of 43.2 µm in x. For 2.0 the smallest such step, 172.8 µm,
+leaves 13.4 µm between them, enough for the facing pins, where 1.0 needs
+216.0 µm. North to south a step of 216.0 µm (against 259.2 µm for 1.0) keeps
+both copies on the feed pattern. M9 is free between the strap pairs as in
+1.0: 16.8 µm between one pair and the next, 3.36 µm at the west edge and
+about 3.2 µm east of the last VSS strap. `Two copies`_ gives the mirror
+figures and keep-outs of both outlines (``make mirror-figures``).
 
 ``make harness HARNESS_VIEWS=views/compact BLOCK=build/pmud_compact`` and
 ``make views-top`` with the same variables passed on the 2.0 views: every
