@@ -18,6 +18,7 @@ module walk_queue_tb;
   bit dropped [PRB_NUMBERS];
   int dropped_depth [PRB_NUMBERS];
   bit damaged [PRB_NUMBERS];
+  bit completed [PRB_NUMBERS];
   int current_prb = -1;
   string start_order = "";
 
@@ -34,6 +35,7 @@ module walk_queue_tb;
       dropped[prb] = 1'b0;
       dropped_depth[prb] = 0;
       damaged[prb] = 1'b0;
+      completed[prb] = 1'b0;
       ues_expected[prb] = 0;
       error_words[prb] = 0;
     end
@@ -50,7 +52,9 @@ module walk_queue_tb;
 
   // The context takes a job at prb_start unless all its jobs are busy. In that
   // cycle prb_number already holds the new PRB, and prb_damaged belongs to the
-  // PRB before it.
+  // PRB before it. From release 2.1 on, a PRB whose start is dropped is closed at
+  // once without a prb_damaged pulse, so the target is a dropped PRB that never
+  // completed.
   always @(negedge bench.clk) begin
     if (bench.rst_n === 1'b1) begin
       if (int'(bench.dut.u_context.job_count) > deepest) begin
@@ -58,6 +62,9 @@ module walk_queue_tb;
       end
       if (bench.dut.u_context.prb_damaged === 1'b1 && current_prb >= 0) begin
         damaged[current_prb] = 1'b1;
+      end
+      if (bench.dut.u_context.prb_done === 1'b1 && current_prb >= 0) begin
+        completed[current_prb] = 1'b1;
       end
       if (bench.dut.u_context.prb_start === 1'b1) begin
         int prb;
@@ -110,12 +117,12 @@ module walk_queue_tb;
     for (int prb = 0; prb < PRB_NUMBERS; prb++) begin
       if (ues_expected[prb] > 0 || error_words[prb] > 0) begin
         $display("WALK-QUEUE PRB %0d: %s, start %s, %0d UEs, %0d error words", prb,
-                 damaged[prb] ? "damaged" : "not damaged",
+                 damaged[prb] ? "damaged" : (completed[prb] ? "complete" : "never complete"),
                  dropped[prb] ? $sformatf("dropped with %0d of %0d walk jobs busy", dropped_depth[prb],
                                           bench.dut.u_context.JOBS)
                               : (queued[prb] ? "queued" : "never seen"),
                  ues_expected[prb], error_words[prb]);
-        if (dropped[prb] && damaged[prb] && ues_expected[prb] > 0) begin
+        if (dropped[prb] && !completed[prb] && ues_expected[prb] > 0) begin
           targets++;
           if (error_words[prb] < ues_expected[prb]) begin
             missing += ues_expected[prb] - error_words[prb];
@@ -131,7 +138,8 @@ module walk_queue_tb;
 
     if (targets == 0) begin
       outcome = "NOT-REACHED";
-      $display("WALK-QUEUE no damaged PRB with UEs had its start dropped, so the case never reached its condition");
+      $display("WALK-QUEUE no PRB with UEs that never completed had its start dropped, %s",
+               "so the case never reached its condition");
     end else if (!status_seen) begin
       outcome = "NO-STATUS";
     end else if (missing == 0) begin
