@@ -197,12 +197,16 @@ low with ``ahb_hresp`` high, then both high.
      - [0] ``commit_pending``, [1] ``active_bank``, [2] ``bank0_valid``,
        [3] ``bank1_valid``, [8:4] ``active_slot``, [16] ``frame_error``,
        [17] ``error_overflow``, [18] ``commit_late``; bit 31 is used by the
-       status channel and reads 0
+       status channel and reads 0. ``error_overflow`` means that words were
+       lost: an error word dropped by a full queue, or, in release 2.1, a
+       PRB start dropped by a full walk-job queue
    * - 0x01C
      - ``STATUS_CLEAR``
      - WO
      -
-     - a 1 in bit 16, 17 or 18 clears that sticky bit of ``STATUS``
+     - a 1 in bit 16, 17 or 18 clears that sticky bit of ``STATUS``; an
+       event that sets the bit in the cycle in which the compute side takes
+       the clear wins, so the bit stays set
    * - 0x020
      - ``HOST_STATUS``
      - RW1C
@@ -320,7 +324,7 @@ Meeting cases
        PRB)
      - release 1.3: no swap; the PRB is damaged, ``frame_error`` is set, and
        it gets no word. Releases 1.0 to 1.2 swap back to that bank instead
-       (a known fault, see the README)
+       (a known fault, see the release notes, Known faults)
    * - parameter write and a PRB start meet
      - the PRB uses the set in force at its first beat; the new set applies
        from the next PRB start
@@ -348,8 +352,21 @@ Meeting cases
        the next row)
    * - PRB start while four earlier starts still hold walk jobs, queued or
        walking (runs of PRBs cut short by the next start, such as one-beat
-       PRBs in consecutive cycles, where the fifth start is the first)
-     - the start gets no table walk. If its PRB is damaged, ``frame_error``
-       is set, but its UEs get no error word and ``error_overflow`` stays
-       clear. The next walk skips the PRB's entries. Releases 1.0 to 1.3 and
-       2.0 (a known fault, see the README; case ``walk_queue``)
+       PRBs in consecutive cycles, where the fifth start can be the first)
+     - release 2.1: the start is dropped with its PRB. The PRB is taken as
+       damaged at once, ``frame_error`` is set, none of its beats is taken,
+       it is never combined, and its pair stays free for the next PRB. Its
+       UEs get no word, and ``error_overflow`` is set, whether or not the
+       PRB has UEs. A start that finds a job free is queued and behaves as in
+       2.0. Which start of a run is the first dropped follows from the walk
+       lengths; the specification, "Walk jobs at a start (release 2.1)",
+       gives the hold time of a job (cases ``walk_queue``,
+       ``walk_queue_complete`` and ``walk_queue_boundary``)
+   * - the same, in releases 1.0 to 1.3 and 2.0
+     - the start gets no table walk, and ``error_overflow`` stays clear. If
+       its PRB is damaged, ``frame_error`` is set, but its UEs get no error
+       word. A complete PRB whose start was dropped gets no word, yet it is
+       still combined under its pair, so a later PRB of that pair can be
+       decided with the dropped PRB's energies and give wrong words. The
+       next walk skips the PRB's entries. A known fault (the README, known
+       faults; cases ``walk_queue`` and ``walk_queue_complete`` fail)

@@ -441,7 +441,9 @@ UEs whose PRB never arrived are skipped and get no word. Decided words leave
 in PRB order and, within a PRB, in table order. Error words wait in a queue
 of eight and leave in a cycle with no decided word, so their order relative to
 decided words is free. A full queue drops the word and sets the sticky status
-bit ``error_overflow``.
+bit ``error_overflow``. In release 2.1 a PRB start that finds no walk job free
+drops its PRB and sets the bit as well (`Walk jobs at a start (release
+2.1)`_).
 
 Framing
 -------
@@ -634,6 +636,69 @@ The change is one register and four terms in ``pmud_control``:
        context takes at the start
    * - ``frame_error_seen``
      - set by ``frame_error | stale_start``
+
+Walk jobs at a start (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each PRB start that reaches the context takes one of four walk jobs. A job is
+held from the start until its walk ends. Its walk begins once the walks of
+the jobs ahead of it have ended and the set it loads is free, and then reads
+one entry a cycle after the first read, as `Table walk`_ describes. A set is
+free after the last accumulate of the PRB that used it. So a job is held for
+one cycle at the shortest, when no bank is valid or the walk pointer is
+already past the bank's end, and at the longest for the walks of up to three
+jobs ahead, the wait for its set and its own walk. With walks of 256 entries
+that is more than a thousand cycles. A complete PRB takes 128 cycles, so in
+traffic of whole PRBs a job is always free at the next start. Only runs of
+PRBs cut short by the next start, such as one-beat PRBs in consecutive
+cycles, can find all four jobs held.
+
+Releases 1.0 to 1.3 and 2.0 drop such a start without a trace: its PRB gets
+no walk, ``error_overflow`` stays clear, and a complete PRB whose start was
+dropped is still framed and combined under its pair. No job holds that
+pair's set, so a later PRB of the same pair can load the set first, and the
+decision then gives words for the later PRB's UEs from the dropped PRB's
+energies (review table, Release 2.1, W2; the README's known faults).
+
+Release 2.1 drops the PRB with its start. In the cycle of ``prb_start`` the
+context raises ``walk_drop`` when the count of held jobs is four. The framer
+then closes the PRB as damaged: it takes no more of its beats, the PRB never
+completes, so it is never combined and its pair stays free for the next PRB,
+and ``frame_error`` is set. No ``prb_damaged`` pulse is sent, since no job
+belongs to the PRB. The control sets ``error_overflow``, which already means
+that words were lost, with the same priority over a ``CLEAR`` as a dropped
+error word, whether or not the PRB has UEs. The control's bank selection is
+not changed, so a dropped start that finds a ready commit still swaps. A
+start that finds a job free is queued as in 2.0, and in traffic where no
+start is dropped every output is as in 2.0 (``make prove-walk``).
+
+The model cannot see the cycle in which a walk ends, so it keeps an upper
+bound of each job's end and one cycle as the lower bound. The upper bound is
+the later of the jobs ahead and the set becoming free (141 cycles after the
+last beat of the PRB that used it, from the schedule), plus one cycle for
+each entry read and eight cycles for the start to reach the context, the
+first read and the release. A start that finds four
+jobs whose bounds have not passed may be queued or dropped, and the cases
+give the bench both outcomes to choose from.
+
+The change is one term in ``pmud_context`` and three in the framer and the
+control:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+   * - ``walk_drop``
+     - ``prb_start & job_count[2]``; the count never passes four, so this
+       equals a start that finds no job free
+   * - ``open_prb``
+     - ``in_prb & ~walk_drop``, the framer's open PRB in ``accept`` and
+       ``damage``; ``in_prb`` also clears on ``walk_drop``
+   * - ``frame_error``
+     - registered ``damage | walk_drop``
+   * - ``overflow_seen``
+     - set by ``error_overflow | walk_drop``
 
 Clocks, resets and modes
 ------------------------
