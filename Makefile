@@ -176,9 +176,10 @@ views-report: views
 	python3 scripts/read_views.py --lef $(VIEWS)/pmud.lef --ss $(VIEWS)/pmud_ss.lib --ff $(VIEWS)/pmud_ff.lib \
 	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
-# sign-off of the five levels: every check on each routed layout, then the project's own checks even if it failed
+# sign-off of the six levels: every check on each routed layout, then the project's own checks even if it failed
 signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares-views spares-base-digest \
-	metal-views metal-base-digest metal-gds compact-views compact-base-digest compact-feed-points compact-spare-map
+	metal-views metal-base-digest metal-gds compact-views compact-base-digest compact-feed-points compact-spare-map \
+	compact-metal-views compact-metal-base-digest compact-metal-gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
@@ -192,6 +193,9 @@ signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares
 	$(SIGNOFF) run $(COMPACT_CONFIG) -D build=$(BUILD) -D metal=$(METAL_BUILD) -D compact=$(COMPACT_BUILD) \
 	  $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) compact-own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(CMETAL_CONFIG) -D build=$(BUILD) -D metal=$(METAL_BUILD) -D compact=$(COMPACT_BUILD) \
+	  -D cmetal=$(CMETAL_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) compact-metal-own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout. They have no prerequisites, so that they judge
@@ -231,7 +235,7 @@ image: place
 	  "QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) IMAGE_DEF=$(OUT)/3_place.def \
 	  IMAGE_PNG=$(OUT)/pmud_placed.png $(VIEWER) flow/image.tcl"
 
-# small picture of the routed layout for the README, committed with this target as its generator
+# small picture of the routed layout for the release notes (Release 1.0), committed with this target as its generator
 doc-image: eco
 	$(call stage,doc-image) --in $(OUT)/6_final.def flow/image.tcl \
 	  --out $(OUT)/pmud_layout.png -- \
@@ -671,7 +675,7 @@ check-spare-map-metal:
 	  --map $(SPARES_MAP_FILE) --settings flow/settings.tcl --platform $(PLATFORM_DIR) --used $(METAL_USED_FILE) \
 	  --used-report $(METAL_OUT)/spare_use.rst
 
-# close-up of the 1.3 change around the swap logic, for the README
+# close-up of the 1.3 change around the swap logic, for the release notes (Release 1.3)
 metal-image: metal-eco
 	python3 flow/patch_image.py $(METAL_OUT)/6_final.def doc/pmud_metal.png --used $(METAL_USED_FILE) \
 	  --lef $(PLATFORM_LEF) --window 105 88 140 112
@@ -710,6 +714,13 @@ prove-bank-selection: metal-source
 # the three survivors of release 1.3, each proved to change no output, beside a variant that must fail
 prove-survivors: metal-source
 	python3 scripts/prove_survivors.py --rtl $(METAL_BUILD)/src/rtl --work $(METAL_OUT)/survivor_proofs
+
+# the walk patch of release 2.1 proved to change no output of the framer, context and control while no
+# start is dropped, beside variants that must fail
+.PHONY: prove-walk
+prove-walk: metal-source walk-source
+	python3 scripts/prove_walk.py --rtl13 $(METAL_BUILD)/src/rtl --rtl21 $(CMETAL_BUILD)/src/rtl \
+	  --work $(CMETAL_OUT)/walk_proof
 
 # the sequence n_cs mutant on the 1.3 control, with consecutive starts allowed
 prove-ncs-mutant-metal: metal-source
@@ -962,3 +973,142 @@ compact-cloned-registers: compact-spares
 check-floorplan-compact-placed:
 	python3 scripts/check_floorplan.py --def $(COMPACT_BASE)/3_place.def --netlist $(SYNTH)/pmud.v \
 	  --settings $(COMPACT_SETTINGS) --platform $(PLATFORM_DIR)
+
+# Release 2.1: the own checks of the metal-only layout on 2.0. The used spares come from the stage's
+# list, and the masks are compared with those of 2.0 layer by layer.
+CMETAL_USED_FILE = $(CMETAL_OUT)/used_spares.json
+
+check-scan-shift-compact-metal:
+	python3 scripts/check_scan_shift.py $(CMETAL_OUT)/6_final.v --spares $(COMPACT_MAP_FILE) --used $(CMETAL_USED_FILE)
+
+check-reset-x-compact-metal:
+	python3 scripts/check_reset_x.py $(CMETAL_SYNTH)/pmud.v $(CMETAL_OUT)/6_final.v
+
+check-targets-compact-metal:
+	python3 scripts/check_targets.py $(CMETAL_OUT)/6_final.v --synth $(SYNTH)/pmud.v --settings $(COMPACT_SETTINGS)
+
+check-floorplan-compact-metal:
+	python3 scripts/check_floorplan.py --def $(CMETAL_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
+	  --settings $(COMPACT_SETTINGS) --platform $(PLATFORM_DIR) --spares $(COMPACT_MAP_FILE) --used $(CMETAL_USED_FILE)
+
+check-spare-map-compact-metal:
+	python3 scripts/check_spare_map.py --def $(CMETAL_OUT)/6_final.def --netlist $(CMETAL_OUT)/6_final.v \
+	  --map $(COMPACT_MAP_FILE) --settings $(COMPACT_SETTINGS) --platform $(PLATFORM_DIR) --used $(CMETAL_USED_FILE) \
+	  --used-report $(CMETAL_OUT)/spare_use.rst
+
+compare-masks-compact-metal:
+	$(PYTHON_EXE) scripts/compare_masks.py $(COMPACT_OUT)/6_final.gds $(CMETAL_OUT)/6_final.gds \
+	  --report $(CMETAL_OUT)/reports/masks.txt
+
+COMPACT_METAL_OWN_CHECKS = check-scan-shift-compact-metal check-reset-x-compact-metal check-targets-compact-metal \
+	check-floorplan-compact-metal check-spare-map-compact-metal compare-masks-compact-metal
+compact-metal-own-checks:
+	@failed=""; \
+	for check in $(COMPACT_METAL_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	done; \
+	echo "== check-assertions on the 2.1 copy"; \
+	python3 scripts/check_assertions.py --config $(CMETAL_CONFIG) --work $(CMETAL_OUT)/assertions || failed="$$failed check-assertions"; \
+	if [ -n "$$failed" ]; then echo "compact-metal-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "compact-metal-own-checks: all passed"
+
+# the spare map of 2.1: the used spares and what each group has left, for a commit
+compact-metal-spare-use-doc: check-spare-map-compact-metal
+	cp $(CMETAL_OUT)/spare_use.rst doc/compact_spare_use.rst
+
+# Release 2.1: the walk-queue fault fixed in metal on the routed 2.0 layout. The 2.1 copy is the 1.3
+# copy with the walk patch on top, and its resynthesized netlist is the golden one for the edit.
+CMETAL_BUILD = $(BUILD)_compact_metal
+CMETAL_OUT = $(abspath $(CMETAL_BUILD))
+CMETAL_SYNTH = $(CMETAL_OUT)/synth
+CMETAL_CONFIG ?= signoff/pmud_compact_metal.toml
+WALK_PATCH ?= eco/pmud_walk.patch
+cmetal_stage = python3 scripts/stage.py $(1) --build $(CMETAL_OUT) --env PLATFORM_DIR THREADS
+cmetal_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CMETAL_BUILD)/src/design.json)
+
+walk-source:
+	@python3 scripts/stage.py walk-source --build $(CMETAL_OUT) \
+	  --in $(ECO_PATCH) $(METAL_PATCH) $(WALK_PATCH) eco/make_copy.py $(ECO_FILES) --out $(CMETAL_BUILD)/src/design.json -- \
+	  "python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) \
+	  --out $(CMETAL_BUILD)/src $(ECO_SOURCES)"
+
+walk-synth: walk-source
+	$(call cmetal_stage,synth) --in $(cmetal_rtl) tools/synth.tcl scripts/synth_units.py $(SDC_FILES) \
+	  --out $(CMETAL_SYNTH)/pmud.v $(CMETAL_SYNTH)/units.txt $(CMETAL_SYNTH)/synchronizers.txt -- \
+	  "mkdir -p $(CMETAL_SYNTH) && SYNTH_DIR=$(CMETAL_SYNTH) SDC=$(FUNC_SDC) RTL_FILES='$(cmetal_rtl)' $(SYNTHESIS) \
+	  && python3 scripts/synth_units.py $(CMETAL_SYNTH)/pmud_hier.v $(CMETAL_SYNTH)/cells_by_module.txt \
+	  --sync-list $(CMETAL_SYNTH)/synchronizers.txt > $(CMETAL_SYNTH)/units.txt"
+
+.PHONY: compact-metal-netlist compact-metal-netlist-equiv compact-metal-eco compact-metal-gds compact-metal-views \
+	compact-metal-base-digest compact-metal-update-views
+
+# the mapping table applied to the routed 2.0 netlist, and the used spares
+CMETAL_TABLE = eco/compact_walk_map.tsv
+compact-metal-netlist: compact-spare-map
+	$(call cmetal_stage,metal-netlist) --in $(CMETAL_TABLE) $(COMPACT_OUT)/6_final.v $(COMPACT_MAP_FILE) \
+	  scripts/metal_netlist.py --out $(CMETAL_OUT)/edited_2_0.v $(CMETAL_OUT)/used_spares.json $(CMETAL_OUT)/metal_count.toml -- \
+	  "python3 scripts/metal_netlist.py --table $(CMETAL_TABLE) --netlist $(COMPACT_OUT)/6_final.v \
+	  --spare-map $(COMPACT_MAP_FILE) --out $(CMETAL_OUT)/edited_2_0.v --used $(CMETAL_OUT)/used_spares.json \
+	  --count $(CMETAL_OUT)/metal_count.toml --target compact-metal-netlist"
+
+# the edited 2.0 netlist against the resynthesized 2.1 netlist, before any layout step
+compact-metal-netlist-equiv: compact-metal-netlist walk-synth
+	$(call cmetal_stage,netlist-equiv) --in $(CMETAL_OUT)/edited_2_0.v $(CMETAL_SYNTH)/pmud.v $(cmetal_rtl) tools/equiv.py \
+	  --out $(CMETAL_OUT)/netlist_equiv/passed -- \
+	  "$(EQUIVALENCE) --netlist $(CMETAL_OUT)/edited_2_0.v --golden $(CMETAL_SYNTH)/pmud.v \
+	  --stages $(CMETAL_SYNTH)/stages --work $(CMETAL_OUT)/netlist_equiv $(cmetal_rtl)"
+
+# The metal-only change on the routed 2.0 database, by the steps of 1.3 with the compact settings.
+# The damage net that frame_error leaves runs on M6 and M7 in 2.0, so a changed net whose wiring
+# reaches above M5 keeps it: its branch to the lost pin is cut back and only its new pin is routed.
+CMETAL_RUN = LAYOUT_SETTINGS=$(COMPACT_SETTINGS) BUILD_DIR=$(CMETAL_OUT)
+compact-metal-eco: compact-metal-netlist-equiv
+	$(call cmetal_stage,metal-edit) --in $(COMPACT_OUT)/6_final.odb $(CMETAL_TABLE) flow/metal_edit.tcl $(COMPACT_COMMON) \
+	  --out $(CMETAL_OUT)/metal_edit.def -- \
+	  "$(CMETAL_RUN) METAL_BASE=$(COMPACT_OUT) METAL_TABLE=$(CMETAL_TABLE) $(LAYOUT) flow/metal_edit.tcl"
+	$(call cmetal_stage,metal-hold) --in $(CMETAL_OUT)/metal_edit.def $(CMETAL_OUT)/used_spares.json \
+	  $(COMPACT_OUT)/6_final.def scripts/metal_route.py --out $(CMETAL_OUT)/metal_hold.def $(CMETAL_OUT)/metal_keep.json -- \
+	  "python3 scripts/metal_route.py hold $(CMETAL_OUT)/metal_edit.def --used $(CMETAL_OUT)/used_spares.json \
+	  --keep-above M5 --base $(COMPACT_OUT)/6_final.def --lef $(PLATFORM_LEF) --keep-out $(CMETAL_OUT)/metal_keep.json \
+	  --out $(CMETAL_OUT)/metal_hold.def"
+	$(call cmetal_stage,metal-route) --in $(CMETAL_OUT)/metal_hold.def flow/metal_route.tcl $(COMPACT_COMMON) \
+	  --out $(CMETAL_OUT)/metal_routed.def -- \
+	  "$(CMETAL_RUN) $(LAYOUT) flow/metal_route.tcl"
+	$(call cmetal_stage,metal-splice) --in $(CMETAL_OUT)/metal_edit.def $(CMETAL_OUT)/metal_routed.def \
+	  $(CMETAL_OUT)/used_spares.json $(CMETAL_OUT)/metal_keep.json scripts/metal_route.py \
+	  --out $(CMETAL_OUT)/metal_spliced.def -- \
+	  "python3 scripts/metal_route.py splice $(CMETAL_OUT)/metal_edit.def $(CMETAL_OUT)/metal_routed.def \
+	  --used $(CMETAL_OUT)/used_spares.json --keep $(CMETAL_OUT)/metal_keep.json --out $(CMETAL_OUT)/metal_spliced.def"
+	$(call cmetal_stage,metal-final) --in $(CMETAL_OUT)/metal_spliced.def $(CMETAL_OUT)/used_spares.json \
+	  flow/metal_final.tcl flow/reports.tcl $(COMPACT_COMMON) \
+	  --out $(CMETAL_OUT)/6_final.odb $(CMETAL_OUT)/6_final.def $(CMETAL_OUT)/6_final.v $(CMETAL_OUT)/6_final.spef \
+	  $(CMETAL_OUT)/6_final.sdc $(CMETAL_OUT)/reports/metal_changes.txt -- \
+	  "$(CMETAL_RUN) METAL_USED=$(CMETAL_OUT)/used_spares.json SDC=$(LAYOUT_SDC) $(LAYOUT) flow/metal_final.tcl"
+	$(call cmetal_stage,metal-layers) --in $(COMPACT_OUT)/6_final.def $(CMETAL_OUT)/6_final.def scripts/metal_route.py \
+	  scripts/base_digest.py --out $(CMETAL_OUT)/reports/metal_layers.json $(CMETAL_OUT)/reports/metal_base.txt -- \
+	  "python3 scripts/metal_route.py layers $(COMPACT_OUT)/6_final.def $(CMETAL_OUT)/6_final.def \
+	  --out $(CMETAL_OUT)/reports/metal_layers.json \
+	  && python3 scripts/base_digest.py $(CMETAL_OUT)/6_final.def --target 'make compact-metal-eco' \
+	  --out $(CMETAL_OUT)/reports/metal_base.txt \
+	  && python3 scripts/base_digest.py $(COMPACT_OUT)/6_final.def --target 'make compact-metal-eco' \
+	  --out $(CMETAL_OUT)/reports/compact_base.txt \
+	  && diff -q $(CMETAL_OUT)/reports/metal_base.txt $(CMETAL_OUT)/reports/compact_base.txt"
+	@head -2 $(CMETAL_OUT)/reports/metal_changes.txt
+	@grep 'nets rerouted' $(CMETAL_OUT)/logs/metal-layers.log
+
+compact-metal-gds: compact-metal-eco
+	$(call gds_of,$(CMETAL_OUT),cmetal_stage)
+
+compact-metal-views: compact-metal-gds
+	$(call views_of,$(CMETAL_OUT),cmetal_stage,compact-metal-views,$(COMPACT_SETTINGS))
+
+compact-metal-base-digest: compact-metal-eco
+	$(call digest_of,$(CMETAL_OUT),cmetal_stage,compact-metal-base-digest)
+
+# the committed LEF, Liberty and base digest of 2.1, and the rerouted-net goal from the table
+compact-metal-update-views: compact-metal-views compact-metal-base-digest
+	mkdir -p views/compact_metal
+	cp $(CMETAL_OUT)/views/pmud.lef $(CMETAL_OUT)/views/pmud_ss.lib $(CMETAL_OUT)/views/pmud_ff.lib \
+	  $(CMETAL_OUT)/views/pmud.base views/compact_metal/
+	cp $(CMETAL_OUT)/metal_count.toml signoff/pmud_compact_metal.count.toml

@@ -1,17 +1,17 @@
-# Release 1.3, first step: the mapping table applied to the routed 1.2 database
+# Metal-only change, first step: the mapping table applied to the routed database before it
 set ::clock_tree_built 1
 source flow/setup.tcl
 read_db $::env(METAL_BASE)/6_final.odb
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# cells of 1.2: master, place and orientation
+# base cells: master, place and orientation
 set old_cells {}
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# table rows: cell, pin, net in 1.2, net in 1.3
+# table rows: cell, pin, net before, net after
 set rows {}
 set table [open $::env(METAL_TABLE)]
 foreach line [split [read $table] "\n"] {
@@ -82,7 +82,7 @@ foreach name [dict keys $touched] {
   }
 }
 
-# no 1.2 cell moved, removed or of another master
+# no base cell moved, removed or of another master
 set changed {}
 dict for {name before} $old_cells {
   set inst [$block findInst $name]
@@ -93,7 +93,7 @@ dict for {name before} $old_cells {
   }
 }
 if {[llength $changed] || [llength [$block getInsts]] != [dict size $old_cells]} {
-  error "metal: 1.2 cells changed, such as [lindex $changed 0]"
+  error "metal: base cells changed, such as [lindex $changed 0]"
 }
 
 write_def $build/metal_edit.def

@@ -1,4 +1,4 @@
-# Release 1.3, last step: the spliced layout read back, extracted and reported
+# Metal-only change, last step: the spliced layout read back, extracted and reported
 set ::clock_tree_built 1
 source flow/setup.tcl
 read_def $build/metal_spliced.def

@@ -1,8 +1,8 @@
-# Release 1.3, second step: the changed nets routed around the held wires of 1.2
+# Metal-only change, second step: the changed nets routed around the held wires
 source flow/setup.tcl
 read_def $build/metal_hold.def
 
-# Every wire of 1.2 stands as special wiring here, so the router routes the changed nets alone.
+# Every other wire stands as special wiring here, so the router routes the changed nets alone.
 # The patch keeps to M2 to M5, which leaves M6 and above as they are.
 set_routing_layers -signal M2-M5 -clock M2-M5
 global_route -congestion_report_file $build/reports/metal_congestion.rpt
