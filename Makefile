@@ -994,7 +994,7 @@ check-floorplan-compact-metal:
 check-spare-map-compact-metal:
 	python3 scripts/check_spare_map.py --def $(CMETAL_OUT)/6_final.def --netlist $(CMETAL_OUT)/6_final.v \
 	  --map $(COMPACT_MAP_FILE) --settings $(COMPACT_SETTINGS) --platform $(PLATFORM_DIR) --used $(CMETAL_USED_FILE) \
-	  --used-report $(CMETAL_OUT)/spare_use.rst
+	  --used-report $(CMETAL_OUT)/spare_use.rst --used-target compact-metal-spare-use-doc
 
 compare-masks-compact-metal:
 	$(PYTHON_EXE) scripts/compare_masks.py $(COMPACT_OUT)/6_final.gds $(CMETAL_OUT)/6_final.gds \
@@ -1016,6 +1016,11 @@ compact-metal-own-checks:
 # the spare map of 2.1: the used spares and what each group has left, for a commit
 compact-metal-spare-use-doc: check-spare-map-compact-metal
 	cp $(CMETAL_OUT)/spare_use.rst doc/compact_spare_use.rst
+
+# close-up of the 2.1 change from the framer's group to the control's, for the release notes
+compact-metal-image:
+	python3 flow/patch_image.py $(CMETAL_OUT)/6_final.def doc/pmud_compact_metal.png --used $(CMETAL_USED_FILE) \
+	  --lef $(PLATFORM_LEF) --window 66 70 144 112
 
 # Release 2.1: the walk-queue fault fixed in metal on the routed 2.0 layout. The 2.1 copy is the 1.3
 # copy with the walk patch on top, and its resynthesized netlist is the golden one for the edit.

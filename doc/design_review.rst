@@ -675,3 +675,83 @@ again at 62% starting utilization.
        556 and 557 flops on ``clk``; SLVT 4.2% (``make
        check-targets-compact``); equivalence and the RTL check passed against
        the 1.3 copy.
+
+Release 2.1
+-----------
+
+Findings on the plan for the walk-queue fix in metal on the routed 2.0
+layout (M7 of Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - The released ``commit`` case sends runs of one-beat PRBs in
+       consecutive cycles, which fill the walk-job queue, and its ``STATUS``
+       reads expect ``error_overflow`` clear. A 2.1 that sets the bit on a
+       drop fails that run as it stands.
+     - high
+     - The rule keeps ``error_overflow``, which already means that words
+       were lost. In the 2.1 patch the model and the case change with the
+       function, and the locked case of the tracked tree stays and keeps
+       judging 1.0 to 2.0. The twelve runs were run on the patched RTL
+       before the mapping table was written.
+     - Run r36: the first run failed in ``commit`` alone
+       (``0007013e fits no alternative``); with the patched model the
+       run-round ``STATUS`` reads gain the bit-17 alternatives, no word
+       changes, and all twelve runs pass.
+   * - W2
+     - One-beat PRBs start in four consecutive cycles on one pair, and a
+       complete PRB C starts in the fifth and is dropped. No job holds its
+       set, so C is still combined under the pair, and a later PRB F of that
+       pair loads the set before C's copy and gets words from C's energies.
+     - high
+     - A dropped start damages its own PRB at once. The framer does not
+       open it, so it is never combined, its pair and set stay free, and
+       ``frame_error`` is set.
+     - Case ``walk_queue_complete`` (C, then E and F back to back) fails on
+       2.0 with the record assertion and a word for F from C's energies, and
+       passes on 2.1 (run r35). The README lists the fault for 1.0 to 1.3
+       and 2.0.
+   * - W3
+     - A bench top that reads the context's nets cannot run on a flat
+       netlist, so a case written that way could not be judged by the
+       sign-off's gate simulation.
+     - medium
+     - The 2.1 cases are judged at the ports by the bench of ``tb/``. The
+       bench holds twelve runs at most, all taken by released cases, so 2.1
+       replaces ``walk`` by ``walk_jobs``, the ``walk`` case followed by the
+       three walk-queue cases. A watch on the context runs on the RTL alone
+       to show that the queue fills.
+     - Run r35: the cases pass on the 2.1 RTL and on the resynthesized 2.1
+       netlist; the sign-off's gate simulation runs ``walk_jobs`` on the
+       synthesized and routed 2.1 netlists (run r39).
+   * - W4
+     - A drop term of ``job_count[2]`` alone, or one that fires at the
+       fourth start, gives the same ``STATUS`` in the cases that drop, since
+       a real drop follows in the same or the next cycle.
+     - low
+     - A boundary case of exactly four starts in consecutive cycles, then
+       idle, in which nothing may be dropped.
+     - Case ``walk_queue_boundary`` kills both mutants in a scratch copy
+       (``STATUS`` ``0003005a`` and missing words), as does ``walk_jobs``;
+       ``make prove-walk`` shows that both differ from 2.0 with no start
+       dropped (runs r35 and r37).
+   * - W5
+     - A model window derived from walk lengths alone calls some dropped
+       starts certain to be queued, since a job can wait behind up to three
+       walks and its set.
+     - medium
+     - The model bounds each job's end by the jobs ahead, the set wait, one
+       cycle an entry and eight cycles of start, first read and release, with
+       one cycle as the shortest hold, and the bench takes either outcome
+       where four jobs may be held.
+     - Run r36: the model's tests on the review's sequence (S5 and S7
+       uncertain, S6 queued), the one-cycle hold and four consecutive
+       starts; over the generated cases the RTL never held more jobs at a
+       start than the model allowed.

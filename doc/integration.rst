@@ -709,6 +709,36 @@ better in the views than in the flat timing by over 5 ps. The views give up
 to 14.9 ps less setup margin and 13.9 ps less hold margin than the flat
 timing (``bs_ready`` and the output groups at SS), and at most 0.4 ps more.
 
+Release 2.1 walk-queue fix
+--------------------------
+
+Release 2.1 is the 2.0 layout with a change in metal and vias only: the
+masks M2 to M5 and V1 to V4 differ, and every base layer, M1 and V5 to M9
+are those of 2.0 (run r38). Its views under ``views/compact_metal/`` have
+the pins, obstructions and port arcs of 2.0, so the SoC's floorplan, grid
+and two-copy figures of 2.0 stand. The change uses 7 spare cells of groups
+g043, g055 and g069 and no spare flop, so the scan chains are those of 2.0.
+
+One rule differs at the ports. A PRB start that finds the four walk jobs
+busy is dropped with its PRB: the PRB is taken as damaged, ``frame_error``
+is set, its UEs get no word, and ``error_overflow`` is set, whether or not
+the PRB had UEs (specification, "Walk jobs at a start (release 2.1)";
+interface, meeting cases). In releases 1.0 to 1.3 and 2.0 such a start is
+lost without ``error_overflow``, and a complete PRB whose start was dropped
+can give the UEs of a later PRB of its pair wrong words.
+
+Runs of PRBs cut short by the next start, such as one-beat PRBs in
+consecutive cycles, fill the queue, and those mean a fault upstream. Whole
+PRBs start 128 cycles apart, and no case of whole PRBs came near a full
+queue. Software should read ``error_overflow`` as it does
+today: words were lost, and UEs of the slot that got no word must be taken
+as not decided. With 2.1 that reading covers dropped starts too, and a
+dropped PRB is never combined, so it cannot lend its energies to a later
+PRB. ``frame_error`` set at the same time points to the beamformer's
+stream. Both bits are cleared with ``STATUS_CLEAR``, and an event in the
+same cycle as the clear keeps the bit set.
+
+
 Programming sequence
 --------------------
 

@@ -648,10 +648,11 @@ free after the last accumulate of the PRB that used it. So a job is held for
 one cycle at the shortest, when no bank is valid or the walk pointer is
 already past the bank's end, and at the longest for the walks of up to three
 jobs ahead, the wait for its set and its own walk. With walks of 256 entries
-that is more than a thousand cycles. A complete PRB takes 128 cycles, so in
-traffic of whole PRBs a job is always free at the next start. Only runs of
-PRBs cut short by the next start, such as one-beat PRBs in consecutive
-cycles, can find all four jobs held.
+that is more than a thousand cycles. Whole PRBs start 128 cycles apart, and
+the walks of one bank share its 256 entries, so the queue fills easily only
+with runs of PRBs cut short by the next start, such as one-beat PRBs in
+consecutive cycles. No generated case of whole PRBs let the model see four
+jobs that might still be held at a start.
 
 Releases 1.0 to 1.3 and 2.0 drop such a start without a trace: its PRB gets
 no walk, ``error_overflow`` stays clear, and a complete PRB whose start was

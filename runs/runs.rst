@@ -298,3 +298,44 @@ Each run has a record beside this file.
      - none real
      - drc passed on each level
      - 1.0 to 1.3 DEFs and netlists equal to r29's byte for byte; 2.0 equal to r33's; 140 minutes
+   * - r35 walk-queue cases at the ports (release 2.1)
+     - ``scripts/walk_queue_case.py run --ports`` on the 2.0 and 2.1 RTL, and the drop-term mutants
+     -
+     -
+     -
+     -
+     -
+     - ``walk_queue`` and ``walk_queue_complete`` fail on 2.0 (F gets words from C's energies) and pass on
+       2.1; ``walk_queue_boundary`` kills both count mutants; ``walk_jobs`` holds all three in one run
+   * - r36 the 2.1 patch's bench
+     - the twelve runs on the patched RTL (``signoff run --only design,bench``), model tests
+     -
+     -
+     -
+     -
+     -
+     - first run: ``commit`` alone fails (W1); with the patched model all twelve pass; 32 model tests pass
+   * - r37 the 2.1 patch proved
+     - ``make prove-walk`` (PDR from reset, shared flops), 1.5 to 4.1 min
+     -
+     -
+     -
+     -
+     -
+     - no output of framer, context and control changes while no start is dropped; four variants fail
+   * - r38 metal-only stage of release 2.1
+     - ``make compact-metal-eco`` on the routed 2.0 database, own checks, harness and block-only top
+     - +18.2
+     - 0
+     - +15.1
+     - none
+     - 0 router violations
+     - 7 spares of 3 groups, 16 nets on M2 to M5; base layers equal to 2.0's; patch paths +143 ps or more
+   * - r39 recorded sign-off of release 2.1
+     - ``pmud-compact-metal`` whole sign-off with ``--record``: SIGNOFF PASS (31 passed)
+     - +19.9 (sign-off)
+     - 0
+     - +14.9 (sign-off)
+     - none
+     - drc passed
+     - 91,285 placed, 0 added, moved or resized; IR 1.82%; mutants 30 of 30 and 18 of 20; 3 of 3 faults

@@ -29,6 +29,21 @@ pmud-compact,setup_slack_ns,0.022011
 pmud-compact,synth_cells,73402
 pmud-compact,timed_endpoints,61734
 pmud-compact,wire_length_um,605031
+pmud-compact-metal,bench_latency_cycles,18
+pmud-compact-metal,bench_prb_cycles,128
+pmud-compact-metal,cell_area_um2,13157.8
+pmud-compact-metal,core_area_um2,31279.7
+pmud-compact-metal,die_area_um2,32839.6
+pmud-compact-metal,excepted_endpoints,672
+pmud-compact-metal,exceptions,15
+pmud-compact-metal,hold_slack_ns,0.014873
+pmud-compact-metal,max_delays_ns,13.3138
+pmud-compact-metal,period_ns,0.8138
+pmud-compact-metal,power_mw,66.8696
+pmud-compact-metal,setup_slack_ns,0.019891
+pmud-compact-metal,synth_cells,73483
+pmud-compact-metal,timed_endpoints,61734
+pmud-compact-metal,wire_length_um,605173
 pmud-eco,bench_latency_cycles,18
 pmud-eco,bench_prb_cycles,128
 pmud-eco,cell_area_um2,13167.6
