@@ -3,10 +3,78 @@ PMUD release notes
 
 PMUD is released on the outline that the requirements set, as 1.0 and the
 changes 1.1, 1.2 and 1.3, each made on the routed layout of the one before,
-and as the derivative 2.0 in a smaller outline of its own. A point release
+and as the derivative 2.0 in a smaller outline of its own, with its change
+2.1 made on the routed 2.0 layout. A point release
 (1.0.1, 1.1.1, 1.3.1) corrects the hand-off or the checks of a release and
 keeps its layout. Every figure names the run that made it, and the records of
 the runs stand in ``runs/`` beside the run table.
+
+Release 2.1
+-----------
+
+Release 2.1 fixes the walk-queue fault (review M7 and W2) in metal and vias
+on the routed 2.0 layout, with 7 of its spare cells, as would be done after
+tape-out. A PRB start that finds the four walk jobs busy now drops its PRB:
+the framer closes it as damaged, it is never combined, its pair stays free,
+its UEs get no word, and ``frame_error`` and ``error_overflow`` are set
+(specification, "Walk jobs at a start (release 2.1)"). Every other output is
+as in 2.0 while no start is dropped (``make prove-walk``, run r37). The base
+layers, M1 and V5 to M9 are those of 2.0, so the views under
+``views/compact_metal/`` have 2.0's pins, obstructions and port arcs.
+
+.. image:: pmud_compact_metal.png
+   :width: 420
+
+The picture (``make compact-metal-image``) shows 78 × 42 µm from the
+framer's spare group g043 (top left) to g055 beside ``prb_start`` and
+``frame_error`` and g069 beside ``overflow_seen`` (bottom right), with the
+rerouted nets in colour.
+
+The RTL of record is the 1.3 copy with ``eco/pmud_walk.patch``, which also
+changes the model and the released ``commit`` case (its run-round ``STATUS``
+reads may show ``error_overflow``, review W1) and replaces the ``walk`` run
+by ``walk_jobs``: the ``walk`` case followed by the cases ``walk_queue``,
+``walk_queue_complete`` and ``walk_queue_boundary``, since the bench holds
+twelve runs at most. ``make walk-source`` builds the copy and ``make
+compact-metal-eco`` the layout into ``build/pmud_compact_metal/``, from
+the hand-written table ``eco/compact_walk_map.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run r33)
+     - Release 2.1 (runs r38, r39)
+   * - Setup at SS, TT, FF
+     - +22.0, +101.2, +141.5 ps
+     - +19.9, +101.2, +142.1 ps (goal +19.0 ps at SS)
+   * - Hold at SS, TT, FF
+     - +39.8, +23.3, +14.9 ps
+     - +39.8, +23.3, +14.9 ps (goal +11.9 ps at FF)
+   * - Cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - Spares used
+     -
+     - 7 of 1,232, in groups g043, g055, g069, no flop
+   * - Nets rerouted, masks changed
+     -
+     - 16, on M2 to M5 and V1 to V4
+   * - Slack through the patch
+     -
+     - setup +143 ps or more, hold +51 ps or more
+   * - IR drop, power
+     - 1.82%, 66.9 mW
+     - 1.82%, 66.9 mW
+   * - Mutants (all, control), lines, branches
+     -
+     - 30 of 30, 18 of 20, 99.5%, 99.0%
+
+Setup at SS fell 2.1 ps against 2.0 on the same path, a port-budget path
+whose reference register moved with the rerouted nets' coupling; no path
+through the patch is near it (run r39). The two control survivors are
+``job_floor``'s reset stuck at its own reset value and the sequence
+``n_cs`` write, which ``make prove-ncs-mutant`` settles on 1.0 to 1.3.
 
 Release 2.0
 -----------
@@ -486,18 +554,22 @@ Known faults
   the 1.2 RTL (run r25).
 * Review M7, releases 1.0 to 1.3 and the derivative 2.0, which has the 1.3
   RTL: a PRB start that finds the UE context's four walk jobs busy is
-  dropped. Each start holds a job until its table walk ends, at least four
-  ``clk`` cycles, so only a run of PRBs cut short by the next start fills the
-  queue. With one-beat PRBs in consecutive cycles the fifth start is the
-  first dropped. A damaged PRB whose start was dropped gets no error word for
+  dropped. Each start holds a job until its table walk ends, so only a run
+  of PRBs cut short by the next start fills the queue. With one-beat PRBs in
+  consecutive cycles the fifth start can be the first dropped. A damaged PRB whose start was dropped gets no error word for
   its UEs and ``error_overflow`` stays clear, against the interface's rule
   that every UE of a damaged PRB gets an error word. ``frame_error`` is set
   as for any damaged PRB. The case ``walk_queue`` (``make bench-walk-queue``,
   run r31) shows it on the 1.3 copy: of 12 starts 4 were dropped, and
   damaged PRB 10 got 0 error words for its 3 UEs with ``error_overflow`` 0,
   while damaged PRB 20, started on an idle queue, got all 3. The 1.0 and 1.1
-  RTL give the same figures. The case stays in as a listed miss, and the fix
-  waits for the next change of function.
+  RTL give the same figures. A complete PRB whose start was dropped is worse
+  off (review W2): it is still combined under its pair, which no job holds,
+  so a later PRB of that pair can load the set first and get words computed
+  from the dropped PRB's energies. The case ``walk_queue_complete`` shows it
+  on the 2.0 RTL (run r35). Both cases stay in as listed misses of 1.0 to
+  1.3 and 2.0. Release 2.1 fixes the fault on the 2.0 layout (see `Release
+  2.1`_).
 
 Open items
 ----------
@@ -579,12 +651,12 @@ release 1.1's stand in their own table under `Release 1.1`_.
 Make targets
 ------------
 
-The targets of releases 1.0 to 2.0, with the step that each one runs:
+The targets of releases 1.0 to 2.1, with the step that each one runs:
 
 ::
 
    make place        # synthesis through global placement, into build/pmud/
-   make signoff      # all five levels to GDS, the whole sign-off and the own checks of each
+   make signoff      # all six levels to GDS, the whole sign-off and the own checks of each
    make views        # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode
    make update-views # copies the built LEF and Liberty into views/, for a commit
    make eco-layout   # release 1.1: the patched copy, its synthesis and the ECO on the 1.0 layout
@@ -619,3 +691,11 @@ The targets of releases 1.0 to 2.0, with the step that each one runs:
    make compact-own-checks      # scan shift, reset, targets, floorplan, spare map and bound assertions on 2.0
    make compact-equiv           # the spared compact netlist against the 1.3 RTL
    make compact-stage-table     # doc/compact_stage_table.rst; also compact-cloned-registers, compact-unit-image, compact-doc-image
+   make mirror-figures          # the two-copy figures of 1.0 and 2.0 for the integration notes
+   make walk-source             # release 2.1 sources: the 1.3 patches then eco/pmud_walk.patch, into build/pmud_compact_metal/src
+   make prove-walk              # the 2.1 framer, context and control change no output while no start is dropped
+   make compact-metal-eco       # release 2.1: eco/compact_walk_map.tsv proved and applied to the routed 2.0 layout
+   make compact-metal-views     # its views; make compact-metal-update-views copies them into views/compact_metal/
+   make compact-metal-own-checks  # scan shift, reset, targets, floorplan, used spares, masks and bound assertions on 2.1
+   make compact-metal-spare-use-doc  # doc/compact_spare_use.rst; make compact-metal-image draws doc/pmud_compact_metal.png
+   python3 scripts/walk_queue_case.py write NAME  # the walk-queue cases; combine writes the 2.1 walk_jobs case
