@@ -354,8 +354,9 @@ Meeting cases
        walking (runs of PRBs cut short by the next start, such as one-beat
        PRBs in consecutive cycles, where the fifth start can be the first)
      - release 2.1: the start is dropped with its PRB. The PRB is taken as
-       damaged at once, ``frame_error`` is set, none of its beats is taken,
-       it is never combined, and its pair stays free for the next PRB. Its
+       damaged at once, ``frame_error`` is set, its beats are dropped as
+       for a damaged PRB, it is never combined, and its pair stays free for
+       the next PRB. Its
        UEs get no word, and ``error_overflow`` is set, whether or not the
        PRB has UEs. A start that finds a job free is queued and behaves as in
        2.0. Which start of a run is the first dropped follows from the walk

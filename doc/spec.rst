@@ -663,7 +663,7 @@ energies (review table, Release 2.1, W2; the README's known faults).
 
 Release 2.1 drops the PRB with its start. In the cycle of ``prb_start`` the
 context raises ``walk_drop`` when the count of held jobs is four. The framer
-then closes the PRB as damaged: it takes no more of its beats, the PRB never
+then closes the PRB as damaged: it accepts no more of its beats, the PRB never
 completes, so it is never combined and its pair stays free for the next PRB,
 and ``frame_error`` is set. No ``prb_damaged`` pulse is sent, since no job
 belongs to the PRB. The control sets ``error_overflow``, which already means
