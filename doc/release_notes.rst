@@ -76,6 +76,20 @@ through the patch is near it (run r39). The two control survivors are
 ``job_floor``'s reset stuck at its own reset value and the sequence
 ``n_cs`` write, which ``make prove-ncs-mutant`` settles on 1.0 to 1.3.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 (commit aa515ba) changes no layout, RTL, constraint or figure
+of 2.0. It corrects the hand-off: the README is cut back to what integration
+needs, with the release sections, run history and make targets moved into
+these notes; the integration notes give the two-copy figures of the 2.0
+outline beside those of 1.0 (``make mirror-figures``), which showed that 1.0
+side by side needs a step of 216.0 µm rather than the 172.8 µm given before;
+and CI runs its steps in pinned lanes side by side. The local CI run r41 on
+commit aa515ba, from a clean clone with an empty HOME, passed 23 steps in
+10.7 minutes beside the release run; an earlier run of the 19 steps of
+2.0 took 8.6 minutes on a quiet machine and 19.9 minutes in sequence.
+
 Release 2.0
 -----------
 

@@ -339,3 +339,20 @@ Each run has a record beside this file.
      - none
      - drc passed
      - 91,285 placed, 0 added, moved or resized; IR 1.82%; mutants 30 of 30 and 18 of 20; 3 of 3 faults
+   * - r40 release sign-off of 1.0.1 to 1.3.1, 2.0 and 2.1
+     - ``make signoff`` with ``--release`` from an empty build, commit 9cdc23c: SIGNOFF PASS for all six
+       levels, own checks passed on all six
+     - +39.6, +29.8, +29.5, +29.5, +22.0, +19.9 (sign-off)
+     - 0
+     - +12.6, +12.2, +11.0, +11.0, +14.9, +14.9 (sign-off)
+     - none real
+     - drc passed on each level
+     - every DEF and netlist equal to the working build's (r29, r33, r38); views equal; 194 minutes
+   * - r41 local CI of release 2.0.1
+     - ``.ci/run`` from a clean clone with an empty HOME, commit aa515ba, beside the release run
+     -
+     -
+     -
+     -
+     -
+     - 23 passed, 0 failed in 10.7 minutes (644 s); steps in pinned lanes
