@@ -618,6 +618,12 @@ tests alone cover (run r14).
 Release runs
 ------------
 
+Run r40 (``make signoff`` with ``--release`` from an empty build on commit
+9cdc23c) signed off all six levels, 1.0.1 to 1.3.1, 2.0 and 2.1, with
+nothing open, and the own checks passed on every layout. Every routed DEF and
+netlist equalled the working build's, and every committed view and digest
+the one just built. It took 194 minutes.
+
 Run r34 (``make signoff`` with ``--release`` from an empty build on commit
 c7521b5, which is release 1.3.1 and 2.0) rebuilt all five levels and ended
 in **SIGNOFF PASS** with nothing open for ``pmud``, ``pmud-eco``,
