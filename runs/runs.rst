@@ -356,3 +356,11 @@ Each run has a record beside this file.
      -
      -
      - 23 passed, 0 failed in 10.7 minutes (644 s); steps in pinned lanes
+   * - r42 local CI on the final commit
+     - ``.ci/run`` from a clean clone with an empty HOME, commit f345980, on a quiet machine
+     -
+     -
+     -
+     -
+     -
+     - 23 passed, 0 failed in 12.2 minutes (732 s); the 1.3 survivor proofs set the time
