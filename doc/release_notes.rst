@@ -70,11 +70,14 @@ the hand-written table ``eco/compact_walk_map.tsv``.
      -
      - 30 of 30, 18 of 20, 99.5%, 99.0%
 
-Setup at SS fell 2.1 ps against 2.0 on the same path, a port-budget path
-whose reference register moved with the rerouted nets' coupling; no path
-through the patch is near it (run r39). The two control survivors are
-``job_floor``'s reset stuck at its own reset value and the sequence
-``n_cs`` write, which ``make prove-ncs-mutant`` settles on 1.0 to 1.3.
+Setup at SS fell 2.1 ps against 2.0 on the same input path, because the
+register that the input budgets count from changed. The rerouted wires added
+up to 0.25 fF to clock nets beside them, which raised the mean clock arrival
+by 3.65 fs, past the midpoint of two registers whose late arrivals lie
+2.12 ps apart. No path through the patch is near it (run r39). The two
+control survivors are ``job_floor``'s reset stuck at its own reset value and
+the sequence ``n_cs`` write, which ``make prove-ncs-mutant`` settles on 1.0
+to 1.3.
 
 Release 2.0.1
 -------------
