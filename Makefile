@@ -717,7 +717,7 @@ prove-survivors: metal-source
 
 # the walk patch of release 2.1 proved to change no output of the framer, context and control while no
 # start is dropped, beside variants that must fail
-.PHONY: prove-walk
+.PHONY: prove-walk prove-ncs-mutant-walk
 prove-walk: metal-source walk-source
 	python3 scripts/prove_walk.py --rtl13 $(METAL_BUILD)/src/rtl --rtl21 $(CMETAL_BUILD)/src/rtl \
 	  --work $(CMETAL_OUT)/walk_proof
@@ -725,6 +725,10 @@ prove-walk: metal-source walk-source
 # the sequence n_cs mutant on the 1.3 control, with consecutive starts allowed
 prove-ncs-mutant-metal: metal-source
 	python3 scripts/prove_ncs_mutant.py --rtl $(METAL_BUILD)/src/rtl --consecutive-starts --work $(METAL_OUT)/ncs_proof
+
+# the same on the 2.1 control, whose overflow flag also takes walk_drop
+prove-ncs-mutant-walk: walk-source
+	python3 scripts/prove_ncs_mutant.py --rtl $(CMETAL_BUILD)/src/rtl --consecutive-starts --work $(CMETAL_OUT)/ncs_proof
 
 # checks
 equiv: place

@@ -380,6 +380,9 @@ Findings on the records, integration notes and configurations of releases
        allowed, and at step 4 for a mutant that writes the active bank); run
        r19. Mutants of both levels with the main bench: 28 of 30, and 18 of
        20 (1.0) or 19 of 20 (1.1, where the check's own proof settled it).
+       With consecutive starts allowed it passes on the 1.3 control (``make
+       prove-ncs-mutant-metal``, run r26) and on the 2.1 control (``make
+       prove-ncs-mutant-walk``, run r43).
    * - R3
      - A withdraw or fabric reset that ends an armed commit one or two cycles
        before a run of one-beat PRBs makes every start of the run swap the

@@ -76,8 +76,8 @@ up to 0.25 fF to clock nets beside them, which raised the mean clock arrival
 by 3.65 fs, past the midpoint of two registers whose late arrivals lie
 2.12 ps apart. No path through the patch is near it (run r39). The two
 control survivors are ``job_floor``'s reset stuck at its own reset value and
-the sequence ``n_cs`` write, which ``make prove-ncs-mutant`` settles on 1.0
-to 1.3.
+the sequence ``n_cs`` write, which ``make prove-ncs-mutant-walk`` proves on
+the 2.1 control with PRB starts in consecutive cycles allowed (run r43).
 
 Release 2.0.1
 -------------
@@ -717,6 +717,7 @@ The targets of releases 1.0 to 2.1, with the step that each one runs:
    make mirror-figures          # the two-copy figures of 1.0 and 2.0 for the integration notes
    make walk-source             # release 2.1 sources: the 1.3 patches then eco/pmud_walk.patch, into build/pmud_compact_metal/src
    make prove-walk              # the 2.1 framer, context and control change no output while no start is dropped
+   make prove-ncs-mutant-walk   # the sequence n_cs mutant on the 2.1 control, consecutive starts allowed
    make compact-metal-eco       # release 2.1: eco/compact_walk_map.tsv proved and applied to the routed 2.0 layout
    make compact-metal-views     # its views; make compact-metal-update-views copies them into views/compact_metal/
    make compact-metal-own-checks  # scan shift, reset, targets, floorplan, used spares, masks and bound assertions on 2.1

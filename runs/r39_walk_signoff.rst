@@ -60,9 +60,9 @@ dropped from the list fails ``make check-spare-map-compact-metal``, and a
 cell moved in the GDS fails ``make compare-masks-compact-metal``.
 
 The two control survivors are ``job_floor``'s reset value stuck at zero,
-which is the value it resets to, and the sequence ``n_cs`` write stuck at 1,
-the mutant that ``make prove-ncs-mutant`` settles on 1.0 to 1.3 (review
-table, R2). The draw held no mutant of the patch's terms. Those are killed
+which is the value it resets to, and the sequence ``n_cs`` write stuck at 1
+(review table, R2), which ``make prove-ncs-mutant-walk`` has since proved
+equivalent on the 2.1 control itself (run r43). The draw held no mutant of the patch's terms. Those are killed
 by ``walk_jobs`` and shown to differ from 2.0 by ``make prove-walk`` (runs
 r35 and r37).
 

@@ -364,3 +364,12 @@ Each run has a record beside this file.
      -
      -
      - 23 passed, 0 failed in 12.2 minutes (732 s); the 1.3 survivor proofs set the time
+   * - r43 the n_cs mutant on the 2.1 control
+     - ``make prove-ncs-mutant-walk`` (PDR from reset, consecutive starts allowed), 6.0 s
+     -
+     -
+     -
+     -
+     -
+     - proved on the 2.1 control with ``walk_drop`` free; the 1.2 control fails at step 232 and a
+       mutant writing the active bank at step 4
