@@ -929,6 +929,15 @@ def command_map(args):
     print(f"spare map written to {args.out}")
 
 
+# The doc target copies the picture into doc/ under a name of its own (pmud_compact_spares.png for
+# compact-spare-map), and the document has to name that copy.
+def picture_name(args):
+    if args.picture:
+        return args.picture
+    prefix = args.target[:-len("spare-map")].replace("-", "_") if args.target.endswith("spare-map") else ""
+    return f"pmud_{prefix}spares.png"
+
+
 def write_rst(path, plan, spare_map, changes, args):
     planned = plan["planned"]
     pitch = plan["pitch"]
@@ -1039,7 +1048,7 @@ def write_rst(path, plan, spare_map, changes, args):
         "   :header-rows: 1",
         "",
         "   * - Figure",
-        "     - 1.1",
+        f"     - {args.base}",
         "     - With spares",
         "   * - spare groups, cells, flops",
         "     - 0, 0, 0",
@@ -1058,7 +1067,7 @@ def write_rst(path, plan, spare_map, changes, args):
         f"{sum(spare_map['tie_wire_um'].values()):.0f} µm of wire ("
         + ", ".join(f"{layer} {length:.0f} µm" for layer, length in spare_map["tie_wire_um"].items())
         + f"; the longest is ``{spare_map['longest_tie_net']['net']}`` at "
-        f"{spare_map['longest_tie_net']['wire_um']:.1f} µm), and moved the wires of {changes['rerouted'][2]} 1.1 nets. "
+        f"{spare_map['longest_tie_net']['wire_um']:.1f} µm), and moved the wires of {changes['rerouted'][2]} {args.base} nets. "
         f"The worst hold slack of a register input within 10 µm of a group is {changes['hold_worst']:+.1f} ps.",
         "",
         "Groups",
@@ -1067,12 +1076,13 @@ def write_rst(path, plan, spare_map, changes, args):
         "The picture shows the groups (red, the six placed beside registers in blue) over the spared layout, "
         "with the macros and the two regions outlined.",
         "",
-        ".. image:: pmud_spares.png",
+        f".. image:: {picture_name(args)}",
         "   :width: 420",
         "",
         "Each group's centre is the mean of its cells' lower-left corners. The cells of group ``spare_gNNN`` are "
         "``spare_gNNN_<role><k>`` as in the table above, with the tie cells ``spare_gNNN_tielo`` and "
-        "``spare_gNNN_tiehi``. The spare map (``build/pmud_spares/spare_map.json``) gives every cell's place. "
+        f"``spare_gNNN_tiehi``. The spare map (``build/{os.path.basename(os.path.normpath(args.out))}/spare_map.json``) "
+        "gives every cell's place. "
         "Hold is the worst slack of the register inputs within 10 µm of the group.",
         "",
     ]
@@ -1173,6 +1183,8 @@ def main():
     spared.add_argument("--release", default="1.2", help="release that the spares are for")
     spared.add_argument("--base", default="1.1", help="name of the layout under the spares")
     spared.add_argument("--target", default="spare-map", help="make target named as the generator")
+    spared.add_argument("--picture", help="name of the committed picture that the document shows "
+                        "(default from --target: pmud_spares.png, pmud_compact_spares.png for compact-spare-map)")
     spared.add_argument("--out", required=True, help="folder of spare_map.json, spare_map.rst and pmud_spares.png")
     args = parser.parse_args()
     try:
