@@ -364,3 +364,12 @@ Each run has a record beside this file.
      -
      -
      - 23 passed, 0 failed in 12.2 minutes (732 s); the 1.3 survivor proofs set the time
+   * - r45 release 3.0 clock gates proved
+     - ``make prove-power`` (PDR from reset, gates as enables, shared flops, macros cut at their pins), 153 s
+     -
+     -
+     -
+     -
+     -
+     - no output of combiner, context, control, buffer and UE table changes with ``scan_en`` low; 87 gates;
+       three variants fail
