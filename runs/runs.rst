@@ -373,3 +373,12 @@ Each run has a record beside this file.
      -
      - proved on the 2.1 control with ``walk_drop`` free; the 1.2 control fails at step 232 and a
        mutant writing the active bank at step 4
+   * - r45 release 3.0 clock gates proved
+     - ``make prove-power`` (PDR from reset, gates as enables, shared flops, macros cut at their pins), 153 s
+     -
+     -
+     -
+     -
+     -
+     - no output of combiner, context, control, buffer and UE table changes with ``scan_en`` low; 87 gates;
+       three variants fail
