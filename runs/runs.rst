@@ -373,3 +373,13 @@ Each run has a record beside this file.
      -
      - proved on the 2.1 control with ``walk_drop`` free; the 1.2 control fails at step 232 and a
        mutant writing the active bank at step 4
+   * - r46 the gating check of release 3.0
+     - ``make power-gate-plan`` (2.1 RTL, 6 s) and ``make check-gating-power`` on the routed, spared
+       3.0 netlist (six gate-level runs, 47.7 s)
+     -
+     -
+     -
+     -
+     -
+     - all 90 clock gates pulse in exactly their planned cycles in the six cases; an owner gate tied
+       high fails "over its planned duty" while the bench passes
