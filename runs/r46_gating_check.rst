@@ -132,7 +132,10 @@ Result on the 3.0 netlist
 The check ran on ``build/pmud_power/6_final.v`` with MD5
 ``ab821de07e2cae2acc7feb9ca0361c92``. Every gate pulsed in exactly its planned
 number of cycles in every case, and every bench passed. The six gate-level
-runs took 47.7 s, the target 49 s, so they run one after another.
+runs took 47.7 s, the target 49 s, so they run one after another. The 3.0
+layout stages wrote a new netlist during this run (MD5
+``9cc83afc8ae7114eb279691f096aee3b``), and the check passed on it in the same
+way, in 53.1 s.
 
 .. code-block:: text
 
@@ -213,7 +216,7 @@ Not covered
   confirming that the netlist keeps their 1.0 enables.
 * The flop counts come from the synthesized 3.0 netlist, not the layout.
 * The 3.0 layout stages were being rerun during this run, so a netlist written
-  after the one above needs the check again.
+  after the two above needs the check again.
 * The Makefile does not hold ``power-gate-plan`` and ``check-gating-power``
   yet. Their recipes were run from a scratch makefile that sets the build
   folders as the Makefile does, without the prerequisites ``power-source`` and
