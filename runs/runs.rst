@@ -382,3 +382,13 @@ Each run has a record beside this file.
      -
      - no output of combiner, context, control, buffer and UE table changes with ``scan_en`` low; 87 gates;
        three variants fail
+   * - r46 the gating check of release 3.0
+     - ``make power-gate-plan`` (2.1 RTL, 6 s) and ``make check-gating-power`` on the routed, spared
+       3.0 netlist (six gate-level runs, 47.7 s)
+     -
+     -
+     -
+     -
+     -
+     - all 90 clock gates pulse in exactly their planned cycles in the six cases; an owner gate tied
+       high fails "over its planned duty" while the bench passes
