@@ -1121,3 +1121,207 @@ compact-metal-update-views: compact-metal-views compact-metal-base-digest
 	cp $(CMETAL_OUT)/views/pmud.lef $(CMETAL_OUT)/views/pmud_ss.lib $(CMETAL_OUT)/views/pmud_ff.lib \
 	  $(CMETAL_OUT)/views/pmud.base views/compact_metal/
 	cp $(CMETAL_OUT)/metal_count.toml signoff/pmud_compact_metal.count.toml
+
+# Release 3.0: the 2.1 function with clock gating, laid out anew at the 1.0 outline with the 1.0 pins,
+# macro places and grid. The copy is the 2.1 copy with the power patch on top, which touches rtl/ only.
+POWER_BUILD = $(BUILD)_power
+POWER_OUT = $(abspath $(POWER_BUILD))
+POWER_SYNTH = $(POWER_OUT)/synth
+POWER_BASE = $(POWER_OUT)/base
+POWER_SIZED = $(POWER_OUT)/sized
+POWER_PATCH ?= eco/pmud_power.patch
+POWER_CONFIG ?= signoff/pmud_power.toml
+POWER_SETTINGS ?= flow/settings_power.tcl
+POWER_COMMON = flow/setup.tcl $(POWER_SETTINGS) flow/load.tcl $(SDC_FILES)
+power_stage = python3 scripts/stage.py $(1) --build $(POWER_BASE) --env PLATFORM_DIR THREADS
+power_top_stage = python3 scripts/stage.py $(1) --build $(POWER_OUT) --env PLATFORM_DIR THREADS
+power_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(POWER_BUILD)/src/design.json)
+POWER_RUN = LAYOUT_SETTINGS=$(POWER_SETTINGS) BUILD_DIR=$(POWER_BASE) SDC=$(LAYOUT_SDC) $(LAYOUT)
+
+.PHONY: power-source power-source-check power-synth power-floorplan power-scan power-grid power-place power-cts \
+	power-route power-eco power-downsize power-spare-plan power-spares power-spare-map power-gds power-views \
+	power-base-digest power-update-views power-equiv check-scan-shift-power check-reset-x-power check-targets-power \
+	check-floorplan-power check-spare-map-power compare-lef-power compare-macros-power power-own-checks
+
+power-source:
+	@python3 scripts/stage.py power-source --build $(POWER_OUT) \
+	  --in $(ECO_PATCH) $(METAL_PATCH) $(WALK_PATCH) $(POWER_PATCH) eco/make_copy.py $(ECO_FILES) \
+	  --out $(POWER_BUILD)/src/design.json -- \
+	  "python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) --patch $(POWER_PATCH) \
+	  --out $(POWER_BUILD)/src $(ECO_SOURCES)"
+
+# the 3.0 copy's bench, cases and model against the 2.1 copy's, and the patch's files against rtl/
+power-source-check: power-source walk-source
+	python3 scripts/compare_copies.py --reference $(CMETAL_BUILD)/src --copy $(POWER_BUILD)/src \
+	  --folders tb tests model --design-keys bench model --patch $(POWER_PATCH) --patch-under rtl/
+
+power-synth: power-source
+	$(call power_top_stage,synth) --in $(power_rtl) tools/synth.tcl scripts/synth_units.py $(SDC_FILES) \
+	  --out $(POWER_SYNTH)/pmud.v $(POWER_SYNTH)/units.txt $(POWER_SYNTH)/synchronizers.txt -- \
+	  "mkdir -p $(POWER_SYNTH) && SYNTH_DIR=$(POWER_SYNTH) SDC=$(FUNC_SDC) RTL_FILES='$(power_rtl)' $(SYNTHESIS) \
+	  && python3 scripts/synth_units.py $(POWER_SYNTH)/pmud_hier.v $(POWER_SYNTH)/cells_by_module.txt \
+	  --sync-list $(POWER_SYNTH)/synchronizers.txt > $(POWER_SYNTH)/units.txt"
+
+power-floorplan: power-synth
+	$(call power_stage,floorplan) --in $(POWER_SYNTH)/pmud.v flow/floorplan.tcl $(POWER_COMMON) \
+	  --out $(POWER_BASE)/2_1_floorplan.odb -- \
+	  "SYNTH_NETLIST=$(POWER_SYNTH)/pmud.v $(POWER_RUN) flow/floorplan.tcl"
+
+power-scan: power-floorplan
+	$(call power_stage,scan) --in $(POWER_BASE)/2_1_floorplan.odb $(POWER_SYNTH)/synchronizers.txt \
+	  flow/scan_swap.tcl $(POWER_COMMON) --out $(POWER_BASE)/2_2_scan.odb -- \
+	  "STAGE_INPUT=2_1_floorplan.odb SYNC_LIST=$(POWER_SYNTH)/synchronizers.txt $(POWER_RUN) flow/scan_swap.tcl"
+
+power-grid: power-scan
+	$(call power_stage,power) --in $(POWER_BASE)/2_2_scan.odb flow/power.tcl $(POWER_COMMON) \
+	  --out $(POWER_BASE)/2_3_power.odb -- \
+	  "STAGE_INPUT=2_2_scan.odb $(POWER_RUN) flow/power.tcl"
+
+power-place: power-grid
+	$(call power_stage,place) --in $(POWER_BASE)/2_3_power.odb flow/place.tcl flow/scan_stitch.tcl flow/pins_released.tcl \
+	  flow/pins_west.tcl views/metal/pmud.lef $(POWER_COMMON) --out $(POWER_BASE)/3_place.odb $(POWER_BASE)/3_place.def $(POWER_BASE)/3_place.v -- \
+	  "STAGE_INPUT=2_3_power.odb $(POWER_RUN) flow/place.tcl"
+	@cat $(POWER_BASE)/reports/place_slack.txt
+
+power-cts: power-place
+	$(call power_stage,cts) --in $(POWER_BASE)/3_place.odb flow/cts_gated.tcl flow/reports.tcl $(POWER_COMMON) \
+	  --out $(POWER_BASE)/4_cts.odb -- \
+	  "STAGE_INPUT=3_place.odb $(POWER_RUN) flow/cts_gated.tcl"
+	@head -3 $(POWER_BASE)/reports/cts_slack.txt; head -1 $(POWER_BASE)/reports/cts_ports.txt
+
+power-route: power-cts
+	$(call power_stage,route) --in $(POWER_BASE)/4_cts.odb flow/route.tcl flow/reports.tcl $(POWER_COMMON) \
+	  --out $(POWER_BASE)/5_route.odb $(POWER_BASE)/5_route.def -- \
+	  "STAGE_INPUT=4_cts.odb $(POWER_RUN) flow/route.tcl"
+	@cat $(POWER_BASE)/reports/route_global.txt
+
+power-eco: power-route
+	$(call power_stage,eco) --in $(POWER_BASE)/5_route.odb flow/eco.tcl flow/reports.tcl $(POWER_COMMON) \
+	  --out $(POWER_BASE)/6_final.odb $(POWER_BASE)/6_final.def $(POWER_BASE)/6_final.v \
+	  $(POWER_BASE)/6_final.spef $(POWER_BASE)/6_final.sdc -- \
+	  "STAGE_INPUT=5_route.odb $(POWER_RUN) flow/eco.tcl"
+	@head -3 $(POWER_BASE)/reports/final_slack.txt
+
+# Downsizing on the routed layout, in a folder of its own, holding the flow's setup and hold margins
+power-downsize: power-eco
+	python3 scripts/stage.py downsize --build $(POWER_SIZED) --env PLATFORM_DIR THREADS \
+	  --in $(POWER_BASE)/6_final.odb $(POWER_BASE)/6_final.spef flow/downsize.tcl flow/reports.tcl $(POWER_COMMON) \
+	  --out $(POWER_SIZED)/6_final.odb $(POWER_SIZED)/6_final.def $(POWER_SIZED)/6_final.v \
+	  $(POWER_SIZED)/6_final.spef $(POWER_SIZED)/6_final.sdc $(POWER_SIZED)/reports/downsize.txt -- \
+	  "STAGE_INPUT=../base/6_final.odb DOWNSIZE_BASE=$(POWER_BASE) LAYOUT_SETTINGS=$(POWER_SETTINGS) \
+	  BUILD_DIR=$(POWER_SIZED) SDC=$(LAYOUT_SDC) $(LAYOUT) flow/downsize.tcl"
+	@cat $(POWER_SIZED)/reports/downsize.txt
+
+# spares on the downsized layout by the 1.2 rules; the spared layout is signed off and handed over
+power-spare-plan: power-downsize
+	$(call power_top_stage,spare-plan) --in $(POWER_SIZED)/6_final.def scripts/spare_map.py $(POWER_SETTINGS) $(STAGE_MAP) \
+	  --out $(POWER_OUT)/spare_plan.json $(POWER_OUT)/spare_plan.tcl -- \
+	  "$(SPARE_MAP) plan --base $(POWER_SIZED)/6_final.def --lef $(PLATFORM_LEF) --settings $(POWER_SETTINGS) \
+	  --out $(POWER_OUT)/spare_plan.json"
+	@grep -A1 '^planned' $(POWER_OUT)/logs/spare-plan.log || true
+
+power-spares: power-spare-plan
+	$(call power_top_stage,spares) --in $(POWER_SIZED)/6_final.odb $(POWER_SIZED)/6_final.spef $(POWER_OUT)/spare_plan.tcl \
+	  flow/spares.tcl flow/reports.tcl $(POWER_COMMON) \
+	  --out $(POWER_OUT)/6_final.odb $(POWER_OUT)/6_final.def $(POWER_OUT)/6_final.v $(POWER_OUT)/6_final.spef \
+	  $(POWER_OUT)/6_final.sdc $(POWER_OUT)/reports/spare_changes.txt -- \
+	  "LAYOUT_SETTINGS=$(POWER_SETTINGS) BUILD_DIR=$(POWER_OUT) SPARES_BASE=$(POWER_SIZED) \
+	  SPARES_PLAN=$(POWER_OUT)/spare_plan.tcl SDC=$(LAYOUT_SDC) $(LAYOUT) flow/spares.tcl"
+	@grep -E '^(spare groups|setup|hold|nets rerouted|worst hold)' $(POWER_OUT)/reports/spare_changes.txt
+
+power-spare-map: power-spares
+	$(call power_top_stage,spare-map) --in $(POWER_OUT)/6_final.def $(POWER_OUT)/spare_plan.json \
+	  $(POWER_OUT)/reports/spare_changes.txt scripts/spare_map.py flow/unit_image.py \
+	  --out $(POWER_OUT)/spare_map.json $(POWER_OUT)/spare_map.rst $(POWER_OUT)/pmud_spares.png \
+	  $(POWER_OUT)/spare_count.toml -- \
+	  "$(SPARE_MAP) map --def $(POWER_OUT)/6_final.def --plan $(POWER_OUT)/spare_plan.json \
+	  --changes $(POWER_OUT)/reports/spare_changes.txt --lef $(PLATFORM_LEF) --out $(POWER_OUT) \
+	  --release 3.0 --base 'downsized 3.0' --target power-spare-map"
+	@tail -3 $(POWER_OUT)/logs/spare-map.log
+
+power-gds: power-spares
+	$(call gds_of,$(POWER_OUT),power_top_stage)
+
+power-views: power-gds
+	$(call views_of,$(POWER_OUT),power_top_stage,power-views,$(POWER_SETTINGS))
+
+power-base-digest: power-spares
+	$(call digest_of,$(POWER_OUT),power_top_stage,power-base-digest)
+
+# the committed LEF, Liberty and base digest of 3.0
+power-update-views: power-views power-base-digest
+	mkdir -p views/power
+	cp $(POWER_OUT)/views/pmud.lef $(POWER_OUT)/views/pmud_ss.lib $(POWER_OUT)/views/pmud_ff.lib \
+	  $(POWER_OUT)/views/pmud.base views/power/
+
+# the spared 3.0 netlist against the 3.0 RTL
+power-equiv: power-spares power-synth
+	$(call power_top_stage,equiv) --in $(POWER_OUT)/6_final.v $(power_rtl) tools/equiv.py --out $(POWER_OUT)/equiv/passed -- \
+	  "$(EQUIVALENCE) --netlist $(POWER_OUT)/6_final.v --stages $(POWER_SYNTH)/stages --work $(POWER_OUT)/equiv $(power_rtl)"
+
+# Release 3.0: the own checks of the gated layout, against its settings. The outline's starting
+# utilization is that of the frozen 1.0 netlist, and the pins are held against the 1.3 abstract.
+POWER_MAP_FILE = $(POWER_OUT)/spare_map.json
+
+check-scan-shift-power:
+	python3 scripts/check_scan_shift.py $(POWER_OUT)/6_final.v --spares $(POWER_MAP_FILE)
+
+check-reset-x-power:
+	python3 scripts/check_reset_x.py $(POWER_SYNTH)/pmud.v $(POWER_OUT)/6_final.v
+
+check-targets-power:
+	python3 scripts/check_targets.py $(POWER_OUT)/6_final.v --synth $(SYNTH)/pmud.v --settings $(POWER_SETTINGS)
+
+check-floorplan-power:
+	python3 scripts/check_floorplan.py --def $(POWER_OUT)/6_final.def --netlist $(SYNTH)/pmud.v \
+	  --settings $(POWER_SETTINGS) --platform $(PLATFORM_DIR) --spares $(POWER_MAP_FILE)
+
+check-spare-map-power:
+	python3 scripts/check_spare_map.py --def $(POWER_OUT)/6_final.def --netlist $(POWER_OUT)/6_final.v \
+	  --map $(POWER_MAP_FILE) --settings $(POWER_SETTINGS) --platform $(PLATFORM_DIR)
+
+# the 3.0 abstract against the 1.3 one: outline, signal pins and supply pins
+compare-lef-power:
+	python3 scripts/compare_lef.py views/metal/pmud.lef $(POWER_OUT)/views/pmud.lef
+
+# the die and the macro places of the 3.0 layout against the 1.3 base digest
+compare-macros-power:
+	mkdir -p $(POWER_OUT)/reports
+	python3 scripts/base_digest.py $(POWER_OUT)/6_final.def --target 'make compare-macros-power' \
+	  --out $(POWER_OUT)/reports/floorplan_digest.txt
+	python3 scripts/compare_digest.py views/metal/pmud.base $(POWER_OUT)/reports/floorplan_digest.txt --lines die macro
+
+POWER_OWN_CHECKS = check-scan-shift-power check-reset-x-power check-targets-power check-floorplan-power \
+	check-spare-map-power compare-lef-power compare-macros-power check-gating-power
+power-own-checks:
+	@failed=""; \
+	for check in $(POWER_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	done; \
+	echo "== check-assertions on the 3.0 copy"; \
+	python3 scripts/check_assertions.py --config $(POWER_CONFIG) --work $(POWER_OUT)/assertions || failed="$$failed check-assertions"; \
+	if [ -n "$$failed" ]; then echo "power-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "power-own-checks: all passed"
+
+# the clock gates of release 3.0 proved to change no output of the five units they touch with scan_en low,
+# beside variants that must fail
+.PHONY: prove-power
+prove-power: power-source walk-source
+	python3 scripts/prove_power.py --rtl21 $(CMETAL_BUILD)/src/rtl --rtl30 $(POWER_BUILD)/src/rtl \
+	  --work $(POWER_OUT)/power_proof
+
+# Release 3.0: planned duty of each clock gate, the cycles in which its bank's load condition holds in
+# the 2.1 RTL on the bench cases, committed as doc/clock_gates.tsv; flop counts from the 3.0
+# synthesized netlist as it stands
+.PHONY: power-gate-plan check-gating-power
+power-gate-plan: power-source walk-source
+	python3 scripts/clock_gates.py plan --copy $(CMETAL_BUILD)/src --synth $(POWER_SYNTH) \
+	  --work $(POWER_OUT)/gating/plan --out doc/clock_gates.tsv --simulator "$(SIMULATION)"
+
+# the 3.0 layout netlist's gated clocks counted in gate simulation of the same cases against the plan;
+# no prerequisites, so that it judges the files as they stand
+check-gating-power:
+	python3 scripts/clock_gates.py check --netlist $(POWER_OUT)/6_final.v --copy $(POWER_BUILD)/src \
+	  --table doc/clock_gates.tsv --platform $(PLATFORM_DIR) --work $(POWER_OUT)/gating/check \
+	  --simulator "$(SIMULATION)"
