@@ -185,3 +185,11 @@ build = "python3 tests/faults/compact_chain_cut.py build/pmud_power/6_final.v"
 command = "make check-scan-shift-power"
 says = "the chain reaches nothing"
 needs = ["build/pmud_power/6_final.v", "build/pmud_power/spare_map.json"]
+
+[[fault]]
+name = "power_gate_stuck"
+build = "python3 tests/faults/gate_enable_stuck.py build/pmud_power/6_final.v"
+command = "make check-gating-power"
+says = "over its planned duty"
+needs = ["build/pmud_power/6_final.v", "build/pmud_power/src/design.json", "build/pmud_power/src/tests/cases/workload/beats.hex",
+         "doc/clock_gates.tsv"]
