@@ -81,7 +81,7 @@ index 0375c0c..7cb6e31 100644
        .addr  (write_hit ? write_beam : read_count[5:0]),
        .wdata (ram_wdata),
 diff --git a/rtl/pmud_combine.sv b/rtl/pmud_combine.sv
-index cc5251f..219afc7 100644
+index cc5251f..58ebd62 100644
 --- a/rtl/pmud_combine.sv
 +++ b/rtl/pmud_combine.sv
 @@ -4,11 +4,14 @@
@@ -99,7 +99,15 @@ index cc5251f..219afc7 100644
  
    input  logic                              en_valid,
    input  logic [LANES*SHIFTS*ENERGY_W-1:0]  en_energy,
-@@ -116,31 +119,50 @@ module pmud_combine
+@@ -110,37 +113,57 @@ module pmud_combine
+   end
+ 
+   // accumulators
+-  logic [ACC_W-1:0] acc [SHIFTS][SUBSETS];
++  // packed, since each accumulator has a clock of its own
++  logic [0:SHIFTS-1][0:SUBSETS-1][ACC_W-1:0] acc;
+   logic             copy_now;
+ 
    assign copy_now = entry_last;
  
    for (genvar s = 0; s < SHIFTS; s++) begin : g_shift
@@ -155,15 +163,17 @@ index cc5251f..219afc7 100644
          end
        end
 diff --git a/rtl/pmud_context.sv b/rtl/pmud_context.sv
-index a8958e4..4766267 100644
+index a8958e4..3028f42 100644
 --- a/rtl/pmud_context.sv
 +++ b/rtl/pmud_context.sv
-@@ -5,11 +5,14 @@
+@@ -5,11 +5,16 @@
  // and the free shifts are dealt when the walk ends or the PRB's last beat arrives,
  // whichever is first. Entries that cannot be decided leave as error words, and
  // when a PRB is damaged its loaded records are flushed as error words as well.
 +// The record sets, the job entries and the entry registers sit behind clock gates
 +// enabled by their load conditions, while the state and valid flops run freely.
++// The gated banks are packed, in the order of the unpacked arrays they replace, so
++// that no array spans the clocks of several gates.
  module pmud_context
    import pmud_pkg::*;
  (
@@ -173,7 +183,64 @@ index a8958e4..4766267 100644
  
    input  logic                             prb_start,
    input  logic [8:0]                       prb_number,
-@@ -267,11 +270,20 @@ module pmud_context
+@@ -119,10 +124,10 @@ module pmud_context
+   logic [JOBS-1:0] job_bank_valid;
+   logic [JOBS-1:0] job_swap;
+   logic [JOBS-1:0] job_set;
+-  logic [8:0]      job_prb [JOBS];
+-  logic [4:0]      job_slot [JOBS];
+-  logic [15:0]     job_threshold [JOBS];
+-  logic [29:0]     job_floor [JOBS];
++  logic [0:JOBS-1][8:0]  job_prb;
++  logic [0:JOBS-1][4:0]  job_slot;
++  logic [0:JOBS-1][15:0] job_threshold;
++  logic [0:JOBS-1][29:0] job_floor;
+   logic [1:0]      job_head;
+   logic [1:0]      job_tail;
+   logic [2:0]      job_count;
+@@ -154,20 +159,20 @@ module pmud_context
+   logic [1:0]       flush_active;
+   logic [2:0]       flush_index [2];
+ 
+-  logic [8:0]       set_prb [2];
+-  logic [4:0]       set_slot [2];
+-  logic [15:0]      set_threshold [2];
+-  logic [29:0]      set_floor [2];
++  logic [0:1][8:0]  set_prb;
++  logic [0:1][4:0]  set_slot;
++  logic [0:1][15:0] set_threshold;
++  logic [0:1][29:0] set_floor;
+ 
+   logic             rec_valid [2][MAX_UES];
+-  logic [7:0]       rec_index [2][MAX_UES];
+-  logic [1:0]       rec_mode [2][MAX_UES];
+-  logic [3:0]       rec_hyp_shift [2][MAX_UES][4];
+-  logic [3:0]       rec_hyp_mask [2][MAX_UES];
+-  logic [SHIFTS-1:0] rec_noise_mask [2][MAX_UES];
+-  logic [3:0]       rec_noise_count [2][MAX_UES];
+-  logic [BEAM_W-1:0] rec_beams [2][MAX_UES];
+-  logic [2:0]       owner [2][SUBSETS][SHIFTS];
++  logic [0:1][0:MAX_UES-1][7:0]        rec_index;
++  logic [0:1][0:MAX_UES-1][1:0]        rec_mode;
++  logic [0:1][0:MAX_UES-1][0:3][3:0]   rec_hyp_shift;
++  logic [0:1][0:MAX_UES-1][3:0]        rec_hyp_mask;
++  logic [0:1][0:MAX_UES-1][SHIFTS-1:0] rec_noise_mask;
++  logic [0:1][0:MAX_UES-1][3:0]        rec_noise_count;
++  logic [0:1][0:MAX_UES-1][BEAM_W-1:0] rec_beams;
++  logic [0:1][0:SUBSETS-1][0:SHIFTS-1][2:0] owner;
+ 
+   // walker
+   logic             walk_active;
+@@ -250,7 +255,7 @@ module pmud_context
+ 
+   // dealing of the free shifts
+   logic [3:0]       free_rank [2][SHIFTS];
+-  logic [3:0]       free_rank_q [2][SHIFTS];
++  logic [0:1][0:SHIFTS-1][3:0] free_rank_q;
+   logic [2:0]       free_owner [2][SHIFTS];
+   logic [1:0]       fin_start;
+ 
+@@ -267,11 +272,20 @@ module pmud_context
          assign free_rank[set_index][s] = count_ones(~taken[set_index] & BELOW);
        end
        assign free_owner[set_index][s] = deal_owner(free_rank_q[set_index][s], rec_count[set_index]);
@@ -198,7 +265,7 @@ index a8958e4..4766267 100644
        end
      end
    end
-@@ -321,12 +333,6 @@ module pmud_context
+@@ -321,12 +335,6 @@ module pmud_context
        job_bank_valid <= '0;
        job_swap <= '0;
        job_set <= '0;
@@ -211,7 +278,7 @@ index a8958e4..4766267 100644
        job_head <= '0;
        job_tail <= '0;
        job_count <= '0;
-@@ -356,10 +362,6 @@ module pmud_context
+@@ -356,10 +364,6 @@ module pmud_context
          job_bank_valid[job_tail] <= force_bank_valid;
          job_swap[job_tail] <= swap | swap_carry;
          job_set[job_tail] <= prb_pair;
@@ -222,7 +289,7 @@ index a8958e4..4766267 100644
          job_tail <= job_tail + 2'd1;
        end
  
-@@ -374,6 +376,60 @@ module pmud_context
+@@ -374,6 +378,60 @@ module pmud_context
      end
    end
  
@@ -283,7 +350,7 @@ index a8958e4..4766267 100644
    // walker and read pipeline
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -390,24 +446,10 @@ module pmud_context
+@@ -390,24 +448,10 @@ module pmud_context
        read_valid <= 1'b0;
        read_entry <= '0;
        entry_valid <= 1'b0;
@@ -308,7 +375,7 @@ index a8958e4..4766267 100644
  
        if (walk_active) begin
          if (issue_address[8]) begin
-@@ -460,26 +502,8 @@ module pmud_context
+@@ -460,26 +504,8 @@ module pmud_context
          rec_count[x] <= '0;
          taken[x] <= '0;
          flush_index[x] <= '0;
@@ -335,7 +402,7 @@ index a8958e4..4766267 100644
          end
        end
      end else begin
-@@ -507,14 +531,8 @@ module pmud_context
+@@ -507,14 +533,8 @@ module pmud_context
            fin_stage[x] <= '0;
            rec_count[x] <= '0;
            taken[x] <= '0;
@@ -350,7 +417,7 @@ index a8958e4..4766267 100644
            end
          end
  
-@@ -525,20 +543,6 @@ module pmud_context
+@@ -525,20 +545,6 @@ module pmud_context
            for (int u = 0; u < MAX_UES; u++) begin
              if (rec_count[x] == 3'(u)) begin
                rec_valid[x][u] <= 1'b1;
@@ -371,7 +438,7 @@ index a8958e4..4766267 100644
              end
            end
          end
-@@ -555,24 +559,9 @@ module pmud_context
+@@ -555,24 +561,9 @@ module pmud_context
          end
          if (fin_stage[x] == 2'd1) begin
            fin_stage[x] <= 2'd2;
@@ -396,7 +463,7 @@ index a8958e4..4766267 100644
          end
  
          // flush of a damaged set, one record a cycle
-@@ -604,6 +593,174 @@ module pmud_context
+@@ -604,6 +595,174 @@ module pmud_context
      end
    end
  
