@@ -53,6 +53,13 @@ proc smaller_master {master} {
 
 remove_fillers
 global_route -start_incremental
+
+# Where the routed layout is already under a floor (with the guard), no cell is made smaller, and
+# the stage only has to keep the slack it was given.
+set setup_floor [expr {min($downsize_setup_floor, $setup_before)}]
+set hold_floor [expr {min($downsize_hold_floor, $hold_before)}]
+set room [expr {$setup_before >= $downsize_setup_floor + $downsize_guard && $hold_before >= $downsize_hold_floor + $downsize_guard}]
+
 set resized {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -65,7 +72,7 @@ foreach inst [$block getInsts] {
       set output $iterm
     }
   }
-  if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} continue
+  if {!$room || $output eq "" || [[$output getNet] getSigType] eq "CLOCK"} continue
   set smaller [smaller_master $name]
   if {$smaller eq ""} continue
   set pin [get_pins "[string map {\\ {}} [$inst getName]]/[[$output getMTerm] getName]"]
@@ -79,10 +86,36 @@ foreach entry $resized {
 }
 set tried [llength $resized]
 
+# A smaller cell must keep its net's slew within the limit less the flow's slew margin: the first
+# try left 15 nets over 320 ps at SS.
+set slew_limit [expr {$downsize_slew_limit * (1.0 - $slew_margin / 100.0)}]
+proc slew_over {name} {
+  global slew_limit
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "INF" && $slew > $slew_limit} {
+      return 1
+    }
+  }
+  return 0
+}
+set kept {}
+set slew_restored 0
+foreach entry $resized {
+  if {[slew_over [string map {\\ {}} [lindex $entry 0]]]} {
+    replace_cell [lindex $entry 0] [lindex $entry 1]
+    incr slew_restored
+  } else {
+    lappend kept $entry
+  }
+}
+set resized $kept
+
 # Cells of the worst paths go back to their sizes until both floors hold with a guard, since the
 # touched nets are timed on global routes here and on extracted wires after the detailed route.
 set restored 0
 for {set round 0} {$round < 50} {incr round} {
+  if {!$room} break
   set late [expr {[worst_slack -max] < $downsize_setup_floor + $downsize_guard}]
   set early [expr {[worst_slack -min] < $downsize_hold_floor + $downsize_guard}]
   if {!$late && !$early} break
@@ -118,7 +151,7 @@ for {set round 0} {$round < 50} {incr round} {
       [worst_slack -max] [worst_slack -min]]
   }
 }
-puts "downsizing: $tried cells resized, $restored restored, [llength $resized] kept"
+puts "downsizing: $tried cells resized, $slew_restored restored for slew, $restored for timing, [llength $resized] kept"
 
 detailed_placement
 global_route -end_incremental
@@ -146,9 +179,12 @@ set report [open $build/reports/downsize.txt w]
 puts $report [format "setup %.1f ps before, %.1f ps after (floor %.1f)" $setup_before $setup_after $downsize_setup_floor]
 puts $report [format "hold %.1f ps before, %.1f ps after (floor %.1f)" $hold_before $hold_after $downsize_hold_floor]
 puts $report [format "area %.1f um2 before, %.1f um2 after" $area_before [expr {[rsz::design_area] * 1e12}]]
-puts $report "cells resized down [llength $resized] of $tried tried, $restored restored"
+puts $report "cells resized down [llength $resized] of $tried tried, $slew_restored restored for slew and $restored for timing"
+if {!$room} {
+  puts $report "no cell resized: the routed layout came under a floor with its guard"
+}
 close $report
-if {$setup_after < $downsize_setup_floor || $hold_after < $downsize_hold_floor} {
+if {$setup_after < $setup_floor || $hold_after < $hold_floor} {
   error [format "downsizing left setup %.1f ps and hold %.1f ps, under the floors of %.1f and %.1f" \
-    $setup_after $hold_after $downsize_setup_floor $downsize_hold_floor]
+    $setup_after $hold_after $setup_floor $hold_floor]
 }

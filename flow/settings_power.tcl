@@ -75,5 +75,7 @@ set downsize_setup_floor 15.0
 # only cells with this much setup slack at their output (ps) take a smaller size
 set downsize_slack 60.0
 set downsize_hold_floor 10.0
+# the libraries' slew limit at SS (ps), which the resized nets keep with the flow's slew margin
+set downsize_slew_limit 320.0
 # kept in hand over both floors while the cells are picked on global-route wires (ps)
 set downsize_guard 5.0
