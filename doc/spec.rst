@@ -701,6 +701,150 @@ control:
    * - ``overflow_seen``
      - set by ``error_overflow | walk_drop``
 
+Clock gating (release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compute clock reaches about 15,000 flops and six SRAM clock pins, and
+most of them load rarely. An accumulator takes a vector only when its beam is
+one of the four beams of its subset of the shift's owner, the copy register
+loads once per PRB, the context's record sets load during a walk, and nothing
+loads between bursts. The ASAP7 kit has no enable flop, so in 1.0 to 2.1 such
+a bank is clocked every cycle and holds through a multiplexer. The SRAM
+Liberty also puts 1.345 pJ on every edge of a macro's clock pin, whether or
+not ``ce`` is high, which made the six free-running macro clocks the largest
+single item of the 1.3 layout's power (run r44).
+
+Release 3.0 puts every such bank behind a ``pmud_clock_gate`` whose enable is
+the bank's complete load condition in the 2.1 RTL, with the test enable on
+``scan_en``. Where the enable equals the load condition of every register in
+the bank (accumulators, copy slices, set values, noise masks and counts, free
+ranks, job entries and entry registers), the hold multiplexer is gone, so a
+gate that opened too often would change what a register holds and the bench
+would see it. Records, beams, owners and the sequence tables keep a
+multiplexer per register, because one enable covers several load
+conditions, and ``make check-gating-power`` holds their gates to the plan.
+The enables are built from flops of the cycle before the load, so that the
+gate's early clock pin (about 190 ps ahead of its flops) leaves the path
+enough time. The input capture stays ungated, since ``bs_valid`` is not known
+a cycle ahead. No register holds a different value in any cycle, which
+``make prove-power`` proves against 2.1 with each gate modelled as its enable
+and ``scan_en`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gates
+     - Flops per gate
+     - Enable
+     - Duty in bursts / gaps
+     - Region
+   * - accumulator (s, j)
+     - 48
+     - 30
+     - ``rst | entry_first | entry_hit[s][j]``
+     - 6.2 to 6.5% / 0.02%
+     - combiner
+   * - copy slice of shift s
+     - 12
+     - 120
+     - ``rst | entry_last``
+     - 0.76% / 0.02%
+     - combiner
+   * - set values of set x
+     - 2
+     - 60
+     - ``rst |`` claim of x at ``walk_start``
+     - 0.38% / 0.02%
+     - context, by the decision
+   * - records of set x
+     - 2
+     - 180
+     - ``rst |`` entry load into x
+     - 1.3 to 1.4% / 0.02%
+     - context, by the decision
+   * - beams of set x
+     - 2
+     - 576
+     - ``rst |`` entry load into x
+     - 1.3 to 1.4% / 0.02%
+     - combiner
+   * - owners of set x
+     - 2
+     - 144
+     - ``rst |`` entry load into x ``|`` deal (``fin_stage == 1``)
+     - 1.7 to 1.8% / 0.02%
+     - combiner
+   * - noise masks of set x
+     - 2
+     - 72
+     - ``rst |`` claim ``|`` deal
+     - 0.76% / 0.02%
+     - context, by the decision
+   * - noise counts of set x
+     - 2
+     - 24
+     - ``rst |`` claim ``| fin_stage == 2``
+     - 0.76% / 0.02%
+     - context, by the decision
+   * - free ranks of set x
+     - 2
+     - 48
+     - ``fin_start[x]``
+     - 0.38% / 0%
+     - context
+   * - walk job entry e
+     - 4
+     - 60
+     - ``rst | (job_push & job_tail == e)``
+     - 0.19% / 0.02%
+     - context
+   * - entry registers
+     - 1
+     - 120
+     - ``rst | read_valid``
+     - 4.5% / 0.02%
+     - context
+   * - parameters in force
+     - 1
+     - 61
+     - ``rst | take_param``
+     - 0% / 0.03%
+     - control
+   * - sequence tables
+     - 1
+     - 122
+     - ``rst | (commit_received & (sequence_u_write | sequence_ncs_write))``
+     - 0% / 0.22%
+     - control
+   * - buffer macro m
+     - 4
+     - SRAM
+     - the macro's ``ce``
+     - 48% / 0%
+     - beside the macro
+   * - UE-table macro b
+     - 2
+     - SRAM
+     - the macro's ``ce``
+     - 1.9 to 3.5% / 0.7 to 1.2%
+     - beside the macro
+   * - lane, despreader and decision datapaths (as in 1.0)
+     - 3
+     - 2,568, 730 and 3,057
+     - valid pipeline ``| rst``
+     - 97%, 97% and 8.1% / 0.02%
+     - their units
+
+The duties are the cycles in which the load condition holds in the 2.1 RTL
+on the workload case, over its bursts (14,283 cycles, from a slot's first
+beat to its last result word) and its gaps (22,337 cycles), from
+``doc/clock_gates.tsv`` (run r46), which also gives the other cases. The
+remaining gap duty is the reset. Free ranks and the SRAMs have no reset, so
+their enables leave it out. Each gate is an ``ICGx1`` RVT cell in the RTL,
+which the bench's cell model covers, and the layout sizes it for its load
+(``ICGx1`` or ``ICGx2`` LVT in 3.0, ``reports/cts_gates.txt``).
+
 Clocks, resets and modes
 ------------------------
 
@@ -736,9 +880,11 @@ effect and rises one cycle after that reset is released, so no beat is taken
 while the logic behind the port is in reset.
 
 Clock gates are ``ICGx*`` cells behind ``pmud_clock_gate``, with the test
-enable on ``scan_en``. They gate the despreader, the lane and the decision
-datapath when idle. Every gate enable is ORed with the domain's reset, and
-valid and control flops are not gated, so the reset reaches every register.
+enable on ``scan_en``. In 1.0 to 2.1 they gate the despreader, the lane and
+the decision datapath when idle, and 3.0 adds the banks of `Clock gating
+(release 3.0)`_. Every gate of a bank with a reset has the domain's reset ORed
+into its enable, and valid and control flops are not gated, so the reset
+reaches every register that has one.
 
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
