@@ -17,3 +17,6 @@ SIMULATION = poppy sim -nospecify
 
 # heat maps of a DEF, which need the viewer's window
 MAP_VIEWER = openroad -gui -no_init -exit
+
+# two-state simulation of a routed netlist, compiled from Verilator's options
+GATE_SIMULATION = poppy verilate
