@@ -1117,3 +1117,43 @@ compact-metal-update-views: compact-metal-views compact-metal-base-digest
 	cp $(CMETAL_OUT)/views/pmud.lef $(CMETAL_OUT)/views/pmud_ss.lib $(CMETAL_OUT)/views/pmud_ff.lib \
 	  $(CMETAL_OUT)/views/pmud.base views/compact_metal/
 	cp $(CMETAL_OUT)/metal_count.toml signoff/pmud_compact_metal.count.toml
+
+# Power of a routed layout over the sign-off's workload, by kind, unit and register bank, in three
+# windows: the whole run, the bursts (each slot's first beat to its last result word) and the gaps.
+# The activity comes from a gate-level run of POWER_COPY's bench, the power from one layout session
+# a window with the sign-off's power settings, and the load duty of each bank from an RTL run of the
+# 2.1 copy. A last session reads the sign-off's own TT parasitics, to show what the extraction moves.
+POWER_LAYOUT ?= $(METAL_OUT)
+POWER_SIGNOFF ?= build/signoff/pmud-metal
+POWER_COPY ?= $(METAL_BUILD)/src
+POWER_DUTY_COPY ?= $(CMETAL_BUILD)/src
+POWER_LIMITS ?= signoff/pmud.limits.toml
+POWER_TOLERANCE ?= 2
+POWER_SUM_TOLERANCE ?= 0.5
+POWER_OUT = $(abspath build/power_breakdown)
+POWER_SCRIPT = python3 scripts/power_breakdown.py
+power_session = POWER_LAYOUT=$(abspath $(POWER_LAYOUT)) POWER_SIGNOFF=$(abspath $(POWER_SIGNOFF)) POWER_OUT=$(POWER_OUT) \
+	POWER_WINDOW=$(1) $(2) $(LAYOUT) flow/power_windows.tcl > $(POWER_OUT)/logs/power_$(3).log 2>&1 \
+	|| { tail -5 $(POWER_OUT)/logs/power_$(3).log; exit 1; }
+power_report = $(POWER_SCRIPT) report --layout $(POWER_LAYOUT) --signoff $(POWER_SIGNOFF) --limits $(POWER_LIMITS) \
+	--work $(POWER_OUT)
+
+.PHONY: power-breakdown power-breakdown-cases
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)/logs && date +%s > $(POWER_OUT)/logs/started
+	$(POWER_SCRIPT) windows --copy $(POWER_COPY) --simulator "$(SIMULATION)" --work $(POWER_OUT)
+	$(POWER_SCRIPT) gate --copy $(POWER_COPY) --layout $(POWER_LAYOUT) --verilate "$(GATE_SIMULATION)" \
+	  --threads 8 --work $(POWER_OUT)
+	$(POWER_SCRIPT) saif --layout $(POWER_LAYOUT) --work $(POWER_OUT)
+	$(call power_session,whole,POWER_CLOCK_PINS=1,whole)
+	$(call power_session,bursts,,bursts)
+	$(call power_session,gaps,,gaps)
+	$(call power_session,whole,POWER_NAME=whole_signoff_rc POWER_SPEF=$(abspath $(POWER_SIGNOFF))/parasitics/TT.spef,whole_signoff_rc)
+	$(POWER_SCRIPT) duty --copy $(POWER_DUTY_COPY) --simulator "$(SIMULATION)" --work $(POWER_OUT)
+	$(power_report) --tolerance $(POWER_TOLERANCE) --sum-tolerance $(POWER_SUM_TOLERANCE)
+	@echo "power-breakdown: $$(( $$(date +%s) - $$(cat $(POWER_OUT)/logs/started) )) s"
+
+# the report's own checks, each fed a damaged input that must make it fail
+power-breakdown-cases:
+	$(POWER_SCRIPT) cases --layout $(POWER_LAYOUT) --signoff $(POWER_SIGNOFF) --limits $(POWER_LIMITS) --work $(POWER_OUT)
