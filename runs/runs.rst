@@ -364,3 +364,13 @@ Each run has a record beside this file.
      -
      -
      - 23 passed, 0 failed in 12.2 minutes (732 s); the 1.3 survivor proofs set the time
+   * - r44 power breakdown of the routed 1.3 layout
+     - ``make power-breakdown`` on ``build/pmud_metal``, commit 7b303a5: gate-level activity of the workload, one
+       layout session a window, load duty of the banks from the 2.1 RTL
+     -
+     -
+     -
+     -
+     -
+     - whole run 67.63 mW against the sign-off's 67.30 (+0.50%, the extraction); bursts 84.62 mW, gaps 56.65 mW;
+       macro clock enables could save 17.2 mW, copy register and accumulators 6.5 mW
