@@ -1362,3 +1362,43 @@ power-cloned-registers: power-spares
 power-spare-map-doc: power-spare-map
 	cp $(POWER_OUT)/spare_map.rst doc/power_spare_map.rst
 	cp $(POWER_OUT)/pmud_spares.png doc/pmud_power_spares.png
+
+# Power of a routed layout over the sign-off's workload, by kind, unit and register bank, in three
+# windows: the whole run, the bursts (each slot's first beat to its last result word) and the gaps.
+# The activity comes from a gate-level run of BREAKDOWN_COPY's bench, the power from one layout session
+# a window with the sign-off's power settings, and the load duty of each bank from an RTL run of the
+# 2.1 copy. A last session reads the sign-off's own TT parasitics, to show what the extraction moves.
+BREAKDOWN_LAYOUT ?= $(METAL_OUT)
+BREAKDOWN_SIGNOFF ?= build/signoff/pmud-metal
+BREAKDOWN_COPY ?= $(METAL_BUILD)/src
+BREAKDOWN_DUTY_COPY ?= $(CMETAL_BUILD)/src
+BREAKDOWN_LIMITS ?= signoff/pmud.limits.toml
+BREAKDOWN_TOLERANCE ?= 2
+BREAKDOWN_SUM_TOLERANCE ?= 0.5
+BREAKDOWN_OUT = $(abspath build/power_breakdown)
+BREAKDOWN_SCRIPT = python3 scripts/power_breakdown.py
+power_session = POWER_LAYOUT=$(abspath $(BREAKDOWN_LAYOUT)) POWER_SIGNOFF=$(abspath $(BREAKDOWN_SIGNOFF)) POWER_OUT=$(BREAKDOWN_OUT) \
+	POWER_WINDOW=$(1) $(2) $(LAYOUT) flow/power_windows.tcl > $(BREAKDOWN_OUT)/logs/power_$(3).log 2>&1 \
+	|| { tail -5 $(BREAKDOWN_OUT)/logs/power_$(3).log; exit 1; }
+power_report = $(BREAKDOWN_SCRIPT) report --layout $(BREAKDOWN_LAYOUT) --signoff $(BREAKDOWN_SIGNOFF) --limits $(BREAKDOWN_LIMITS) \
+	--work $(BREAKDOWN_OUT)
+
+.PHONY: power-breakdown power-breakdown-cases
+
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_OUT)/logs && date +%s > $(BREAKDOWN_OUT)/logs/started
+	$(BREAKDOWN_SCRIPT) windows --copy $(BREAKDOWN_COPY) --simulator "$(SIMULATION)" --work $(BREAKDOWN_OUT)
+	$(BREAKDOWN_SCRIPT) gate --copy $(BREAKDOWN_COPY) --layout $(BREAKDOWN_LAYOUT) --verilate "$(GATE_SIMULATION)" \
+	  --threads 8 --work $(BREAKDOWN_OUT)
+	$(BREAKDOWN_SCRIPT) saif --layout $(BREAKDOWN_LAYOUT) --work $(BREAKDOWN_OUT)
+	$(call power_session,whole,POWER_CLOCK_PINS=1,whole)
+	$(call power_session,bursts,,bursts)
+	$(call power_session,gaps,,gaps)
+	$(call power_session,whole,POWER_NAME=whole_signoff_rc POWER_SPEF=$(abspath $(BREAKDOWN_SIGNOFF))/parasitics/TT.spef,whole_signoff_rc)
+	$(BREAKDOWN_SCRIPT) duty --copy $(BREAKDOWN_DUTY_COPY) --simulator "$(SIMULATION)" --work $(BREAKDOWN_OUT)
+	$(power_report) --tolerance $(BREAKDOWN_TOLERANCE) --sum-tolerance $(BREAKDOWN_SUM_TOLERANCE)
+	@echo "power-breakdown: $$(( $$(date +%s) - $$(cat $(BREAKDOWN_OUT)/logs/started) )) s"
+
+# the report's own checks, each fed a damaged input that must make it fail
+power-breakdown-cases:
+	$(BREAKDOWN_SCRIPT) cases --layout $(BREAKDOWN_LAYOUT) --signoff $(BREAKDOWN_SIGNOFF) --limits $(BREAKDOWN_LIMITS) --work $(BREAKDOWN_OUT)

@@ -373,6 +373,16 @@ Each run has a record beside this file.
      -
      - proved on the 2.1 control with ``walk_drop`` free; the 1.2 control fails at step 232 and a
        mutant writing the active bank at step 4
+   * - r44 power breakdown of the routed 1.3 layout
+     - ``make power-breakdown`` on ``build/pmud_metal``, commit 7b303a5: gate-level activity of the workload, one
+       layout session a window, load duty of the banks from the 2.1 RTL
+     -
+     -
+     -
+     -
+     -
+     - whole run 67.63 mW against the sign-off's 67.30 (+0.50%, the extraction); bursts 84.62 mW, gaps 56.65 mW;
+       macro clock enables could save 17.2 mW, copy register and accumulators 6.5 mW
    * - r45 release 3.0 clock gates proved
      - ``make prove-power`` (PDR from reset, gates as enables, shared flops, macros cut at their pins), 153 s
      -
