@@ -758,3 +758,72 @@ layout (M7 of Release 1.3).
        uncertain, S6 queued), the one-cycle hold and four consecutive
        starts; over the generated cases the RTL never held more jobs at a
        start than the model allowed.
+
+Release 3.0
+-----------
+
+Findings on the plan for the clock gating of the 2.1 function at the
+requirements' outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The workload case is idle for more than half of its cycles (14,283
+       of 36,640 cycles carry a burst), so the sign-off's figure is a mixed
+       one. Duties taken over the whole run are about halved, and a measure
+       that saves only between bursts counts in full.
+     - high
+     - The goal stays on the whole workload, as the sign-off measures it,
+       and the records give the power over the bursts and over the gaps
+       apart, with the breakdown by kind, unit and bank and each bank's
+       duty in both windows.
+     - Run r44 (``make power-breakdown`` on 1.3): 67.63 mW over the run
+       against the sign-off's 67.30, 84.62 mW in the bursts and 56.65 mW in
+       the gaps, which add up to the run within 0.12%. The largest item is
+       the six macro clock pins (20.8 mW by the SRAM Liberty, on every edge).
+       The 3.0 record gives the same windows.
+   * - P2
+     - An accumulator enable of ``entry_hit`` alone misses the first
+       vector's load, which clears an accumulator whose subset misses that
+       beam, so PRB p+1's energies add onto PRB p's. A context set's enable
+       of ``walk_active`` alone misses the claim at ``walk_start``, the deal
+       after ``walk_end`` and the clears.
+     - high
+     - Each enable is the bank's complete load condition in the 2.1 RTL,
+       for an accumulator ``rst | entry_first | entry_hit[s][j]``. Their
+       planned duties come from those conditions on the 2.1 RTL
+       (``doc/clock_gates.tsv``).
+     - Run r45 (``make prove-power``): the five gated units equal 2.1 at
+       every cycle from reset, and the variant without the first-vector
+       load fails on ``u_combine.acc``. The twelve bench runs pass on the
+       3.0 copy.
+   * - P3
+     - The sign-off's mutant check counts the bench's kills alone, so a
+       drawn gate enable stuck at 1 survives wherever a hold multiplexer
+       keeps the bank correct.
+     - medium
+     - Where the enable equals the load condition of every register of the
+       bank, the multiplexer goes, so a stuck enable changes a register.
+       Records, beams, owners and the sequence tables keep theirs, and the
+       gating check holds every gate to its planned duty on the workload
+       and on the cases with damaged and dropped PRBs, resets and commits.
+     - Run r46 (``make check-gating-power``): all 90 gates pulse in exactly
+       their planned cycles in the six cases; an owner gate tied high passes
+       the bench and fails the check, which is the level's ``[[fault]]``
+       ``power_gate_stuck``.
+
+The smaller points were taken as planned. The input capture stays ungated,
+since ``bs_valid`` is not known a cycle ahead. Each gate is an ``ICGx1`` RVT
+cell in the RTL, which the bench's model covers, and the layout sizes it for
+its load. Leakage is under 1 mW at the power corner, so no threshold swaps are
+made and flops stay LVT. A context set's beams and owners sit by the combiner
+and its records by the decision, so each group has its own gate. The reset is
+ORed into every enable of a bank that has a reset, and the proof holds
+``scan_en`` low as a stated assumption. The integration notes give the new
+scan chains.

@@ -6,8 +6,8 @@ The next release has to cut the block's power on the sign-off's workload by
 changes we want to know where the 67.3 mW of the routed 1.3 layout go, and
 what each gate could take off. ``make power-breakdown`` answers this on
 ``build/pmud_metal`` (run here on commit 7b303a5), and it takes another layout
-folder, sign-off folder and source copy through ``POWER_LAYOUT``,
-``POWER_SIGNOFF`` and ``POWER_COPY``.
+folder, sign-off folder and source copy through ``BREAKDOWN_LAYOUT``,
+``BREAKDOWN_SIGNOFF`` and ``BREAKDOWN_COPY``.
 
 How the figures are made
 ------------------------
