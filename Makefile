@@ -1347,7 +1347,7 @@ power-stage-table: power-spares
 	  flow/load.tcl flow/setup.tcl $(POWER_SETTINGS) $(SDC_FILES) --out $(POWER_OUT)/reports/stage_paths.tsv -- \
 	  "STAGE_INPUT=6_final.odb LAYOUT_SETTINGS=$(POWER_SETTINGS) BUILD_DIR=$(POWER_OUT) SDC=$(FUNC_SDC) $(LAYOUT) \
 	  flow/stage_paths.tcl"
-	python3 scripts/stage_table.py $(POWER_OUT)/reports/stage_paths.tsv --map $(STAGE_MAP) \
+	python3 scripts/stage_table.py $(POWER_OUT)/reports/stage_paths.tsv --map scripts/stage_map_power.tsv \
 	  --run "release 3.0, gated layout of $(STAGE_RUN)" --target power-stage-table --out doc/power_stage_table.rst
 
 power-cloned-registers: power-spares
