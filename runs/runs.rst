@@ -402,3 +402,19 @@ Each run has a record beside this file.
      -
      - all 90 clock gates pulse in exactly their planned cycles in the six cases; an owner gate tied
        high fails "over its planned duty" while the bench passes
+   * - r47 release 3.0 layout at the 1.0 outline
+     - ``make power-spares`` and ``make power-views`` in eight trials, each deciding one change of the flow
+     - +7.8 (flow)
+     - 0
+     - +15.3 (flow)
+     - none before detailed routing
+     - 0
+     - 91,519 cells with 1,664 spares, 61.2% placed
+   * - r48 release 3.0 sign-off on the working build
+     - ``signoff run signoff/pmud_power.toml`` (and ``--record``), own checks, harness and block-only top
+     - +3.4 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     -
+     - 0
+     - 37.5 mW on the workload against 60.5 mW; IR 1.11%; all checks passed
