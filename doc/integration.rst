@@ -739,6 +739,41 @@ stream. Both bits are cleared with ``STATUS_CLEAR``, and an event in the
 same cycle as the clear keeps the bit set.
 
 
+Release 3.0 at the required outline
+-----------------------------------
+
+Release 3.0 drops into the SoC's floorplan in the place of 1.3.1. Its
+abstract under ``views/power/`` has the outline, the 627 signal pins and the
+two supply pins of ``views/metal/pmud.lef`` shape for shape (``make
+compare-lef-power``), and the six macros sit where 1.0 to 1.3 put them
+(``make compare-macros-power``). The grid pitches and the M9 straps are
+those of 1.0, so the feed points and the two-copy figures of 1.0 stand.
+
+The scan chains are stitched anew by location on the new placement. There
+are still 28, on the same ports: 24 on ``clk`` of 556 flops and 2 of 557,
+and 2 on ``hclk`` of 169. Chains 12, 25, 26 and 27 come out inverted, the
+others true (``make check-scan-shift-power``), so the SoC's scan patterns
+must be generated from the 3.0 netlist and not reused from 1.3.1.
+
+The block draws 37.5 mW on the sign-off's workload against 67.3 mW for
+1.3.1, 59.0 mW over the bursts and 24.0 mW between them, and the static drop
+is 1.11% against 1.49% (run r48). Between bursts the six SRAM clocks and
+most register banks stop, so the block's current steps up by about 35 mW
+at a slot's first beat and down after its last word. The walk-queue rule of
+2.1 applies: a start that finds the four walk jobs busy drops its PRB with
+``frame_error`` and ``error_overflow`` set (`Release 2.1 walk-queue fix`_).
+
+``make harness HARNESS_VIEWS=views/power BLOCK=build/pmud_power`` and
+``make views-top`` with the same variables passed on the 3.0 views: every
+pin was timed in both, every margin was met, and no port group came out
+better in the views than flat by over 5 ps. The views give up to 15.6 ps
+less setup margin (``ahb_hreadyout`` at SS) and 10.3 ps less hold margin
+than the flat timing. The input ports ``bs_*`` have +4.4 ps of setup at SS
+in the flat timing, against +29.5 ps on 1.3.1, because the budget's
+reference register now sits behind a clock gate (run r47); the SoC must
+keep its 530 ps input budget exactly.
+
+
 Programming sequence
 --------------------
 

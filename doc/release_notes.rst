@@ -4,10 +4,74 @@ PMUD release notes
 PMUD is released on the outline that the requirements set, as 1.0 and the
 changes 1.1, 1.2 and 1.3, each made on the routed layout of the one before,
 and as the derivative 2.0 in a smaller outline of its own, with its change
-2.1 made on the routed 2.0 layout. A point release
+2.1 made on the routed 2.0 layout. Release 3.0 lays the 2.1 function out
+anew, with clock gates, on the requirements' outline. A point release
 (1.0.1, 1.1.1, 1.3.1) corrects the hand-off or the checks of a release and
 keeps its layout. Every figure names the run that made it, and the records of
 the runs stand in ``runs/`` beside the run table.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 2.1 function laid out anew at the requirements' outline,
+with clock gates that cut the power on the sign-off's workload from 67.3 mW
+(1.3.1, run r29) to 37.5 mW (run r48), against a goal of at most 60.5 mW. It
+takes 1.3.1's place in the SoC: outline, macro places, pins (names, sides,
+order, positions and layers), grid pitches and M9 straps are those of 1.0 to
+1.3 (``make compare-lef-power`` and ``make compare-macros-power``), and the
+walk-queue fault is fixed as in 2.1.
+
+.. image:: pmud_power_layout.png
+   :width: 420
+
+The picture (``make power-doc-image``) is the routed and spared 3.0 layout.
+
+The source is the 2.1 copy with ``eco/pmud_power.patch``, which touches
+``rtl/`` only, so the 2.1 bench, cases and model judge 3.0 bit for bit
+(``make power-source-check``). It adds 87 clock gates (specification, "Clock
+gating (release 3.0)"): one per accumulator, per copy slice, per context
+bank of each set and region, per walk job entry and for the entry
+registers, two for the control's parameters and tables, and one for each
+SRAM clock, whose Liberty charges 1.345 pJ on every edge. That last measure
+came from the breakdown of the 1.3 layout (run r44), which put 20.8 mW of the
+67.3 on the six free-running macro clock pins. ``make prove-power`` proves
+the five gated units equal to 2.1 at every cycle from reset with each gate
+modelled as its enable (run r45), and ``make check-gating-power`` holds every
+gate of the routed netlist to its planned duty in six cases (run r46).
+
+The layout (``make power-spares``, run r47) places each bank gate at its
+bank, puts each macro gate with a buffer at its macro's clock pin, and sizes
+the gates for their load. The east and south pins take the shapes of the 1.3
+abstract, to the database unit. A downsizing stage follows the ECO; it holds
+setup at SS over 15 ps and hold at FF over 10 ps, and on the final layout,
+which times at +7.8 ps in the flow's own timing, it made no cell smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r48)
+     - 3.0
+     - 1.3.1 (r29)
+   * - power: whole run, bursts, gaps
+     - 37.5 mW; 59.0 and 24.0 mW
+     - 67.3 mW; 84.6 and 56.7 mW
+   * - clock, sequential, combinational, macro
+     - 5.5, 8.2, 5.3, 18.6 mW
+     - 9.7, 16.4, 5.4, 35.8 mW
+   * - setup at SS, hold at FF
+     - +3.4 ps, +13.1 ps
+     - +29.5 ps, +11.0 ps
+   * - static IR drop
+     - 1.11%
+     - 1.49%
+   * - clock gates, gated flops
+     - 90, 11,986
+     - 3, 6,355
+
+The level ``pmud-power`` signed off the working build in run r48 with every
+check passed. Open: the setup margin over the input ports is +3.4 ps at the
+sign-off, under the 15 ps that the flow keeps (the cause is in run r47), and
+the release run of all seven levels from an empty build has not been made.
 
 Release 2.1
 -----------

@@ -724,7 +724,7 @@ would see it. Records, beams, owners and the sequence tables keep a
 multiplexer per register, because one enable covers several load
 conditions, and ``make check-gating-power`` holds their gates to the plan.
 The enables are built from flops of the cycle before the load, so that the
-gate's early clock pin (about 190 ps ahead of its flops) leaves the path
+gate's early clock pin (about 160 ps ahead of its flops at SS, run r48) leaves the path
 enough time. The input capture stays ungated, since ``bs_valid`` is not known
 a cycle ahead. No register holds a different value in any cycle, which
 ``make prove-power`` proves against 2.1 with each gate modelled as its enable
@@ -1550,3 +1550,32 @@ picture give their places.
 
 The picture (``make compact-unit-image``) is the routed 2.0 layout with each
 unit in its own colour, in the colours of the 1.0 picture.
+
+Release 3.0 at the required outline
+-----------------------------------
+
+Release 3.0 is laid out anew from the gated netlist with the outline, macro
+places, grid and pins of 1.0 (``flow/settings_power.tcl``). The west pins
+follow ``flow/pins_west.tcl`` as in 1.0, and the east and south pins take
+the shapes of the 1.3 abstract to the database unit
+(``flow/pins_released.tcl``). Placement also repairs setup, because the
+resynthesized decision select came out deeper than 1.0's.
+
+The clock tree (``flow/cts_gated.tcl``) keeps one trunk from the west edge
+and the 40 ps bar on the port registers. Each bank gate is placed at the
+centroid of its registers' clock pins before the tree is built, and the tree
+builder balances the branches behind the gates against the rest. Each SRAM
+gate takes the place of 1.0's macro buffer: its clock pin joins the input net
+of the nearest leaf buffer, and a buffer of that leaf's type beside the
+macro drives the 25 fF clock pin, which a gate alone drove with 70 ps of
+slew at SS. Each gate is then sized like a clock buffer, to the smallest LVT
+``ICGx*`` that keeps its output slew within the 20 ps leaf aim.
+
+After the ECO a downsizing stage (``flow/downsize.tcl``) gives logic cells
+with 60 ps of setup slack at their output the next smaller drive of their
+family and threshold, and puts back every resized cell on or beside a path
+that comes within 5 ps of the floors (setup 15 ps at SS, hold 10 ps at FF)
+or a net over 85% of the 320 ps slew limit. A layout that is already under
+a floor keeps every cell. Spares follow the 1.2 rules on the downsized
+layout, and scan is stitched by location with the 28 chains that 1.0 froze.
+
