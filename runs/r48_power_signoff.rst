@@ -2,16 +2,23 @@ r48: sign-off of release 3.0 on the working build
 =================================================
 
 ``signoff run signoff/pmud_power.toml -j 10`` ran on the final 3.0 layout of
-run r47 (``build/pmud_power``), and a second run with ``--record`` wrote the
-level's row into ``runs/signoff.csv``. Every check passed but ``record`` in
-the first run, which needs that row. ``make power-own-checks`` (scan shift,
+run r47 (``build/pmud_power``, commit 6c4d353). Every check passed but
+``record``, which needs the level's row in ``runs/signoff.csv``. A second run
+with ``--record`` wrote that row and ended in **SIGNOFF PASS** (30 passed; not
+applicable: frozen, antenna, levels, record), in 23 minutes. ``make power-own-checks`` (scan shift,
 reset, targets, floorplan, spare map, the abstract and the macro places
 against 1.3, the gating check and the bound assertions on the 3.0 copy)
 passed, and so did ``make harness`` and ``make views-top`` with
 ``HARNESS_VIEWS=views/power BLOCK=build/pmud_power``: no port group came out
 better in the views than flat by over 5 ps. The five faults of the level were
 caught, among them an owner gate tied high, which the bench passes and the
-gating check fails. The mutant check gave 100% (95% of the control's draw).
+gating check fails. The mutant check passed with 93.3% of all drawn mutants and 95% of the
+control's killed by the bench alone. One control survivor is new: the
+condition ``set_load[1]`` of the owner bank of set 1 stuck at 1. The gate's
+enable is untouched, so the gating check does not see it. It would write
+``rec_count[1]`` into owners of set 1 in a cycle where set 1 deals its free
+shifts while a walk of set 0 evaluates an entry, and no case brings those two
+together. It is listed, not proved.
 
 Power
 -----

@@ -418,3 +418,11 @@ Each run has a record beside this file.
      -
      - 0
      - 37.5 mW on the workload against 60.5 mW; IR 1.11%; all checks passed
+   * - r49 local CI on df23084
+     - ``.ci/run`` from a clean clone with an empty HOME, commit df23084, beside the 3.0 record sign-off
+     -
+     -
+     -
+     -
+     -
+     - 30 passed, 0 failed in 13.7 minutes (822 s); the 1.0 source checks set the time

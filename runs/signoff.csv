@@ -74,6 +74,21 @@ pmud-metal,setup_slack_ns,0.029541
 pmud-metal,synth_cells,73402
 pmud-metal,timed_endpoints,61734
 pmud-metal,wire_length_um,649515
+pmud-power,bench_latency_cycles,18
+pmud-power,bench_prb_cycles,128
+pmud-power,cell_area_um2,13176.9
+pmud-power,core_area_um2,36590.7
+pmud-power,die_area_um2,38276.3
+pmud-power,excepted_endpoints,672
+pmud-power,exceptions,15
+pmud-power,hold_slack_ns,0.01305
+pmud-power,max_delays_ns,13.3138
+pmud-power,period_ns,0.8138
+pmud-power,power_mw,37.5035
+pmud-power,setup_slack_ns,0.003436
+pmud-power,synth_cells,71732
+pmud-power,timed_endpoints,61848
+pmud-power,wire_length_um,632119
 pmud-spares,bench_latency_cycles,18
 pmud-spares,bench_prb_cycles,128
 pmud-spares,cell_area_um2,13362.4
