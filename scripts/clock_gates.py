@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Planned duty of the release 3.0 clock gates from the 2.1 RTL, and its check on a 3.0 layout netlist."""
+"""Planned duty of the release 3.0 clock gates from the ungated 2.2 RTL, and its check on a 3.0 layout netlist."""
 
 import argparse
 import collections
@@ -46,7 +46,7 @@ class GateError(Exception):
     pass
 
 
-# gates of release 3.0 and the load conditions of their banks in the 2.1 RTL
+# gates of release 3.0 and the load conditions of their banks in the ungated 2.2 RTL
 def gate_list():
     gates = []
 
@@ -181,7 +181,7 @@ def declared_names(source):
 
 
 def check_conditions(gates, rtl):
-    """Every name in a load condition must be declared in its unit's 2.1 source."""
+    """Every name in a load condition must be declared in its unit's ungated (2.2) source."""
     faults = []
     declared = {}
     for gate in gates:
@@ -194,7 +194,7 @@ def check_conditions(gates, rtl):
         _, names = prefixed(gate["condition"], unit)
         for name in names:
             if name not in declared[unit]:
-                faults.append(f"{gate['gate']}: load condition names {name}, which {UNIT_FILES[unit]} of the 2.1 "
+                faults.append(f"{gate['gate']}: load condition names {name}, which {UNIT_FILES[unit]} of the 2.2 "
                               "copy does not declare")
     if faults:
         raise GateError("\n".join(faults))
@@ -721,8 +721,8 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    planning = commands.add_parser("plan", help="write the planned-duty table from the 2.1 RTL")
-    planning.add_argument("--copy", default=str(ROOT / "build/pmud_compact_metal/src"), help="the 2.1 copy")
+    planning = commands.add_parser("plan", help="write the planned-duty table from the ungated 2.2 RTL")
+    planning.add_argument("--copy", default=str(ROOT / "build/pmud_compact_ports/src"), help="the ungated 2.2 copy")
     planning.add_argument("--synth", default=str(ROOT / "build/pmud_power/synth"),
                           help="synthesis folder of the 3.0 copy, for the registers behind each gate")
     planning.add_argument("--work", default=str(ROOT / "build/pmud_power/gating/plan"))

@@ -14,6 +14,7 @@ import time
 
 UNITS = {"pmud_combine": "u_combine", "pmud_context": "u_context", "pmud_control": "u_control",
          "pmud_buffer": "u_buffer", "pmud_uetable": "u_uetable"}
+# "21" tags the ungated reference copy (2.2, the 2.1 function with the mends at the ports), "30" the gated one
 RELEASES = ["21", "30"]
 
 # gates of each unit after elaboration: accumulators and copy slices, the
@@ -87,7 +88,7 @@ def check_top(old, new, where):
         if tag == "equal":
             continue
         if tag != "insert":
-            fail(f"{where}: the 3.0 top changes or removes 2.1 lines {old_start + 1} to {old_end}")
+            fail(f"{where}: the 3.0 top changes or removes 2.2 lines {old_start + 1} to {old_end}")
         added += range(new_start, new_end)
 
     connected = []
@@ -182,7 +183,7 @@ def check_ports(old, new):
         if ports.pop("test_en", None) != ("input", ""):
             fail(f"{new.rtl / module}.sv: no one-bit input test_en")
         if ports != old.ports[module]:
-            fail(f"{module}: the 3.0 ports other than test_en differ from the 2.1 ports")
+            fail(f"{module}: the 3.0 ports other than test_en differ from the 2.2 ports")
         if "pmud_clock_gate" in old.texts[module]:
             fail(f"{old.rtl / module}.sv already holds a clock gate")
         for copy in (old, new):
@@ -236,9 +237,9 @@ def miter_top(module, ports, rdata_width):
 # shared state and cut macros
 
 # The two copies run on one state: every 3.0 flop is taken out, its output is
-# tied to the same flop of the 2.1 copy, and its next state is compared with
+# tied to the same flop of the 2.2 copy, and its next state is compared with
 # that flop's instead. With outputs and next states equal in every state that
-# the 2.1 copy reaches, a 3.0 copy on flops of its own, started in the same
+# the 2.2 copy reaches, a 3.0 copy on flops of its own, started in the same
 # state, follows it cycle by cycle.
 
 CELL = re.compile(r"((?:  attribute [^\n]*\n)*)  cell (\S+) (\S+)\n(.*?)\n  end\n", re.S)
@@ -307,11 +308,11 @@ def share_state(rtlil, module, widths, where):
         if bit.startswith(f"\\{instance}_30."):
             twin = bit.replace(f"\\{instance}_30.", f"\\{instance}_21.", 1)
             if twin not in flops:
-                fail(f"{where}: 3.0 flop {bit} has no 2.1 twin")
+                fail(f"{where}: 3.0 flop {bit} has no 2.2 twin")
             pairs.append((bit, twin))
     old = {bit for bit in flops if bit.startswith(f"\\{instance}_21.")}
     if {twin for _, twin in pairs} != old:
-        fail(f"{where}: 2.1 flops without a 3.0 twin: {sorted(old - {twin for _, twin in pairs})[:5]}")
+        fail(f"{where}: 2.2 flops without a 3.0 twin: {sorted(old - {twin for _, twin in pairs})[:5]}")
     frame = set(flops) - old - {bit for bit, _ in pairs}
     if frame != {"\\first_cycle"}:
         fail(f"{where}: flops outside the unit other than first_cycle: {sorted(frame)[:5]}")
@@ -338,7 +339,7 @@ def share_state(rtlil, module, widths, where):
                 fail(f"{where}: no macro {name}")
             cells[release] = macros[name][1]
         if cells["21"]["clk"] not in clocks:
-            fail(f"{where}: the 2.1 {macro} is not on clk but on {cells['21']['clk']}")
+            fail(f"{where}: the 2.2 {macro} is not on clk but on {cells['21']['clk']}")
         if cells["30"]["clk"] in clocks:
             fail(f"{where}: the 3.0 {macro} is still on the free clock")
         for pin in MACRO_INPUTS:
@@ -356,7 +357,7 @@ def share_state(rtlil, module, widths, where):
 
 
 def differing_flops(trace, step, flops):
-    """The 2.1 flops whose next state the 3.0 copy gives otherwise at the step."""
+    """The 2.2 flops whose next state the 3.0 copy gives otherwise at the step."""
     if not trace.is_file():
         return None
     text = trace.read_text()
@@ -574,7 +575,7 @@ def judge(job, result):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl21", required=True, help="rtl folder of the 2.1 copy")
+    parser.add_argument("--rtl21", required=True, help="rtl folder of the ungated reference copy (2.2)")
     parser.add_argument("--rtl30", required=True, help="rtl folder of the 3.0 copy")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=8, help="proofs run side by side, one core each")
@@ -626,7 +627,7 @@ def main():
         right = judge(job, result)
         took = f", {result['seconds']:.0f} s" if result["seconds"] is not None else ""
         if "counts" in result:
-            sizes = (f", {result['gates']} gates, flops 2.1 {result['counts']['21']} and "
+            sizes = (f", {result['gates']} gates, flops 2.2 {result['counts']['21']} and "
                      f"3.0 {result['counts']['30']}")
         else:
             sizes = ""
