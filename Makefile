@@ -58,7 +58,7 @@ scan: floorplan
 	  "STAGE_INPUT=2_1_floorplan.odb SYNC_LIST=$(SYNTH)/synchronizers.txt $(LAYOUT_RUN) flow/scan_swap.tcl"
 
 power: scan
-	$(call stage,power) --in $(OUT)/2_2_scan.odb flow/power.tcl $(FLOW_COMMON) \
+	$(call stage,power) --in $(OUT)/2_2_scan.odb flow/power.tcl flow/power_grid.tcl $(FLOW_COMMON) \
 	  --out $(OUT)/2_3_power.odb -- \
 	  "STAGE_INPUT=2_2_scan.odb $(LAYOUT_RUN) flow/power.tcl"
 
@@ -176,10 +176,11 @@ views-report: views
 	python3 scripts/read_views.py --lef $(VIEWS)/pmud.lef --ss $(VIEWS)/pmud_ss.lib --ff $(VIEWS)/pmud_ff.lib \
 	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
-# sign-off of the seven levels: every check on each routed layout, then the project's own checks even if it failed
+# sign-off of the eight levels: every check on each routed layout, then the project's own checks even if it failed
 signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares-views spares-base-digest \
 	metal-views metal-base-digest metal-gds compact-views compact-base-digest compact-feed-points compact-spare-map \
-	compact-metal-views compact-metal-base-digest compact-metal-gds power-views power-base-digest power-spare-map
+	compact-metal-views compact-metal-base-digest compact-metal-gds ports-compact-views ports-compact-base-digest \
+	ports-compact-feed-points ports-compact-spare-map power-views power-base-digest power-spare-map
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
@@ -196,6 +197,8 @@ signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares
 	$(SIGNOFF) run $(CMETAL_CONFIG) -D build=$(BUILD) -D metal=$(METAL_BUILD) -D compact=$(COMPACT_BUILD) \
 	  -D cmetal=$(CMETAL_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) compact-metal-own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(CPORTS_CONFIG) -D build=$(BUILD) -D cports=$(CPORTS_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) ports-compact-own-checks BUILD=$(BUILD) || status=1; \
 	$(SIGNOFF) run $(POWER_CONFIG) -D power=$(POWER_BUILD) -D layout=$(POWER_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) power-own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
@@ -758,31 +761,43 @@ clean:
 # Release 2.0: the resynthesized 1.3 netlist laid out again in the compact outline, with settings
 # of its own. The base layout's stages run under base/, and the spared layout, which is signed
 # off and handed over, lands at the top of the build folder.
-COMPACT_BUILD = $(BUILD)_compact
+# The same targets lay out release 2.2 in a build folder of its own (the ports-compact-* targets below
+# set the variables of this block).
+COMPACT_BUILD ?= $(BUILD)_compact
 COMPACT_OUT = $(abspath $(COMPACT_BUILD))
 COMPACT_BASE = $(COMPACT_OUT)/base
 COMPACT_SETTINGS = flow/settings_compact.tcl
 COMPACT_CONFIG ?= signoff/pmud_compact.toml
+COMPACT_SOURCE ?= metal-synth
+COMPACT_NETLIST ?= $(METAL_SYNTH)
+COMPACT_SRC ?= $(METAL_BUILD)/src
+COMPACT_RELEASE ?= 2.0
+COMPACT_PREFIX ?=
+# the grid's additions of a layout in this outline (2.2), beside its settings
+COMPACT_GRID ?=
+COMPACT_IMAGE ?= doc/pmud_compact_layout.png
+COMPACT_UNITS ?= doc/pmud_compact_units.png
+compact_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(COMPACT_SRC)/design.json)
 COMPACT_COMMON = flow/setup.tcl $(COMPACT_SETTINGS) flow/load.tcl $(SDC_FILES)
 compact_stage = python3 scripts/stage.py $(1) --build $(COMPACT_BASE) --env PLATFORM_DIR THREADS
 compact_top_stage = python3 scripts/stage.py $(1) --build $(COMPACT_OUT) --env PLATFORM_DIR THREADS
 COMPACT_RUN = LAYOUT_SETTINGS=$(COMPACT_SETTINGS) BUILD_DIR=$(COMPACT_BASE) SDC=$(LAYOUT_SDC) $(LAYOUT)
 
-compact-floorplan: metal-synth
-	$(call compact_stage,floorplan) --in $(METAL_SYNTH)/pmud.v flow/floorplan.tcl $(COMPACT_COMMON) \
+compact-floorplan: $(COMPACT_SOURCE)
+	$(call compact_stage,floorplan) --in $(COMPACT_NETLIST)/pmud.v flow/floorplan.tcl $(COMPACT_COMMON) \
 	  --out $(COMPACT_BASE)/2_1_floorplan.odb -- \
-	  "SYNTH_NETLIST=$(METAL_SYNTH)/pmud.v $(COMPACT_RUN) flow/floorplan.tcl"
+	  "SYNTH_NETLIST=$(COMPACT_NETLIST)/pmud.v $(COMPACT_RUN) flow/floorplan.tcl"
 	@cat $(COMPACT_BASE)/reports/floorplan.txt
 
 compact-scan: compact-floorplan
-	$(call compact_stage,scan) --in $(COMPACT_BASE)/2_1_floorplan.odb $(METAL_SYNTH)/synchronizers.txt \
+	$(call compact_stage,scan) --in $(COMPACT_BASE)/2_1_floorplan.odb $(COMPACT_NETLIST)/synchronizers.txt \
 	  flow/scan_swap.tcl $(COMPACT_COMMON) --out $(COMPACT_BASE)/2_2_scan.odb -- \
-	  "STAGE_INPUT=2_1_floorplan.odb SYNC_LIST=$(METAL_SYNTH)/synchronizers.txt $(COMPACT_RUN) flow/scan_swap.tcl"
+	  "STAGE_INPUT=2_1_floorplan.odb SYNC_LIST=$(COMPACT_NETLIST)/synchronizers.txt $(COMPACT_RUN) flow/scan_swap.tcl"
 
 compact-power: compact-scan
-	$(call compact_stage,power) --in $(COMPACT_BASE)/2_2_scan.odb flow/power.tcl $(COMPACT_COMMON) \
-	  --out $(COMPACT_BASE)/2_3_power.odb -- \
-	  "STAGE_INPUT=2_2_scan.odb $(COMPACT_RUN) flow/power.tcl"
+	$(call compact_stage,power) --in $(COMPACT_BASE)/2_2_scan.odb flow/power.tcl flow/power_grid.tcl $(COMPACT_GRID) \
+	  $(COMPACT_COMMON) --out $(COMPACT_BASE)/2_3_power.odb -- \
+	  "STAGE_INPUT=2_2_scan.odb $(if $(COMPACT_GRID),GRID_SETTINGS=$(COMPACT_GRID) )$(COMPACT_RUN) flow/power.tcl"
 
 compact-place: compact-power
 	$(call compact_stage,place) --in $(COMPACT_BASE)/2_3_power.odb flow/place.tcl flow/scan_stitch.tcl \
@@ -835,17 +850,17 @@ compact-spare-map: compact-spares
 	  $(COMPACT_OUT)/spare_count.toml -- \
 	  "$(SPARE_MAP) map --def $(COMPACT_OUT)/6_final.def --plan $(COMPACT_OUT)/spare_plan.json \
 	  --changes $(COMPACT_OUT)/reports/spare_changes.txt --lef $(PLATFORM_LEF) --out $(COMPACT_OUT) \
-	  --release 2.0 --base base --target compact-spare-map"
+	  --release $(COMPACT_RELEASE) --base base --target $(COMPACT_PREFIX)compact-spare-map"
 	@tail -3 $(COMPACT_OUT)/logs/spare-map.log
 
 compact-gds: compact-spares
 	$(call gds_of,$(COMPACT_OUT),compact_top_stage)
 
 compact-views: compact-gds
-	$(call views_of,$(COMPACT_OUT),compact_top_stage,compact-views,$(COMPACT_SETTINGS))
+	$(call views_of,$(COMPACT_OUT),compact_top_stage,$(COMPACT_PREFIX)compact-views,$(COMPACT_SETTINGS))
 
 compact-base-digest: compact-spares
-	$(call digest_of,$(COMPACT_OUT),compact_top_stage,compact-base-digest)
+	$(call digest_of,$(COMPACT_OUT),compact_top_stage,$(COMPACT_PREFIX)compact-base-digest)
 
 # the compact layout's committed LEF, Liberty and base digest, in a folder of their own
 compact-update-views: compact-views compact-base-digest compact-feed-points
@@ -854,10 +869,10 @@ compact-update-views: compact-views compact-base-digest compact-feed-points
 	  $(COMPACT_OUT)/views/pmud.base views/compact/
 	cp $(COMPACT_OUT)/feed_points.toml signoff/pmud_compact.power.toml
 
-# the spared compact netlist against the 1.3 RTL
-compact-equiv: compact-spares metal-synth
-	$(call compact_top_stage,equiv) --in $(COMPACT_OUT)/6_final.v $(metal_rtl) tools/equiv.py --out $(COMPACT_OUT)/equiv/passed -- \
-	  "$(EQUIVALENCE) --netlist $(COMPACT_OUT)/6_final.v --stages $(METAL_SYNTH)/stages --work $(COMPACT_OUT)/equiv $(metal_rtl)"
+# the spared compact netlist against the 1.3 RTL (2.2: the 2.2 RTL)
+compact-equiv: compact-spares $(COMPACT_SOURCE)
+	$(call compact_top_stage,equiv) --in $(COMPACT_OUT)/6_final.v $(compact_rtl) tools/equiv.py --out $(COMPACT_OUT)/equiv/passed -- \
+	  "$(EQUIVALENCE) --netlist $(COMPACT_OUT)/6_final.v --stages $(COMPACT_NETLIST)/stages --work $(COMPACT_OUT)/equiv $(compact_rtl)"
 
 # The global-route trial of the placed arrangement with its straps, before the clock tree: region
 # densities at global placement and after legalization, the tracks the straps take, and overflow by
@@ -905,7 +920,7 @@ compact-feed-points: compact-spares
 	$(call compact_top_stage,feed-points) --in $(COMPACT_OUT)/6_final.def scripts/feed_points.py \
 	  --out $(COMPACT_OUT)/feed_points.toml -- \
 	  "python3 scripts/feed_points.py $(COMPACT_OUT)/6_final.def --toml $(COMPACT_OUT)/feed_points.toml \
-	  --source 'Generated by make compact-feed-points (scripts/feed_points.py) from the compact layout; do not edit.'"
+	  --source 'Generated by make $(COMPACT_PREFIX)compact-feed-points (scripts/feed_points.py) from the compact layout; do not edit.'"
 
 # Release 2.0: the own checks of the compact layout, against the derivative's settings. The outline's
 # starting utilization is that of the frozen 1.0 netlist.
@@ -923,7 +938,7 @@ check-scan-shift-compact:
 	python3 scripts/check_scan_shift.py $(COMPACT_OUT)/6_final.v --spares $(COMPACT_MAP_FILE)
 
 check-reset-x-compact:
-	python3 scripts/check_reset_x.py $(METAL_SYNTH)/pmud.v $(COMPACT_OUT)/6_final.v
+	python3 scripts/check_reset_x.py $(COMPACT_NETLIST)/pmud.v $(COMPACT_OUT)/6_final.v
 
 check-targets-compact:
 	python3 scripts/check_targets.py $(COMPACT_OUT)/6_final.v --synth $(SYNTH)/pmud.v --settings $(COMPACT_SETTINGS)
@@ -936,7 +951,7 @@ compact-own-checks:
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
 	done; \
-	echo "== check-assertions on the 1.3 copy"; \
+	echo "== check-assertions on the $(if $(COMPACT_PREFIX),$(COMPACT_RELEASE),1.3) copy"; \
 	python3 scripts/check_assertions.py --config $(COMPACT_CONFIG) --work $(COMPACT_OUT)/assertions || failed="$$failed check-assertions"; \
 	if [ -n "$$failed" ]; then echo "compact-own-checks: failed:$$failed"; exit 1; fi; \
 	echo "compact-own-checks: all passed"
@@ -946,13 +961,13 @@ compact-doc-image: compact-spares
 	$(call compact_top_stage,doc-image) --in $(COMPACT_OUT)/6_final.def flow/image.tcl --out $(COMPACT_OUT)/pmud_layout.png -- \
 	  "QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) IMAGE_DEF=$(COMPACT_OUT)/6_final.def \
 	  IMAGE_WIDTH=420 IMAGE_PNG=$(COMPACT_OUT)/pmud_layout.png $(VIEWER) flow/image.tcl"
-	cp $(COMPACT_OUT)/pmud_layout.png doc/pmud_compact_layout.png
+	cp $(COMPACT_OUT)/pmud_layout.png $(COMPACT_IMAGE)
 
 compact-unit-image: compact-spares
 	$(call compact_top_stage,unit-image) --in $(COMPACT_OUT)/6_final.def flow/unit_image.py --out $(COMPACT_OUT)/pmud_units.png -- \
 	  "python3 flow/unit_image.py $(COMPACT_OUT)/6_final.def $(COMPACT_OUT)/pmud_units.png --width 420 --lef $(PLATFORM_LEF) \
-	  --note 'Generated by make compact-unit-image from 6_final.def'"
-	cp $(COMPACT_OUT)/pmud_units.png doc/pmud_compact_units.png
+	  --note 'Generated by make $(COMPACT_PREFIX)compact-unit-image from 6_final.def'"
+	cp $(COMPACT_OUT)/pmud_units.png $(COMPACT_UNITS)
 
 compact-spare-map-doc: compact-spare-map
 	cp $(COMPACT_OUT)/spare_map.rst doc/compact_spare_map.rst
@@ -1124,6 +1139,81 @@ compact-metal-update-views: compact-metal-views compact-metal-base-digest
 	  $(CMETAL_OUT)/views/pmud.base views/compact_metal/
 	cp $(CMETAL_OUT)/metal_count.toml signoff/pmud_compact_metal.count.toml
 
+# Release 2.2: the 2.1 function with the two mends at the ports (the WITHDRAW that meets a swapping
+# start, and AHB transfers met by the fabric reset), laid out anew in the compact outline by the 2.0
+# targets and settings. The copy is the 2.1 copy with the ports patch on top, which also brings the
+# mends' bench operations and cases.
+CPORTS_BUILD = $(BUILD)_compact_ports
+CPORTS_OUT = $(abspath $(CPORTS_BUILD))
+CPORTS_SYNTH = $(CPORTS_OUT)/synth
+CPORTS_CONFIG ?= signoff/pmud_compact_ports.toml
+PORTS_PATCH ?= eco/pmud_ports.patch
+cports_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CPORTS_BUILD)/src/design.json)
+CPORTS_GRID = flow/grid_compact_ports.tcl
+cports_make = $(MAKE) --no-print-directory $(1) BUILD=$(BUILD) COMPACT_BUILD=$(CPORTS_BUILD) COMPACT_SOURCE=ports-synth \
+	COMPACT_NETLIST=$(CPORTS_SYNTH) COMPACT_SRC=$(CPORTS_BUILD)/src COMPACT_RELEASE=2.2 COMPACT_PREFIX=ports- \
+	COMPACT_CONFIG=$(CPORTS_CONFIG) COMPACT_GRID=$(CPORTS_GRID)
+
+.PHONY: ports-source ports-synth ports-compact-spares ports-compact-spare-map ports-compact-views \
+	ports-compact-base-digest ports-compact-feed-points ports-compact-equiv ports-compact-own-checks \
+	ports-compact-update-views ports-compact-doc-image ports-compact-unit-image ports-compact-spare-map-doc
+
+ports-source:
+	@python3 scripts/stage.py ports-source --build $(CPORTS_OUT) \
+	  --in $(ECO_PATCH) $(METAL_PATCH) $(WALK_PATCH) $(PORTS_PATCH) eco/make_copy.py $(ECO_FILES) \
+	  --out $(CPORTS_BUILD)/src/design.json -- \
+	  "python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) --patch $(PORTS_PATCH) \
+	  --out $(CPORTS_BUILD)/src $(ECO_SOURCES)"
+
+ports-synth: ports-source
+	python3 scripts/stage.py synth --build $(CPORTS_OUT) --env PLATFORM_DIR THREADS --in $(cports_rtl) tools/synth.tcl \
+	  scripts/synth_units.py $(SDC_FILES) --out $(CPORTS_SYNTH)/pmud.v $(CPORTS_SYNTH)/units.txt \
+	  $(CPORTS_SYNTH)/synchronizers.txt -- \
+	  "mkdir -p $(CPORTS_SYNTH) && SYNTH_DIR=$(CPORTS_SYNTH) SDC=$(FUNC_SDC) RTL_FILES='$(cports_rtl)' $(SYNTHESIS) \
+	  && python3 scripts/synth_units.py $(CPORTS_SYNTH)/pmud_hier.v $(CPORTS_SYNTH)/cells_by_module.txt \
+	  --sync-list $(CPORTS_SYNTH)/synchronizers.txt > $(CPORTS_SYNTH)/units.txt"
+
+# the 2.0 targets on the 2.2 netlist, in the 2.2 build folder
+ports-compact-spares ports-compact-spare-map ports-compact-views ports-compact-base-digest ports-compact-feed-points \
+ports-compact-equiv ports-compact-own-checks: ports-source
+	$(call cports_make,$(patsubst ports-%,%,$@))
+
+# the committed LEF, Liberty and base digest of 2.2, and its feed points
+ports-compact-update-views: ports-compact-views ports-compact-base-digest ports-compact-feed-points
+	mkdir -p views/compact_ports
+	cp $(CPORTS_OUT)/views/pmud.lef $(CPORTS_OUT)/views/pmud_ss.lib $(CPORTS_OUT)/views/pmud_ff.lib \
+	  $(CPORTS_OUT)/views/pmud.base views/compact_ports/
+	cp $(CPORTS_OUT)/feed_points.toml signoff/pmud_compact_ports.power.toml
+
+# The 2.2 bench run on the 2.1 RTL must fail, and each of its two new tests must fail on its own
+# rule: the commit run on a STATUS read out of order after a WITHDRAW that meets a swapping start,
+# and the hreset run on a transfer met by the fabric reset.
+PORTS_FAULT_BUILD = $(BUILD)_ports_fault
+.PHONY: bench-ports-fault
+bench-ports-fault: ports-source walk-source
+	rm -rf $(PORTS_FAULT_BUILD)/src
+	python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) --patch $(PORTS_PATCH) \
+	  --out $(PORTS_FAULT_BUILD)/src $(ECO_SOURCES)
+	cp $(CMETAL_BUILD)/src/rtl/*.sv $(PORTS_FAULT_BUILD)/src/rtl/
+	@if $(SIGNOFF) run $(CPORTS_CONFIG) --only design,bench -D cports=$(PORTS_FAULT_BUILD) -D build=$(BUILD) \
+	  --out $(PORTS_FAULT_BUILD)/signoff > $(PORTS_FAULT_BUILD)/bench.log 2>&1; then \
+	  echo "bench-ports-fault: FAIL  the 2.2 bench passed on the 2.1 RTL"; exit 1; fi
+	@grep -E "^ +fail run/" $(PORTS_FAULT_BUILD)/bench.log || true
+	@grep -qE "^ +fail run/test=commit,.*fits no alternative in its order" $(PORTS_FAULT_BUILD)/bench.log \
+	  || { echo "bench-ports-fault: FAIL  the commit run does not fail on a STATUS read out of order"; exit 1; }
+	@grep -qE "^ +fail run/test=hreset,.*(hresetn|the reset)" $(PORTS_FAULT_BUILD)/bench.log \
+	  || { echo "bench-ports-fault: FAIL  the hreset run does not fail on a transfer met by the fabric reset"; exit 1; }
+	@echo "bench-ports-fault: PASS  both new tests fail on the 2.1 RTL"
+
+# hand-off pictures and spare map of the 2.2 layout
+ports-compact-doc-image: ports-compact-spares
+	$(call cports_make,compact-doc-image) COMPACT_IMAGE=doc/pmud_compact_ports_layout.png
+ports-compact-unit-image: ports-compact-spares
+	$(call cports_make,compact-unit-image) COMPACT_UNITS=doc/pmud_compact_ports_units.png
+ports-compact-spare-map-doc: ports-compact-spare-map
+	cp $(CPORTS_OUT)/spare_map.rst doc/compact_ports_spare_map.rst
+	cp $(CPORTS_OUT)/pmud_spares.png doc/pmud_compact_ports_spares.png
+
 # Release 3.0: the 2.1 function with clock gating, laid out anew at the 1.0 outline with the 1.0 pins,
 # macro places and grid. The copy is the 2.1 copy with the power patch on top, which touches rtl/ only.
 POWER_BUILD = $(BUILD)_power
@@ -1132,6 +1222,7 @@ POWER_SYNTH = $(POWER_OUT)/synth
 POWER_BASE = $(POWER_OUT)/base
 POWER_SIZED = $(POWER_OUT)/sized
 POWER_PATCH ?= eco/pmud_power.patch
+POWER_PORTS_PATCH ?= eco/pmud_power_ports.patch
 POWER_CONFIG ?= signoff/pmud_power.toml
 POWER_SETTINGS ?= flow/settings_power.tcl
 POWER_COMMON = flow/setup.tcl $(POWER_SETTINGS) flow/load.tcl $(SDC_FILES)
@@ -1145,16 +1236,18 @@ POWER_RUN = LAYOUT_SETTINGS=$(POWER_SETTINGS) BUILD_DIR=$(POWER_BASE) SDC=$(LAYO
 	power-base-digest power-update-views power-equiv check-scan-shift-power check-reset-x-power check-targets-power \
 	check-floorplan-power check-spare-map-power compare-lef-power compare-macros-power power-own-checks
 
+# The 3.0 copy carries the 2.2 mends at the ports with a patch of its own, as the gated control and top
+# move the lines that the 2.2 patch changes.
 power-source:
 	@python3 scripts/stage.py power-source --build $(POWER_OUT) \
-	  --in $(ECO_PATCH) $(METAL_PATCH) $(WALK_PATCH) $(POWER_PATCH) eco/make_copy.py $(ECO_FILES) \
+	  --in $(ECO_PATCH) $(METAL_PATCH) $(WALK_PATCH) $(POWER_PATCH) $(POWER_PORTS_PATCH) eco/make_copy.py $(ECO_FILES) \
 	  --out $(POWER_BUILD)/src/design.json -- \
 	  "python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) --patch $(POWER_PATCH) \
-	  --out $(POWER_BUILD)/src $(ECO_SOURCES)"
+	  --patch $(POWER_PORTS_PATCH) --out $(POWER_BUILD)/src $(ECO_SOURCES)"
 
-# the 3.0 copy's bench, cases and model against the 2.1 copy's, and the patch's files against rtl/
-power-source-check: power-source walk-source
-	python3 scripts/compare_copies.py --reference $(CMETAL_BUILD)/src --copy $(POWER_BUILD)/src \
+# the 3.0 copy's bench, cases and model against the 2.2 copy's, and the gating patch's files against rtl/
+power-source-check: power-source ports-source
+	python3 scripts/compare_copies.py --reference $(CPORTS_BUILD)/src --copy $(POWER_BUILD)/src \
 	  --folders tb tests model --design-keys bench model --patch $(POWER_PATCH) --patch-under rtl/
 
 power-synth: power-source
@@ -1175,7 +1268,7 @@ power-scan: power-floorplan
 	  "STAGE_INPUT=2_1_floorplan.odb SYNC_LIST=$(POWER_SYNTH)/synchronizers.txt $(POWER_RUN) flow/scan_swap.tcl"
 
 power-grid: power-scan
-	$(call power_stage,power) --in $(POWER_BASE)/2_2_scan.odb flow/power.tcl $(POWER_COMMON) \
+	$(call power_stage,power) --in $(POWER_BASE)/2_2_scan.odb flow/power.tcl flow/power_grid.tcl $(POWER_COMMON) \
 	  --out $(POWER_BASE)/2_3_power.odb -- \
 	  "STAGE_INPUT=2_2_scan.odb $(POWER_RUN) flow/power.tcl"
 
@@ -1307,18 +1400,18 @@ power-own-checks:
 	echo "power-own-checks: all passed"
 
 # the clock gates of release 3.0 proved to change no output of the five units they touch with scan_en low,
-# beside variants that must fail
+# beside variants that must fail; the ungated reference is the 2.2 copy, which carries the same mends
 .PHONY: prove-power
-prove-power: power-source walk-source
-	python3 scripts/prove_power.py --rtl21 $(CMETAL_BUILD)/src/rtl --rtl30 $(POWER_BUILD)/src/rtl \
+prove-power: power-source ports-source
+	python3 scripts/prove_power.py --rtl21 $(CPORTS_BUILD)/src/rtl --rtl30 $(POWER_BUILD)/src/rtl \
 	  --work $(POWER_OUT)/power_proof
 
 # Release 3.0: planned duty of each clock gate, the cycles in which its bank's load condition holds in
-# the 2.1 RTL on the bench cases, committed as doc/clock_gates.tsv; flop counts from the 3.0
+# the ungated 2.2 RTL on the bench cases, committed as doc/clock_gates.tsv; flop counts from the 3.0
 # synthesized netlist as it stands
 .PHONY: power-gate-plan check-gating-power
-power-gate-plan: power-source walk-source
-	python3 scripts/clock_gates.py plan --copy $(CMETAL_BUILD)/src --synth $(POWER_SYNTH) \
+power-gate-plan: power-source ports-source
+	python3 scripts/clock_gates.py plan --copy $(CPORTS_BUILD)/src --synth $(POWER_SYNTH) \
 	  --work $(POWER_OUT)/gating/plan --out doc/clock_gates.tsv --simulator "$(SIMULATION)"
 
 # the 3.0 layout netlist's gated clocks counted in gate simulation of the same cases against the plan;
@@ -1398,6 +1491,36 @@ power-breakdown:
 	$(BREAKDOWN_SCRIPT) duty --copy $(BREAKDOWN_DUTY_COPY) --simulator "$(SIMULATION)" --work $(BREAKDOWN_OUT)
 	$(power_report) --tolerance $(BREAKDOWN_TOLERANCE) --sum-tolerance $(BREAKDOWN_SUM_TOLERANCE)
 	@echo "power-breakdown: $$(( $$(date +%s) - $$(cat $(BREAKDOWN_OUT)/logs/started) )) s"
+
+# the workload's slot windows from an RTL run of the 3.0 copy; the sign-off's power window of the
+# levels 2.2 and 3.0 is the second slot's burst
+.PHONY: power-window
+power-window: power-source
+	$(BREAKDOWN_SCRIPT) windows --copy $(POWER_BUILD)/src --simulator "$(SIMULATION)" --work $(POWER_OUT)/window
+
+# Static drop of a routed layout over the workload's bursts, from a gate-level run of the copy's bench
+# and one layout session with the power settings of the breakdown, fed at the sign-off's points. With
+# IR_WINDOW_GRID, a settings file of grid additions, the layout's grid is rebuilt with them first, so
+# that variants compare on the same currents. The sign-off folder gives the macro Liberty and port loads.
+IR_WINDOW_LAYOUT ?= $(POWER_OUT)
+IR_WINDOW_COPY ?= $(POWER_BUILD)/src
+IR_WINDOW_SIGNOFF ?= build/signoff/pmud-power
+IR_WINDOW_SETTINGS ?= $(POWER_SETTINGS)
+IR_WINDOW_GRID ?=
+IR_WINDOW_OUT ?= $(abspath build/ir_window)
+.PHONY: ir-window
+ir-window:
+	@mkdir -p $(IR_WINDOW_OUT)
+	$(BREAKDOWN_SCRIPT) windows --copy $(IR_WINDOW_COPY) --simulator "$(SIMULATION)" --work $(IR_WINDOW_OUT)
+	$(BREAKDOWN_SCRIPT) gate --copy $(IR_WINDOW_COPY) --layout $(IR_WINDOW_LAYOUT) --verilate "$(GATE_SIMULATION)" \
+	  --threads 8 --work $(IR_WINDOW_OUT)
+	$(BREAKDOWN_SCRIPT) saif --layout $(IR_WINDOW_LAYOUT) --work $(IR_WINDOW_OUT)
+	python3 scripts/feed_points.py $(IR_WINDOW_LAYOUT)/6_final.def --vsrc $(IR_WINDOW_OUT)/vdd.src $(IR_WINDOW_OUT)/vss.src
+	IR_LAYOUT=$(abspath $(IR_WINDOW_LAYOUT)) IR_SIGNOFF=$(abspath $(IR_WINDOW_SIGNOFF)) IR_DIR=$(IR_WINDOW_OUT)/ir \
+	  IR_SAIF=$(IR_WINDOW_OUT)/saif/bursts.saif IR_SOURCES_VDD=$(IR_WINDOW_OUT)/vdd.src IR_SOURCES_VSS=$(IR_WINDOW_OUT)/vss.src \
+	  IR_GRID=$(IR_WINDOW_GRID) LAYOUT_SETTINGS=$(IR_WINDOW_SETTINGS) $(LAYOUT) flow/ir_window.tcl \
+	  > $(IR_WINDOW_OUT)/ir.log 2>&1 || { tail -5 $(IR_WINDOW_OUT)/ir.log; exit 1; }
+	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(IR_WINDOW_OUT)/ir.log
 
 # the report's own checks, each fed a damaged input that must make it fail
 power-breakdown-cases:

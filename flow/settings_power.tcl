@@ -35,6 +35,10 @@ set rail_pitch 0.54
 set strap_pitch 5.4
 set upper_pitch 10.8
 set mesh_pitch 21.6
+# Two more VSS straps on M8 in each mesh pitch, between the pairs: the VSS bumps' first row lies
+# 35 um from the south edge, and at the rated throughput the drop on VSS there was over 2% (run r51).
+# M8 carries no signal, so no routing track is taken.
+set grid_straps {VSS M8 1.6 21.6 9.0 VSS M8 1.6 21.6 16.0}
 set supply_pin_layer M9
 
 # routing

@@ -5,6 +5,10 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} {
 } else {
   source flow/settings.tcl
 }
+# A layout that adds to its outline's grid names the additions in a file of its own.
+if {[info exists ::env(GRID_SETTINGS)] && $::env(GRID_SETTINGS) ne ""} {
+  source $::env(GRID_SETTINGS)
+}
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(BUILD_DIR)

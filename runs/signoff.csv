@@ -44,6 +44,21 @@ pmud-compact-metal,setup_slack_ns,0.019891
 pmud-compact-metal,synth_cells,73483
 pmud-compact-metal,timed_endpoints,61734
 pmud-compact-metal,wire_length_um,605173
+pmud-compact-ports,bench_latency_cycles,18
+pmud-compact-ports,bench_prb_cycles,128
+pmud-compact-ports,cell_area_um2,13135.1
+pmud-compact-ports,core_area_um2,31279.7
+pmud-compact-ports,die_area_um2,32839.6
+pmud-compact-ports,excepted_endpoints,672
+pmud-compact-ports,exceptions,15
+pmud-compact-ports,hold_slack_ns,0.008537
+pmud-compact-ports,max_delays_ns,13.3138
+pmud-compact-ports,period_ns,0.8138
+pmud-compact-ports,power_mw,83.5425
+pmud-compact-ports,setup_slack_ns,0.02268
+pmud-compact-ports,synth_cells,73419
+pmud-compact-ports,timed_endpoints,61750
+pmud-compact-ports,wire_length_um,632912
 pmud-eco,bench_latency_cycles,18
 pmud-eco,bench_prb_cycles,128
 pmud-eco,cell_area_um2,13167.6
@@ -76,19 +91,19 @@ pmud-metal,timed_endpoints,61734
 pmud-metal,wire_length_um,649515
 pmud-power,bench_latency_cycles,18
 pmud-power,bench_prb_cycles,128
-pmud-power,cell_area_um2,13176.9
+pmud-power,cell_area_um2,13460.4
 pmud-power,core_area_um2,36590.7
 pmud-power,die_area_um2,38276.3
 pmud-power,excepted_endpoints,672
 pmud-power,exceptions,15
-pmud-power,hold_slack_ns,0.01305
+pmud-power,hold_slack_ns,0.01469
 pmud-power,max_delays_ns,13.3138
 pmud-power,period_ns,0.8138
-pmud-power,power_mw,37.5035
-pmud-power,setup_slack_ns,0.003436
-pmud-power,synth_cells,71732
-pmud-power,timed_endpoints,61848
-pmud-power,wire_length_um,632119
+pmud-power,power_mw,58.9497
+pmud-power,setup_slack_ns,0.005848
+pmud-power,synth_cells,73219
+pmud-power,timed_endpoints,61864
+pmud-power,wire_length_um,621269
 pmud-spares,bench_latency_cycles,18
 pmud-spares,bench_prb_cycles,128
 pmud-spares,cell_area_um2,13362.4

@@ -444,7 +444,7 @@ def main():
                     for inst, pin in loads.get(current, []):
                         if pin == "SI" and inst not in seen and following is None:
                             following = inst
-                        elif pin == "A" and master(inst).startswith(("BUF", "HB", "INV")):
+                        elif pin == "A" and master(inst).startswith(("BUF", "HB", "INV", "CKINV")):
                             ahead.append(pins_of[inst].get("Y"))
                 frontier = [current for current in ahead if current]
                 if reached or following:

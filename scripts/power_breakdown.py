@@ -146,6 +146,7 @@ def windows_command(args):
         json.dump(summary, handle, indent=1)
     for burst in bursts:
         print(f"slot {burst['slot']}: cycles {burst['first_cycle']} to {burst['last_cycle']}, "
+              f"{burst['start_ps'] / 1000:.3f} to {burst['end_ps'] / 1000:.3f} ns, "
               f"{burst['beats']} beats, {burst['words']} words")
     print(f"bursts {summary['burst_cycles']} of {end[0]} cycles, period {period} ps")
 

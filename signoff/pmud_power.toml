@@ -13,8 +13,14 @@ synth = "$power/synth/pmud.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# Power and static drop over the second slot's burst of the workload, from its first beat (15,761.1 ns)
+# to the cycle of its last result word (19,636.5 ns): 36 PRBs back to back, the rated throughput of one PRB every
+# 128 cycles (an RTL run of the workload case, make power-window). The whole run's mean, gaps included,
+# is lower (make power-breakdown).
 [power]
 workload = "test=workload,cases=cases"
+from_ns = 15760.0
+to_ns = 19640.0
 # Feed points: 16 um bumps at 43.2 um on each rail, VDD and VSS staggered by 21.6 um, each
 # bump joined to the one M9 strap of its net under it, at five points along 16 um of that strap.
 sources.VDD = [
@@ -192,4 +198,4 @@ build = "python3 tests/faults/gate_enable_stuck.py build/pmud_power/6_final.v"
 command = "make check-gating-power"
 says = "over its planned duty"
 needs = ["build/pmud_power/6_final.v", "build/pmud_power/src/design.json", "build/pmud_power/src/tests/cases/workload/beats.hex",
-         "doc/clock_gates.tsv"]
+         "build/pmud_power/src/tests/cases/commit/beats.hex", "doc/clock_gates.tsv"]
