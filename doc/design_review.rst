@@ -827,3 +827,74 @@ and its records by the decision, so each group has its own gate. The reset is
 ORed into every enable of a bank that has a reset, and the proof holds
 ``scan_en`` low as a stated assumption. The integration notes give the new
 scan chains.
+
+Release 2.2 and the mends in 3.0
+--------------------------------
+
+Findings on the 2.1 function at its ports and on the static drop at the rated
+throughput. Releases 2.2 (compact outline) and 3.0 (required outline) carry
+the fixes; 1.0.1 to 2.1 keep the faults (release notes, Known faults).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q1
+     - A ``WITHDRAW`` that the control takes in a swapping start's selection
+       cycle, or the cycle after it, ends the commit in the status word at
+       once, and the start swaps two cycles later. ``STATUS`` reads
+       ``commit_pending`` 0 with the old bank and slot, then the new ones,
+       and software that stops at the first read takes the table as
+       withdrawn while it is in force. The fabric reset's withdraw has the
+       same window.
+     - high
+     - The withdraw's effect on the status word waits two cycles
+       (``withdraw_held``); a swap within them ends the commit instead, in
+       the same copy that shows the new bank and slot (specification, "Bank
+       selection at a start").
+     - Run r50: 18 rounds at the end of the 2.2 copy's ``commit`` case read
+       ``STATUS`` back to back from the withdraw, with the start released 0
+       to 8 cycles after it. The 2.1 and 1.3 RTL fail in the four rounds
+       that put the withdraw one and two cycles before the swap; 2.2 and 3.0
+       pass.
+   * - Q2
+     - ``ahb_hreadyout`` stays high at the first two ``hclk`` edges after
+       ``hresetn`` falls, so an address phase taken there is lost, and a data
+       phase held through the fabric reset ends with OKAY after it, with
+       nothing written or sent.
+     - high
+     - ``ahb_hreadyout`` and the slave's actions stop with the reset
+       synchronizer's output, which ``hresetn`` clears at once. The open data
+       phase is kept through the reset and ends with ERROR after it; an
+       address phase not yet taken waits and is taken after the reset
+       (interface, "Commands and wait states").
+     - Run r50: 65 falls at the end of the 2.2 copy's ``hreset`` case, across
+       the edge that takes a pipelined address phase and across a held data
+       phase, with both registers read back. The 2.1, 1.3 and 1.0 RTL fail;
+       2.2 and 3.0 pass. ``make bench-ports-fault`` holds both tests to
+       failing on 2.1.
+   * - Q3
+     - Every level signed the static drop off at the mean of the whole
+       workload, which is idle between slots for more than half of its
+       cycles. Over a burst the 2.2 layout drew 83.9 mW with 2.26% on VDD and
+       2.88% on VSS, and the 3.0 layout 59.2 mW with 2.45% on VSS.
+     - high
+     - The sign-off's power window of 2.2 and 3.0 is the second slot's burst.
+       The grids add two VSS straps on M8 in each mesh pitch, and in 2.2 one
+       strap of each net on M5 between the pairs; M9, the pins and the pairs'
+       pitches are kept.
+     - Run r51: grid variants compared on the same currents by ``make
+       ir-window``; the sign-off's figures of 2.2 and 3.0 over the burst in
+       runs r52 and r53.
+   * - Q4
+     - The shift-mode constraints labelled the ``clk`` port list "chains 0
+       to 21" and the ``hclk`` list "chains 22 and 23", where the lists, the
+       scan settings and the interface give 0 to 25 and 26 and 27.
+     - low
+     - The two comments say 0 to 25 and 26 and 27. No constraint changed.
+     - ``git diff`` of ``constraints/pmud_shift.sdc`` in the commit shows
+       the two comment lines only.

@@ -96,6 +96,18 @@ registers. The port budgets were signed off from the mean arrival at those
 registers, which lies inside the range above. Each copy needs its own
 balancing, since the two copies sit at different distances from the root.
 
+Releases 2.2 and 3.0 stop the AHB-Lite slave as soon as ``hresetn`` falls:
+``ahb_hreadyout`` follows the output of the fabric reset's synchronizer,
+which the fall clears at once, within 0.51 ns of the pin at SS on the 2.2
+layout. A data phase open at the fall is held through the reset and ends
+with ERROR after it, and a transfer that was still in its address phase waits
+and is taken after the reset, so a master that the SoC does not reset with
+``hresetn`` loses no access silently. A reset of both domains together
+clears the open data phase instead, and such a master then gets OKAY with no
+effect (interface, "Commands and wait states"). Releases 1.0.1 to 2.1 keep
+``ahb_hreadyout`` high for two ``hclk`` edges after the fall and end a held
+data phase with OKAY and no effect (release notes, Known faults).
+
 Both resets are asynchronous and enter only their synchronizers. The
 Liberty views carry setup arcs from ``rst_n`` and ``hresetn`` to both
 clocks, because the timing model cannot carry the block's one-period

@@ -211,8 +211,9 @@ low with ``ahb_hresp`` high, then both high.
      - ``HOST_STATUS``
      - RW1C
      - 0
-     - [0] ``compute_reset_seen`` (write 1 to clear), [1]
-       ``compute_in_reset`` (read only)
+     - [0] ``compute_reset_seen`` (write 1 to clear; a clear while
+       ``compute_in_reset`` is 1 has no effect), [1] ``compute_in_reset``
+       (read only)
    * - 0x1000 to 0x1FFF
      - UE table
      - WO
@@ -242,10 +243,38 @@ channel takes a few cycles of each clock per command, about 15 ns.
 
 ``ahb_hreadyout`` is low while the slave is in reset, from ``hresetn`` falling
 until about four ``hclk`` cycles after it rises, when the slave's own
-synchronous reset ends. A transfer that a master starts in that window waits
-and is then taken. This departs from the AHB rule that a slave drives
-HREADYOUT high during reset, so that the first access after a fabric reset is
-never lost. On a shared bus the other slaves see the same wait states.
+synchronous reset ends. It falls with the output of the reset synchronizer,
+which ``hresetn`` clears asynchronously, before the reset reaches the logic:
+at the slow corner within 0.51 ns of ``hresetn`` falling at the pin (releases
+2.2 and 3.0). A master that is not reset with ``hresetn`` sees these outcomes:
+
+* A transfer whose address phase has not been taken when ``hresetn`` falls
+  waits and is then taken, after the reset.
+* A data phase that is open when ``hresetn`` falls, whether it is waiting for
+  the command channel or would have completed at the next edge, is held
+  through the reset and then ends with ERROR. It has no effect: a write is not
+  carried out and nothing is sent. A master that is reset with ``hresetn``
+  has dropped the transfer, and the response goes to no one.
+* On a bus where another slave's data phase completes while this slave is in
+  reset, an address phase to this slave can be taken in the reset. Its data
+  phase waits and is carried out after the reset.
+* No data phase completes with OKAY while the slave is in reset. An ``hclk``
+  edge that comes less than 0.51 ns after ``hresetn`` falls can still see
+  ``ahb_hreadyout`` high, and the reset then overtakes that edge's transfer
+  like any asynchronous input; the bench does not time that window.
+* When a compute reset is also low at some time during the fabric reset, as
+  at power-up, the slave forgets the open data phase: a master that is not
+  reset and still holds one gets OKAY after the reset, with no effect. Such a
+  master must not keep a transfer open across a reset of both domains.
+
+This departs from the AHB rule that a slave drives HREADYOUT high during
+reset, so that the first access after a fabric reset is never lost. On a
+shared bus the other slaves see the same wait states. Releases 1.0.1 to 2.1
+keep ``ahb_hreadyout`` high for the first two ``hclk`` edges after
+``hresetn`` falls and end a data phase held through the reset with OKAY and
+no effect (the release notes, Known faults). The bench cases
+``hreset_address`` and ``hreset_held`` sweep the fall across an address phase
+and across a held data phase and read both registers back.
 
 Errors and precedence
 ~~~~~~~~~~~~~~~~~~~~~
@@ -261,11 +290,11 @@ The first row that applies gives the response.
      - ERROR, nothing changes
    * - UE table, ``COMMIT``, ``WITHDRAW``, ``STATUS`` or ``STATUS_CLEAR``
        while the compute domain is in reset (``compute_in_reset``)
-     - ERROR, nothing is sent
+     - ERROR, nothing is written or sent
    * - UE-table write or ``COMMIT`` while ``compute_reset_seen`` is set
-     - ERROR, nothing is sent
+     - ERROR, nothing is written or sent
    * - UE-table write or ``COMMIT`` while ``commit_pending`` is set
-     - ERROR, nothing is sent
+     - ERROR, nothing is written or sent
    * - parameter write during a compute reset
      - OKAY; the register is written and the set is sent after the reset
    * - ``WITHDRAW`` with no commit pending
@@ -295,7 +324,10 @@ change, 15 after a command write, 6 for an isolated change). In its run on
 the RTL the last value was first read 8.5 to 22.8 ns after the beat that
 made it. ``commit_pending`` reads 0 in the first read that shows the
 swap or withdraw that ended the commit. That case does not exercise
-``error_overflow``.
+``error_overflow``. The case ``withdraw_swap`` reads ``STATUS`` back to back
+from a ``WITHDRAW`` that meets a swapping start, in 18 rounds that put the
+withdraw at every cycle around the start's selection: each run of reads must
+go from the armed commit straight to one order's outcome.
 
 Meeting cases
 ~~~~~~~~~~~~~
@@ -314,17 +346,24 @@ Meeting cases
    * - ``WITHDRAW`` and a PRB start that would swap meet on the compute side
      - the command order on the compute side decides: a swap that happened
        first stands, and the withdraw has no effect; otherwise the commit is
-       withdrawn and no swap happens. ``STATUS`` shows which. A start is
+       withdrawn and no swap happens. ``STATUS`` shows which, and its reads
+       go from ``commit_pending`` 1 straight to that outcome. A start is
        ordered at the cycle in which the compute side selects its values,
        two ``clk`` cycles before it reaches the context, so a withdraw taken
        in that cycle or later comes after it (release 1.3; the specification,
-       "Bank selection at a start")
+       "Bank selection at a start"). In releases 1.3 to 2.1 a withdraw taken
+       in those two cycles shows in ``STATUS`` as a withdraw first and the
+       swap a few reads later (a known fault, see the release notes, Known
+       faults); 2.2 and 3.0 show only the swap
    * - a PRB start in the cycle right after a swap, whose values were selected
        before the swap and name the bank swapped out (only after a one-beat
        PRB)
      - release 1.3: no swap; the PRB is damaged, ``frame_error`` is set, and
        it gets no word. Releases 1.0 to 1.2 swap back to that bank instead
-       (a known fault, see the release notes, Known faults)
+       (a known fault, see the release notes, Known faults). This happens
+       only when the control took a ``WITHDRAW`` or fabric reset in the
+       swapping start's selection cycle. Any other start right after a swap
+       is a normal start on the new bank
    * - parameter write and a PRB start meet
      - the PRB uses the set in force at its first beat; the new set applies
        from the next PRB start
@@ -345,6 +384,14 @@ Meeting cases
    * - first AHB access in the cycle after ``hresetn`` rises
      - taken; a command write waits with ``ahb_hreadyout`` low until the
        channel has finished its own reset
+   * - ``hresetn`` falls during an AHB transfer of a master that is not reset
+     - releases 2.2 and 3.0: a data phase open at the fall ends with ERROR
+       after the reset and has no effect; a transfer whose address phase was
+       not yet taken waits and is taken after the reset ("Commands and wait
+       states"). Releases 1.0.1 to 2.1 take an address phase in the first two
+       ``hclk`` edges after the fall and end a data phase held through the
+       reset with OKAY and no effect (a known fault, see the release notes,
+       Known faults)
    * - first beat in the cycle after ``bs_ready`` rises
      - taken; a PRB start is framed at once
    * - damaged PRB (sideband error or truncation)

@@ -73,6 +73,59 @@ check passed. Open: the setup margin over the input ports is +3.4 ps at the
 sign-off, under the 15 ps that the flow keeps (the cause is in run r47), and
 the release run of all seven levels from an empty build has not been made.
 
+Release 2.2
+-----------
+
+Release 2.2 is the 2.1 function with two mends at the ports, laid out anew in
+the compact outline by the 2.0 flow, for an SoC that carries two blocks. It
+takes 2.1's place: outline, macro places, pin names, sides and order, and the
+M9 supply straps are those of 2.0 and 2.1.
+
+* A ``WITHDRAW`` or fabric reset that the control takes in a swapping start's
+  selection cycle, or the cycle after it, no longer ends the commit in the
+  status word before the swap. The swap ends it, and ``STATUS`` goes from
+  ``commit_pending`` 1 straight to the new bank and slot (specification,
+  "Bank selection at a start").
+* The AHB-Lite slave stops as soon as ``hresetn`` falls. A data phase open at
+  the fall ends with ERROR after the reset and has no effect, and a transfer
+  still in its address phase waits and is taken after the reset (interface,
+  "Commands and wait states").
+
+The copy is the 2.1 copy with ``eco/pmud_ports.patch`` (``make
+ports-source``), which also brings the tests of both mends, as more rounds of
+the copy's ``commit`` and ``hreset`` cases, since the bench holds twelve runs
+at most. ``make bench-ports-fault`` shows both failing on the 2.1 RTL (run
+r50). The layout (``make ports-compact-spares``) uses the settings of 2.0
+with two more VSS straps on M8 in each mesh pitch and one more strap of each
+net on M5 between the pairs (``flow/grid_compact_ports.tcl``): over a burst
+at the rated throughput the 2.0 grid gave 2.26% on VDD and 2.88% on VSS on
+this netlist (run r51).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r52)
+     - 2.2
+     - 2.1 (run r39)
+   * - setup at SS, hold at FF
+     - +22.7 ps, +8.5 ps
+     - +19.9 ps, +14.9 ps
+   * - power and static drop
+     - 83.5 mW and 1.56% over a burst at the rated throughput
+     - 66.9 mW and 1.82%, mean of the whole workload
+   * - placed cells, spares
+     - 90,192 with 1,296 spares
+     - 91,285 with 1,232 spares
+   * - scan chains
+     - 22 of 556 and 4 of 557 on ``clk``, 2 of 170 on ``hclk``
+     - 26 of 556 or 557 on ``clk``, 2 of 169 on ``hclk``
+   * - mutants (all, control)
+     - 93.3%, 90.0%
+     - 30 of 30, 18 of 20
+
+The level ``pmud-compact-ports`` signed off the working build in run r52
+with every check passed, and ``make ports-compact-own-checks`` passed.
+
 Release 2.1
 -----------
 

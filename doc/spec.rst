@@ -133,7 +133,9 @@ TS 38.211, clause 6.3.2.2:
 The sequence generator steps both LFSRs eight positions a cycle and fills a
 table of ``u`` and the 14 values of ``n_cs`` within 1,024 cycles of a commit.
 The largest index it reaches is :math:`1600 + 112\cdot 19 + 8\cdot 13 + 7 =
-3839`.
+3839` for slot 19. ``COMMIT`` values 20 to 31 are used as :math:`n_s` in the
+same formulas, and slot 31 reaches :math:`1600 + 112\cdot 31 + 8\cdot 13 + 7 =
+5183`.
 
 Despreading
 ~~~~~~~~~~~
@@ -440,7 +442,7 @@ A UE that cannot be decided gets an error word: its index, slot and PRB,
 UEs whose PRB never arrived are skipped and get no word. Decided words leave
 in PRB order and, within a PRB, in table order. Error words wait in a queue
 of eight and leave in a cycle with no decided word, so their order relative to
-decided words is free. A full queue drops the word and sets the sticky status
+decided words is free, and so is their order among themselves. A full queue drops the word and sets the sticky status
 bit ``error_overflow``. In release 2.1 a PRB start that finds no walk job free
 drops its PRB and sets the bit as well (`Walk jobs at a start (release
 2.1)`_).
@@ -471,9 +473,10 @@ combined and decided. A damaged PRB is not combined, and its UEs get error
 words.
 
 The write side selects its macro pair with a bit that toggles when a PRB
-completes, not at every PRB start. A damaged PRB's pair, context set and
-parameters are therefore reused by the next PRB, and a skipped or truncated
-PRB can never write into the pair that is being read.
+completes, not at every PRB start. A damaged PRB's pair and context set are
+therefore reused by the next PRB, which latches its own parameter set at its
+first beat, and a skipped or truncated PRB can never write into the pair that
+is being read.
 
 Schedule and latency
 --------------------
@@ -567,8 +570,9 @@ uses its shift and the decision its threshold and floor.
 
 Software writes the next slot's table into the shadow bank, then writes
 ``COMMIT`` with the slot number. The compute side then fills the shadow
-sequence table from the hopping ID and group-hopping enable in force and the
-committed slot number. At the first PRB start after the sequence table is
+sequence table from the hopping ID and group-hopping enable in force when it
+takes the ``COMMIT``, and the committed slot number, so a ``CARRIER`` write
+that arrives while the table fills does not change it. At the first PRB start after the sequence table is
 ready, the UE banks and sequence tables swap, the slot number becomes the
 active one, and the commit is no longer pending. Each PRB keeps the bank,
 sequence table and slot number it started with.
@@ -603,7 +607,21 @@ slot at ``prb_start``. Release 1.3 fixes the order of a start and a
   swap. Its PRB is taken as damaged: the sticky bit ``frame_error`` is set,
   the context gets no valid bank for it, so no table is walked, and the PRB
   gets no word. The walk of the active bank goes on from where the previous
-  PRB left it.
+  PRB left it. This happens only when the control took a ``WITHDRAW`` or
+  fabric reset in the swapping start's selection cycle. Any other start right
+  after a swap is a normal start on the new bank.
+
+In releases 2.2 and 3.0 the status word follows the same order. A withdraw
+or fabric reset that ends a received commit reaches the status word (its
+commit bit and the toggle of ``resolved``) two cycles after the control takes
+it. If a start whose values were selected before it swaps within those two
+cycles, the swap ends the commit in the status word, in the same copy that
+shows the new bank and slot, and the withdraw shows nothing. Otherwise the
+withdraw shows after the two cycles. In releases 1.3 to 2.1 a withdraw or
+fabric reset taken in a swapping start's selection cycle or the cycle after
+it ends the commit in the status word at once, and the swap follows two
+cycles later, so the fabric side can read the commit withdrawn and then the
+bank swapped (the release notes, Known faults).
 
 Every other PRB keeps the bank, sequence table and slot that it started with,
 ``STATUS`` agrees with them, and a commit taken during a run of starts keeps
@@ -636,6 +654,25 @@ The change is one register and four terms in ``pmud_control``:
        context takes at the start
    * - ``frame_error_seen``
      - set by ``frame_error | stale_start``
+
+Release 2.2 adds two registers and two terms to ``pmud_control``, and 3.0
+carries them beside its clock gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+   * - ``withdraw_end``
+     - ``(take_withdraw | hrst_seen) & commit_received & ~swap``
+   * - ``withdraw_held[1:0]``
+     - shift register of ``withdraw_end``, cleared by the compute reset and
+       by ``swap``
+   * - ``status_end``
+     - ``commit_received & swap | (withdraw_held != 0) & swap |
+       withdraw_held[1] & ~swap``, which toggles ``resolved``
+   * - status commit bit
+     - ``commit_received | (withdraw_held != 0)``
 
 Walk jobs at a start (release 2.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -913,6 +950,9 @@ What each reset alone does
    * - UE banks
      - both marked invalid; contents kept but never used
      - unchanged
+   * - held UE-table words 0 to 2 (fabric side)
+     - kept
+     - cleared to zero
    * - commit pending
      - cleared on both sides
      - cleared on the fabric side; the compute side withdraws it
@@ -929,7 +969,9 @@ What each reset alone does
    * - AHB port
      - accesses to the UE table, ``COMMIT``, ``WITHDRAW``, ``STATUS`` and
        ``STATUS_CLEAR`` get ERROR
-     - in reset
+     - in reset, ``ahb_hreadyout`` low from the fall of ``hresetn``; a data
+       phase open at the fall ends with ERROR after the reset (releases 2.2
+       and 3.0; the PMUD interface, "Commands and wait states")
 
 While ``compute_reset_seen`` is set, UE-table writes and ``COMMIT`` get ERROR.
 The bit is set by a compute reset that the fabric domain sees while it is out
@@ -1106,6 +1148,11 @@ M4), M7 straps joining them upward, and an M8 and M9 mesh whose M9 straps are
 the block's supply pins. The static drop is held to 2% of the supply per rail,
 14 mV at the typical 0.7 V, with 3.0 mW for each 64x256 macro and 1.5 mW for
 each 256x128 macro. At about 60 mW on 0.03 mm² the block draws about 2 W/mm².
+Releases 1.0 to 2.1 signed the drop off at the mean power of the whole
+workload, gaps between slots included. Releases 2.2 and 3.0 sign it off over
+a burst at the rated throughput: the second slot of the workload, 36 PRBs
+back to back from its first beat to its last result word (15,760 to
+19,640 ns of the run).
 
 Clock tree
 ~~~~~~~~~~
@@ -1529,6 +1576,16 @@ would only take tracks from the busiest bands. The feed points follow the
 1.0 rule on the compact die (``scripts/feed_points.py``): 100 on VDD and 80
 on VSS.
 
+That estimate was of the whole workload's mean. Over a burst at the rated
+throughput the 2.0 grid gave 2.26% on VDD and 2.88% on VSS on the 2.2
+layout (run r51). Release 2.2 therefore adds to the grid, without moving the
+M9 straps or the pitches of the pairs (``flow/grid_compact_ports.tcl``): two
+more VSS straps on M8 in each 21.6 µm mesh pitch, 1.6 µm wide, at 9.0 and
+16.0 µm, which carry the south rows' VSS current east and west to the VSS M9
+straps, and one more strap of each net on M5 between the M5 pairs, at 2.7 and
+3.0 µm, which halve the rails' run to a strap of their net. M8 carries no
+signal, and the M5 straps take 4.4% more of the M5 tracks.
+
 Clock tree, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1559,7 +1616,11 @@ places, grid and pins of 1.0 (``flow/settings_power.tcl``). The west pins
 follow ``flow/pins_west.tcl`` as in 1.0, and the east and south pins take
 the shapes of the 1.3 abstract to the database unit
 (``flow/pins_released.tcl``). Placement also repairs setup, because the
-resynthesized decision select came out deeper than 1.0's.
+resynthesized decision select came out deeper than 1.0's. The grid adds two
+VSS straps on M8 in each mesh pitch, at 9.0 and 16.0 µm and 1.6 µm wide, to
+the grid of 1.0: the first VSS bumps lie 35.2 µm from the south edge, and
+over a burst at the rated throughput the 1.0 grid gave 2.45% on VSS there
+(run r51). M8 carries no signal, and the M9 straps and pins stay those of 1.0.
 
 The clock tree (``flow/cts_gated.tcl``) keeps one trunk from the west edge
 and the 40 ps bar on the port registers. Each bank gate is placed at the
