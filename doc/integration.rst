@@ -98,7 +98,7 @@ balancing, since the two copies sit at different distances from the root.
 
 Releases 2.2 and 3.0 stop the AHB-Lite slave as soon as ``hresetn`` falls:
 ``ahb_hreadyout`` follows the output of the fabric reset's synchronizer,
-which the fall clears at once, within 0.51 ns of the pin at SS on the 2.2
+which the fall clears at once, within 0.52 ns of the pin at SS on the 2.2
 layout. A data phase open at the fall is held through the reset and ends
 with ERROR after it, and a transfer that was still in its address phase waits
 and is taken after the reset, so a master that the SoC does not reset with
@@ -228,9 +228,16 @@ second VDD strap (x = 7.36, 50.56, 93.76 and 136.96 µm, bumps centred at
 y = 21.6 + 43.2·j µm) and VSS over every second VSS strap (x = 25.76, 68.96,
 112.16 and 155.36 µm, y = 43.2 + 43.2·j µm), each joined to its strap at five
 points along 16 µm. With that feed the release run measured 1.49% on the
-worse rail at 67.3 mW, within the 2% budget per rail (14 mV at 0.7 V). A sparser feed or
-SoC straps that join the block's only at its edges will raise the drop, and
-the SoC's own drop comes on top.
+worse rail at 67.3 mW, within the 2% budget per rail (14 mV at 0.7 V). That
+figure is the mean over the whole workload, whose gaps between slots hold
+more than half of its cycles. Over a burst at the rated throughput, which the
+grid carries as a static load, releases 2.2 and 3.0 are signed off at 1.56%
+(83.5 mW, compact outline) and 1.65% (58.95 mW) after adding VSS straps on
+M8 (`Release 2.2 mends at the ports`_, `Release 3.0 at the required
+outline`_). The 1.0 grid gave 2.45% on VSS over a burst with the 3.0 layout
+(run r51), and 1.3.1 over a burst was not measured. A sparser feed or SoC
+straps that join the block's only at its edges will raise the drop, and the
+SoC's own drop comes on top.
 
 Routing over the block
 ----------------------
@@ -751,6 +758,37 @@ stream. Both bits are cleared with ``STATUS_CLEAR``, and an event in the
 same cycle as the clear keeps the bit set.
 
 
+Release 2.2 mends at the ports
+------------------------------
+
+Release 2.2 takes the place of 2.1 in the compact outline. It is laid out
+anew by the 2.0 flow, so it is a new hard macro with its own views under
+``views/compact_ports/``: the outline, the macro places, the pins' names,
+sides, layers and order and the M9 supply straps are those of 2.0, and the
+feed points (``signoff/pmud_compact_ports.power.toml``) are 2.0's, 100 on
+VDD and 80 on VSS, so the two-copy figures of 2.0 stand. Below M9 the grid
+adds two VSS straps on M8 in each 21.6 µm mesh pitch and one strap of each
+net on M5 between the M5 pairs; the LEF blocks M1 to M8 as before.
+
+The function is that of 2.1 with the two mends at the ports (`Clocks and
+resets`_; interface, "Commands and wait states" and Meeting cases). The scan
+chains are stitched anew: 22 on ``clk`` of 556 flops and 4 of 557 (chains 6,
+12, 19 and 25, whose outputs are inverted), and 2 on ``hclk`` of 170. The
+SoC's scan patterns must come from the 2.2 netlist.
+
+Over a burst at the rated throughput the block draws 83.5 mW, and the static
+drop is 1.56% on the worse rail (run r52). 2.0's grid gave 2.26% on VDD and
+2.88% on VSS on the same netlist (run r51).
+
+``make harness HARNESS_VIEWS=views/compact_ports BLOCK=build/pmud_compact_ports``
+and ``make views-top`` with the same variables passed on the 2.2 views (run
+r52): every pin was timed in both, every margin was met, and no port group
+came out better in the views than flat by over 5 ps. The views give up to
+17.1 ps less setup margin (``res_*`` at SS) and 14.5 ps less hold margin
+(``bs_ready`` at FF) than the flat timing, and at most 0.5 ps more. The
+``bs_*`` inputs have +28.8 ps of setup at SS and +8.6 ps of hold at FF in the
+flat timing.
+
 Release 3.0 at the required outline
 -----------------------------------
 
@@ -760,30 +798,35 @@ two supply pins of ``views/metal/pmud.lef`` shape for shape (``make
 compare-lef-power``), and the six macros sit where 1.0 to 1.3 put them
 (``make compare-macros-power``). The grid pitches and the M9 straps are
 those of 1.0, so the feed points and the two-copy figures of 1.0 stand.
+Below M9 the grid adds two VSS straps on M8 in each mesh pitch, which take
+no routing track; the LEF is unchanged by them. It carries the mends at the
+ports of 2.2.
 
 The scan chains are stitched anew by location on the new placement. There
-are still 28, on the same ports: 24 on ``clk`` of 556 flops and 2 of 557,
-and 2 on ``hclk`` of 169. Chains 12, 25, 26 and 27 come out inverted, the
+are still 28, on the same ports: 22 on ``clk`` of 556 flops and 4 of 557,
+and 2 on ``hclk`` of 170. Chains 6, 12, 19 and 25 come out inverted, the
 others true (``make check-scan-shift-power``), so the SoC's scan patterns
 must be generated from the 3.0 netlist and not reused from 1.3.1.
 
-The block draws 37.5 mW on the sign-off's workload against 67.3 mW for
-1.3.1, 59.0 mW over the bursts and 24.0 mW between them, and the static drop
-is 1.11% against 1.49% (run r48). Between bursts the six SRAM clocks and
-most register banks stop, so the block's current steps up by about 35 mW
-at a slot's first beat and down after its last word. The walk-queue rule of
-2.1 applies: a start that finds the four walk jobs busy drops its PRB with
-``frame_error`` and ``error_overflow`` set (`Release 2.1 walk-queue fix`_).
+The block draws 58.95 mW over a burst at the rated throughput, where the
+static drop is 1.65% (run r53), and 37.9 mW over the whole workload (make
+power-breakdown, run r53), against 67.3 mW for 1.3.1. Between bursts the six
+SRAM clocks and most register banks stop, so the block's current steps up by
+about 35 mW at a slot's first beat and down after its last word. The
+walk-queue rule of 2.1 applies: a start that finds the four walk jobs busy
+drops its PRB with ``frame_error`` and ``error_overflow`` set (`Release 2.1
+walk-queue fix`_).
 
 ``make harness HARNESS_VIEWS=views/power BLOCK=build/pmud_power`` and
-``make views-top`` with the same variables passed on the 3.0 views: every
-pin was timed in both, every margin was met, and no port group came out
-better in the views than flat by over 5 ps. The views give up to 15.6 ps
-less setup margin (``ahb_hreadyout`` at SS) and 10.3 ps less hold margin
-than the flat timing. The input ports ``bs_*`` have +4.4 ps of setup at SS
-in the flat timing, against +29.5 ps on 1.3.1, because the budget's
-reference register now sits behind a clock gate (run r47); the SoC must
-keep its 530 ps input budget exactly.
+``make views-top`` with the same variables passed on these 3.0 views (run
+r53): every pin was timed in both, every margin was met, and no port group
+came out better in the views than flat by over 5 ps. The views give up to
+9.6 ps less setup margin (``res_*`` at SS) and 7.0 ps less hold margin
+(``bs_ready`` at SS) than the flat timing. The input ports ``bs_*`` have
++6.2 ps of setup at SS in the flat timing and +5.8 ps in the sign-off's,
+against +29.5 ps on 1.3.1, because the budget's reference register sits
+behind a clock gate (runs r47 and r53); the SoC must keep its 530 ps input
+budget exactly.
 
 
 Programming sequence

@@ -245,7 +245,7 @@ channel takes a few cycles of each clock per command, about 15 ns.
 until about four ``hclk`` cycles after it rises, when the slave's own
 synchronous reset ends. It falls with the output of the reset synchronizer,
 which ``hresetn`` clears asynchronously, before the reset reaches the logic:
-at the slow corner within 0.51 ns of ``hresetn`` falling at the pin (releases
+at the slow corner within 0.52 ns of ``hresetn`` falling at the pin (releases
 2.2 and 3.0). A master that is not reset with ``hresetn`` sees these outcomes:
 
 * A transfer whose address phase has not been taken when ``hresetn`` falls
@@ -259,7 +259,7 @@ at the slow corner within 0.51 ns of ``hresetn`` falling at the pin (releases
   reset, an address phase to this slave can be taken in the reset. Its data
   phase waits and is carried out after the reset.
 * No data phase completes with OKAY while the slave is in reset. An ``hclk``
-  edge that comes less than 0.51 ns after ``hresetn`` falls can still see
+  edge that comes less than 0.52 ns after ``hresetn`` falls can still see
   ``ahb_hreadyout`` high, and the reset then overtakes that edge's transfer
   like any asynchronous input; the bench does not time that window.
 * When a compute reset is also low at some time during the fabric reset, as
@@ -351,9 +351,9 @@ Meeting cases
        ordered at the cycle in which the compute side selects its values,
        two ``clk`` cycles before it reaches the context, so a withdraw taken
        in that cycle or later comes after it (release 1.3; the specification,
-       "Bank selection at a start"). In releases 1.3 to 2.1 a withdraw taken
-       in those two cycles shows in ``STATUS`` as a withdraw first and the
-       swap a few reads later (a known fault, see the release notes, Known
+       "Bank selection at a start"). In releases 1.0.1 to 2.1 a withdraw taken
+       in the swapping start's selection cycle or the cycle after it shows
+       in ``STATUS`` as a withdraw first and the swap a few reads later (a known fault, see the release notes, Known
        faults); 2.2 and 3.0 show only the swap
    * - a PRB start in the cycle right after a swap, whose values were selected
        before the swap and name the bank swapped out (only after a one-beat

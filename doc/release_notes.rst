@@ -4,8 +4,9 @@ PMUD release notes
 PMUD is released on the outline that the requirements set, as 1.0 and the
 changes 1.1, 1.2 and 1.3, each made on the routed layout of the one before,
 and as the derivative 2.0 in a smaller outline of its own, with its change
-2.1 made on the routed 2.0 layout. Release 3.0 lays the 2.1 function out
-anew, with clock gates, on the requirements' outline. A point release
+2.1 made on the routed 2.0 layout. Release 2.2 lays the 2.1 function out
+anew in the compact outline with two mends at the ports, and release 3.0 lays
+the same function out anew, with clock gates, on the requirements' outline. A point release
 (1.0.1, 1.1.1, 1.3.1) corrects the hand-off or the checks of a release and
 keeps its layout. Every figure names the run that made it, and the records of
 the runs stand in ``runs/`` beside the run table.
@@ -13,13 +14,17 @@ the runs stand in ``runs/`` beside the run table.
 Release 3.0
 -----------
 
-Release 3.0 is the 2.1 function laid out anew at the requirements' outline,
-with clock gates that cut the power on the sign-off's workload from 67.3 mW
-(1.3.1, run r29) to 37.5 mW (run r48), against a goal of at most 60.5 mW. It
+Release 3.0 is the 2.1 function with the mends at the ports of 2.2, laid
+out anew at the requirements' outline, with clock gates that cut the power
+on the sign-off's workload from 67.3 mW (1.3.1, run r29) to 37.9 mW over the
+whole run, and to 58.95 mW over a burst at the rated throughput, the window
+that its sign-off now takes (run r53), against a goal of at most 60.5 mW. It
 takes 1.3.1's place in the SoC: outline, macro places, pins (names, sides,
 order, positions and layers), grid pitches and M9 straps are those of 1.0 to
 1.3 (``make compare-lef-power`` and ``make compare-macros-power``), and the
-walk-queue fault is fixed as in 2.1.
+walk-queue fault is fixed as in 2.1. Below M9 the grid adds two VSS straps on
+M8 in each mesh pitch, since over a burst the 1.0 grid gave 2.45% on VSS
+(run r51).
 
 .. image:: pmud_power_layout.png
    :width: 420
@@ -27,51 +32,63 @@ walk-queue fault is fixed as in 2.1.
 The picture (``make power-doc-image``) is the routed and spared 3.0 layout.
 
 The source is the 2.1 copy with ``eco/pmud_power.patch``, which touches
-``rtl/`` only, so the 2.1 bench, cases and model judge 3.0 bit for bit
-(``make power-source-check``). It adds 87 clock gates (specification, "Clock
+``rtl/`` only, and then ``eco/pmud_power_ports.patch``, the mends of 2.2 on
+the gated sources with the 2.2 bench, cases and model, so those judge 3.0 bit
+for bit (``make power-source-check``). It adds 87 clock gates (specification, "Clock
 gating (release 3.0)"): one per accumulator, per copy slice, per context
 bank of each set and region, per walk job entry and for the entry
 registers, two for the control's parameters and tables, and one for each
 SRAM clock, whose Liberty charges 1.345 pJ on every edge. That last measure
 came from the breakdown of the 1.3 layout (run r44), which put 20.8 mW of the
 67.3 on the six free-running macro clock pins. ``make prove-power`` proves
-the five gated units equal to 2.1 at every cycle from reset with each gate
-modelled as its enable (run r45), and ``make check-gating-power`` holds every
-gate of the routed netlist to its planned duty in six cases (run r46).
+the five gated units equal to the ungated 2.2 copy at every cycle from reset
+with each gate modelled as its enable (runs r45 and r50), and ``make
+check-gating-power`` holds every gate of the routed netlist to its planned
+duty in six cases (runs r46 and r53).
 
 The layout (``make power-spares``, run r47) places each bank gate at its
 bank, puts each macro gate with a buffer at its macro's clock pin, and sizes
 the gates for their load. The east and south pins take the shapes of the 1.3
 abstract, to the database unit. A downsizing stage follows the ECO; it holds
 setup at SS over 15 ps and hold at FF over 10 ps, and on the final layout,
-which times at +7.8 ps in the flow's own timing, it made no cell smaller.
+which times at +10.0 ps in the flow's own timing, it made no cell smaller.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r48)
-     - 3.0
+   * - Figure
+     - 3.0 (run r53)
+     - 3.0 before the mends (run r48)
      - 1.3.1 (r29)
-   * - power: whole run, bursts, gaps
-     - 37.5 mW; 59.0 and 24.0 mW
-     - 67.3 mW; 84.6 and 56.7 mW
-   * - clock, sequential, combinational, macro
+   * - power: sign-off window
+     - 58.95 mW over the second slot's burst
+     - 37.5 mW over the whole run
+     - 67.3 mW over the whole run
+   * - power: whole run, bursts, gaps (``make power-breakdown``)
+     - 37.9 mW; 59.4 and 24.0 mW
+     - 37.7 mW; 59.0 and 24.0 mW
+     - 67.6 mW; 84.6 and 56.7 mW
+   * - clock, sequential, combinational, macro in the sign-off window
+     - 8.1, 14.4, 13.6, 22.9 mW
      - 5.5, 8.2, 5.3, 18.6 mW
      - 9.7, 16.4, 5.4, 35.8 mW
    * - setup at SS, hold at FF
+     - +5.8 ps, +14.7 ps
      - +3.4 ps, +13.1 ps
      - +29.5 ps, +11.0 ps
    * - static IR drop
-     - 1.11%
-     - 1.49%
+     - 1.65% over the burst
+     - 1.11% over the whole run
+     - 1.49% over the whole run
    * - clock gates, gated flops
+     - 90, 11,986
      - 90, 11,986
      - 3, 6,355
 
-The level ``pmud-power`` signed off the working build in run r48 with every
-check passed. Open: the setup margin over the input ports is +3.4 ps at the
-sign-off, under the 15 ps that the flow keeps (the cause is in run r47), and
-the release run of all seven levels from an empty build has not been made.
+The level ``pmud-power`` signed off the working build in run r53, and the
+release run r54 signed it off from an empty build. Open: the setup margin
+over the input ports is +5.8 ps at the sign-off, under the 15 ps that the
+flow keeps (the cause is in run r47).
 
 Release 2.2
 -----------
@@ -676,6 +693,23 @@ stage (``doc/stage_table.rst``) and the list of copied registers
 Known faults
 ------------
 
+* Review Q1, releases 1.0.1 to 2.1: a ``WITHDRAW`` or fabric reset that the
+  control takes in a swapping start's selection cycle, or the cycle after
+  it, ends the commit in the status word at once, and the start swaps two
+  cycles later. ``STATUS`` reads ``commit_pending`` 0 with the old bank and
+  slot, then the new bank and slot; the swap stands, and software that takes
+  the first read with ``commit_pending`` 0 as the outcome concludes that the
+  table was withdrawn. The 2.2 bench's ``commit`` run fails on the 2.1 and
+  1.3 RTL in the rounds that put the withdraw one and two cycles before the
+  swap (run r50). Releases 2.2 and 3.0 fix it.
+* Review Q2, releases 1.0.1 to 2.1: ``ahb_hreadyout`` stays high for the
+  first two ``hclk`` edges after ``hresetn`` falls, so a master that is not
+  reset with ``hresetn`` can have an address phase taken there, and the
+  reset then clears the record of the open data phase. After the reset the
+  slave ends whatever data phase the master still holds with OKAY, though
+  nothing was written or sent: a parameter write, ``COMMIT``, ``WITHDRAW``,
+  ``STATUS_CLEAR`` or a table word is lost. The 2.2 bench's ``hreset`` run
+  fails on the 2.1 and 1.3 RTL (run r50). Releases 2.2 and 3.0 fix it.
 * Review R3, releases 1.0 to 1.2: a ``WITHDRAW`` or fabric reset that ends
   an armed commit within two cycles before a run of one-beat PRBs (beam-0
   beats of different PRBs in consecutive cycles) makes the second start swap
@@ -738,6 +772,16 @@ tests alone cover (run r14).
 Release runs
 ------------
 
+Run r54 built every level from an empty build in a clean clone of commit
+bb5429a and signed off releases 2.2 and 3.0 with the release bars: **SIGNOFF
+PASS** with nothing open for ``pmud-compact-ports`` and ``pmud-power``, each
+with 31 checks passed and its figures within tolerance of the records of
+runs r52 and r53, and the own checks of both passed. Every committed view,
+base digest, feed-point file and count file of the eight levels equalled the
+one just built, so the layouts of 1.0.1 to 2.1 are those that run r40 signed
+off, and their sign-offs were not repeated. ``git status`` was clean after
+it. It took 85 minutes.
+
 Run r40 (``make signoff`` with ``--release`` from an empty build on commit
 9cdc23c) signed off all six levels, 1.0.1 to 1.3.1, 2.0 and 2.1, with
 nothing open, and the own checks passed on every layout. Every routed DEF and
@@ -791,12 +835,12 @@ release 1.1's stand in their own table under `Release 1.1`_.
 Make targets
 ------------
 
-The targets of releases 1.0 to 2.1, with the step that each one runs:
+The targets of releases 1.0 to 3.0, with the step that each one runs:
 
 ::
 
    make place        # synthesis through global placement, into build/pmud/
-   make signoff      # all six levels to GDS, the whole sign-off and the own checks of each
+   make signoff      # all eight levels to GDS, the whole sign-off and the own checks of each
    make views        # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode
    make update-views # copies the built LEF and Liberty into views/, for a commit
    make eco-layout   # release 1.1: the patched copy, its synthesis and the ECO on the 1.0 layout
@@ -840,3 +884,18 @@ The targets of releases 1.0 to 2.1, with the step that each one runs:
    make compact-metal-own-checks  # scan shift, reset, targets, floorplan, used spares, masks and bound assertions on 2.1
    make compact-metal-spare-use-doc  # doc/compact_spare_use.rst; make compact-metal-image draws doc/pmud_compact_metal.png
    python3 scripts/walk_queue_case.py write NAME  # the walk-queue cases; combine writes the 2.1 walk_jobs case
+   make ports-source            # release 2.2 sources: the 2.1 patches then eco/pmud_ports.patch, into build/pmud_compact_ports/src
+   make ports-compact-spares    # release 2.2: the 2.0 targets on the 2.2 netlist with flow/grid_compact_ports.tcl
+   make ports-compact-views     # its views; make ports-compact-update-views copies them into views/compact_ports/ with the feed points
+   make ports-compact-own-checks  # the 2.0 own checks and the bound assertions on 2.2
+   make bench-ports-fault       # the 2.2 bench on the 2.1 RTL, whose commit and hreset runs must fail
+   make ports-compact-doc-image # doc pictures and spare map of 2.2 (also ports-compact-unit-image, ports-compact-spare-map-doc)
+   make power-source            # release 3.0 sources: the 2.1 patches, eco/pmud_power.patch and eco/pmud_power_ports.patch
+   make power-spares            # release 3.0 layout through downsizing and spares, into build/pmud_power/
+   make power-views             # its views; make power-update-views copies them into views/power/
+   make power-own-checks        # scan, reset, targets, floorplan, spares, pins, macros and gating on 3.0
+   make prove-power             # the 3.0 gates proved to change no output of the ungated 2.2 copy
+   make power-gate-plan         # doc/clock_gates.tsv from the 2.2 copy's load conditions
+   make power-breakdown         # power by window, kind, unit and bank on a routed layout (BREAKDOWN_* variables)
+   make power-window            # the workload's slot windows from an RTL run of the 3.0 copy
+   make ir-window               # static drop over the bursts, with grid variants (IR_WINDOW_* variables)

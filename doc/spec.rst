@@ -617,7 +617,7 @@ commit bit and the toggle of ``resolved``) two cycles after the control takes
 it. If a start whose values were selected before it swaps within those two
 cycles, the swap ends the commit in the status word, in the same copy that
 shows the new bank and slot, and the withdraw shows nothing. Otherwise the
-withdraw shows after the two cycles. In releases 1.3 to 2.1 a withdraw or
+withdraw shows after the two cycles. In releases 1.0.1 to 2.1 a withdraw or
 fabric reset taken in a swapping start's selection cycle or the cycle after
 it ends the commit in the status word at once, and the swap follows two
 cycles later, so the fabric side can read the commit withdrawn and then the

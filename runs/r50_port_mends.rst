@@ -142,8 +142,9 @@ What these runs do not cover
 
 * The bench's master samples just before the edge, and the RTL has no
   delays. An edge less than the path from ``hresetn`` to ``ahb_hreadyout``
-  after the fall (0.51 ns at SS on the 2.2 layout, from the flow's timing
-  with the clear arcs enabled) may still see ``ahb_hreadyout`` high, and the
+  after the fall (0.52 ns on the final 2.2 layout and 0.51 ns on 3.0, at SS
+  in the flow's timing with the clear arcs enabled, from the pin through the
+  synchronizer's clear to the port) may still see ``ahb_hreadyout`` high, and the
   outcome of that edge's transfer is not tested.
 * When a compute reset overlaps the fabric reset, the slave forgets the open
   data phase, and a master that is not reset and still holds it gets OKAY

@@ -75,3 +75,15 @@ buffer LVT, the core outline frozen at 155.088 × 201.690 µm), the
 floorplan of 2.0 (macros, pins on their sides, capture column, host strip,
 chains), the spare map (81 groups, reach 14.69 µm against 15.0 µm) and the
 bound assertions on the 2.2 copy (12 runs, smallest record margin 8 cycles).
+
+Hand-off
+--------
+
+``make harness HARNESS_VIEWS=views/compact_ports BLOCK=build/pmud_compact_ports``
+and ``make views-top`` with the same variables: every pin timed in both,
+every margin met, and no port group better in the views than flat by over
+5 ps. The views give up to 17.1 ps less setup margin (``res_*`` at SS) and
+14.5 ps less hold margin (``bs_ready`` at FF) than the flat timing. ``make
+ports-compact-doc-image``, ``ports-compact-unit-image`` and
+``ports-compact-spare-map-doc`` wrote the pictures and spare map under
+``doc/``.

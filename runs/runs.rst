@@ -426,3 +426,50 @@ Each run has a record beside this file.
      -
      -
      - 30 passed, 0 failed in 13.7 minutes (822 s); the 1.0 source checks set the time
+   * - r50 the mends at the ports and their tests
+     - RTL runs of the 2.2 bench's ``commit`` and ``hreset`` cases on the 2.2, 3.0, 2.1, 1.3 and 1.0 RTL;
+       ``make bench-ports-fault``, ``make prove-power``, ``make power-gate-plan``
+     -
+     -
+     -
+     -
+     -
+     - both tests fail on 2.1 and 1.3 (and, as cases of their own, on 1.0) and pass on 2.2 and 3.0;
+       the 3.0 gates equal the ungated 2.2 copy
+   * - r51 static drop at the rated throughput
+     - ``signoff run --only power,ir`` over the second slot's burst on the first 2.2 and 3.0 layouts;
+       ``make ir-window`` on grid variants; both layouts again with the chosen additions
+     - +16.1 (2.2), +10.0 (3.0), flow
+     - 0
+     - +15.2 (2.2), +15.4 (3.0), flow
+     - none
+     - 0
+     - old grids 2.26%/2.88% (2.2) and 2.45% on VSS (3.0) over the burst; two VSS straps on M8, and
+       in 2.2 one strap of each net on M5
+   * - r52 release 2.2 sign-off on the working build
+     - ``signoff run signoff/pmud_compact_ports.toml --record``, ``make ports-compact-own-checks``
+     - +22.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     -
+     - 0
+     - 90,192 cells with 1,296 spares; 83.5 mW and 1.56% over the burst; all checks passed
+   * - r53 release 3.0 with the mends, sign-off on the working build
+     - ``signoff run signoff/pmud_power.toml --record``, ``--only faults`` after a fault's needs were
+       completed, ``make power-own-checks``, ``make power-breakdown``
+     - +5.8 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     -
+     - 0
+     - 95,358 cells with 1,632 spares; 58.95 mW and 1.65% over the burst, 37.9 mW over the run
+   * - r54 release run of 2.2 and 3.0
+     - clean clone of bb5429a, empty build: every level's layout and views built; ``signoff run --release``
+       of ``pmud-compact-ports`` and ``pmud-power``; own checks of both
+     - +22.7, +5.8 (sign-off)
+     - 0
+     - +8.5, +14.7 (sign-off)
+     -
+     - 0
+     - both SIGNOFF PASS with the release bars; every committed view and digest of the eight levels equal
+       to the rebuilt one; 2.2 and 3.0 byte for byte those of r52 and r53; 85 minutes
