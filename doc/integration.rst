@@ -235,7 +235,7 @@ grid carries as a static load, releases 2.2 and 3.0 are signed off at 1.56%
 (83.5 mW, compact outline) and 1.65% (58.95 mW) after adding VSS straps on
 M8 (`Release 2.2 mends at the ports`_, `Release 3.0 at the required
 outline`_). The 1.0 grid gave 2.45% on VSS over a burst with the 3.0 layout
-(run r51), and 1.3.1 over a burst was not measured. A sparser feed or SoC
+(run r51), and the 1.3.1 layout 2.76% on VSS at 84.1 mW (run r55). A sparser feed or SoC
 straps that join the block's only at its edges will raise the drop, and the
 SoC's own drop comes on top.
 
@@ -703,9 +703,12 @@ faults"). What changes for the SoC:
      - 100 on VDD, 96 on VSS
      - 100 on VDD, 80 on VSS: the same bump pattern, which loses its top VSS
        row on the shorter die (``signoff/pmud_compact.power.toml``)
-   * - Power and IR drop (workload)
+   * - Power and IR drop, mean of the whole workload
      - 67.3 mW, 1.49% on the worse rail (run r29)
      - 66.9 mW, 1.82% (run r33)
+   * - Power and IR drop over a burst at the rated throughput
+     - 84.1 mW, 2.76% on VSS (1.3.1, run r55)
+     - 83.1 mW, 2.82% on VSS and 2.38% on VDD (2.1, run r55)
    * - Port margins in the views, SS setup and FF hold
      - see `Ports and budgets`_
      - ``bs_*`` inputs 5.6 ps and 19.1 ps, ``res_*`` outputs 157.6 ps and

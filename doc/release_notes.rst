@@ -739,6 +739,17 @@ Known faults
   1.3 and 2.0. Release 2.1 fixes the fault on the 2.0 layout (see `Release
   2.1`_).
 
+* Review Q3, releases 1.0.1 to 2.1: their sign-offs took the static drop at
+  the mean power of the whole workload, which is idle between slots for more
+  than half of its cycles. Over a burst at the rated throughput (the second
+  slot, 15,760 to 19,640 ns) the 1.3.1 layout has 2.76% on VSS (19.3 mV at
+  84.1 mW; VDD 1.79%) and the 2.1 layout 2.82% on VSS (19.8 mV) and 2.38% on
+  VDD (16.6 mV) at 83.1 mW, over the 2% per rail (run r55, a measurement with
+  the sign-off's power and drop checks, not a sign-off). 1.0.1 to 1.2 share
+  1.3.1's grid and placement and 2.0 is 2.1's layout; they were not
+  measured. Releases 2.2 and 3.0 add VSS straps on M8, and 2.2 a strap of
+  each net on M5, and are signed off over the burst (runs r51 to r54).
+
 Open items
 ----------
 

@@ -473,3 +473,12 @@ Each run has a record beside this file.
      - 0
      - both SIGNOFF PASS with the release bars; every committed view and digest of the eight levels equal
        to the rebuilt one; 2.2 and 3.0 byte for byte those of r52 and r53; 85 minutes
+   * - r55 static drop of 1.3.1 and 2.1 over a burst
+     - ``signoff run --only power,ir`` on the r54 build, from copies of the two levels' configurations with the
+       burst window added
+     -
+     -
+     -
+     -
+     -
+     - 1.3.1: 2.76% on VSS at 84.1 mW; 2.1: 2.82% on VSS and 2.38% on VDD at 83.1 mW; a known miss of those releases
