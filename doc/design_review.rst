@@ -889,7 +889,9 @@ the fixes; 1.0.1 to 2.1 keep the faults (release notes, Known faults).
        pitches are kept.
      - Run r51: grid variants compared on the same currents by ``make
        ir-window``; the sign-off's figures of 2.2 and 3.0 over the burst in
-       runs r52 and r53.
+       runs r52 to r54 (1.56% and 1.65%). Run r55 measured the delivered
+       1.3.1 and 2.1 layouts over the burst (2.76% and 2.82% on VSS), a
+       listed miss of those releases.
    * - Q4
      - The shift-mode constraints labelled the ``clk`` port list "chains 0
        to 21" and the ``hclk`` list "chains 22 and 23", where the lists, the
