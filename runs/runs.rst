@@ -482,3 +482,11 @@ Each run has a record beside this file.
      -
      -
      - 1.3.1: 2.76% on VSS at 84.1 mW; 2.1: 2.82% on VSS and 2.38% on VDD at 83.1 mW; a known miss of those releases
+   * - r56 local CI on f4e3052
+     - ``.ci/run`` from a clean clone with an empty HOME, commit f4e3052, on a quiet machine
+     -
+     -
+     -
+     -
+     -
+     - 36 passed, 0 failed in about 11 minutes; the 1.3 survivor proofs set the time
