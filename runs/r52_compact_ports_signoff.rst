@@ -1,5 +1,5 @@
 r52: release 2.2 laid out in the compact outline and signed off on the working build
-=====================================================================================
+====================================================================================
 
 Release 2.2 is the 2.1 copy with ``eco/pmud_ports.patch`` (run r50), laid out
 anew in the compact outline by the targets and settings of 2.0, with the

@@ -1,5 +1,5 @@
 r53: release 3.0 with the mends and its grid addition, signed off on the working build
-=====================================================================================
+======================================================================================
 
 The 3.0 copy now carries the mends of run r50 (``eco/pmud_power_ports.patch``
 after the gating patch), and the 3.0 grid the two VSS straps on M8 of run
