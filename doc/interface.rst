@@ -260,8 +260,9 @@ at the slow corner within 0.52 ns of ``hresetn`` falling at the pin (releases
   phase waits and is carried out after the reset.
 * No data phase completes with OKAY while the slave is in reset. An ``hclk``
   edge that comes less than 0.52 ns after ``hresetn`` falls can still see
-  ``ahb_hreadyout`` high, and the reset then overtakes that edge's transfer
-  like any asynchronous input; the bench does not time that window.
+  ``ahb_hreadyout`` high while the slave has already stopped, so a transfer
+  that the master takes as completed at that edge can be lost; the bench
+  does not time that window.
 * When a compute reset is also low at some time during the fabric reset, as
   at power-up, the slave forgets the open data phase: a master that is not
   reset and still holds one gets OKAY after the reset, with no effect. Such a
