@@ -1205,6 +1205,25 @@ bench-ports-fault: ports-source walk-source
 	  || { echo "bench-ports-fault: FAIL  the hreset run does not fail on a transfer met by the fabric reset"; exit 1; }
 	@echo "bench-ports-fault: PASS  both new tests fail on the 2.1 RTL"
 
+# The 2.2 hreset run must fail when the slave ends a data phase on its own state instead of the bus's
+# HREADY (tests/faults/ahb_completion_own.patch on the 2.2 copy): at an edge that the bus still shows
+# high after hresetn falls, the ERROR's second cycle is then not ended, and the read taken at that edge
+# gets ERROR after the reset.
+PORTS_RACE_BUILD = $(BUILD)_ports_race
+.PHONY: bench-ports-race-fault
+bench-ports-race-fault: ports-source
+	rm -rf $(PORTS_RACE_BUILD)/src
+	python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) --patch $(PORTS_PATCH) \
+	  --out $(PORTS_RACE_BUILD)/src $(ECO_SOURCES)
+	patch -p1 --batch --forward --fuzz=0 -d $(PORTS_RACE_BUILD)/src -i $(abspath tests/faults/ahb_completion_own.patch)
+	@if $(SIGNOFF) run $(CPORTS_CONFIG) --only design,bench -D cports=$(PORTS_RACE_BUILD) -D build=$(BUILD) \
+	  --out $(PORTS_RACE_BUILD)/signoff > $(PORTS_RACE_BUILD)/bench.log 2>&1; then \
+	  echo "bench-ports-race-fault: FAIL  the 2.2 bench passed with the data phase ended on the slave's own state"; exit 1; fi
+	@grep -E "^ +fail run/" $(PORTS_RACE_BUILD)/bench.log || true
+	@grep -qE "^ +fail run/test=hreset,.*fabric reset at -?[0-9]+ ps: the read" $(PORTS_RACE_BUILD)/bench.log \
+	  || { echo "bench-ports-race-fault: FAIL  the hreset run does not fail on the read taken at an edge after the fall"; exit 1; }
+	@echo "bench-ports-race-fault: PASS  the hreset run fails with the data phase ended on the slave's own state"
+
 # hand-off pictures and spare map of the 2.2 layout
 ports-compact-doc-image: ports-compact-spares
 	$(call cports_make,compact-doc-image) COMPACT_IMAGE=doc/pmud_compact_ports_layout.png
