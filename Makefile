@@ -106,6 +106,20 @@ stage-table-cases:
 	  fi; \
 	done; echo "stage-table-cases: every damaged list refused"
 
+# Delay from the hresetn pin to the ahb_hreadyout port at SS on the routed 2.2 and 3.0 layouts, with the
+# reset synchronizer's clear arcs enabled: the time after the fall for which the port can still show
+# the value from before it.
+.PHONY: reset-ready-delay
+reset-ready-delay:
+	mkdir -p $(BUILD)/reset_ready_delay
+	for level in $(CPORTS_OUT):flow/settings_compact.tcl $(POWER_OUT):flow/settings_power.tcl; do \
+	  CORNERS=slow STAGE_INPUT=6_final.odb BUILD_DIR=$${level%%:*} SCRATCH_DIR=$(abspath $(BUILD))/reset_ready_delay \
+	    SDC=$(FUNC_SDC) LAYOUT_SETTINGS=$${level#*:} $(LAYOUT) flow/reset_ready_delay.tcl \
+	    > $(BUILD)/reset_ready_delay/$$(basename $${level%%:*}).log 2>&1 \
+	    || { tail -5 $(BUILD)/reset_ready_delay/$$(basename $${level%%:*}).log; exit 1; }; \
+	  echo "$$(basename $${level%%:*}): $$(cat $${level%%:*}/reports/reset_ready_delay.txt)"; \
+	done
+
 # Worst setup (SS) and hold (FF) slack of the routed layout in function mode, with the paths that
 # start or end at an SRAM macro apart, whose typical-only views make them estimates. One session a corner.
 macro-free-slack: $(OUT)/6_final.odb $(OUT)/6_final.spef
