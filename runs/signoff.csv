@@ -46,19 +46,19 @@ pmud-compact-metal,timed_endpoints,61734
 pmud-compact-metal,wire_length_um,605173
 pmud-compact-ports,bench_latency_cycles,18
 pmud-compact-ports,bench_prb_cycles,128
-pmud-compact-ports,cell_area_um2,13135.1
+pmud-compact-ports,cell_area_um2,13367.2
 pmud-compact-ports,core_area_um2,31279.7
 pmud-compact-ports,die_area_um2,32839.6
 pmud-compact-ports,excepted_endpoints,672
 pmud-compact-ports,exceptions,15
-pmud-compact-ports,hold_slack_ns,0.008537
+pmud-compact-ports,hold_slack_ns,0.014469
 pmud-compact-ports,max_delays_ns,13.3138
 pmud-compact-ports,period_ns,0.8138
-pmud-compact-ports,power_mw,83.5425
-pmud-compact-ports,setup_slack_ns,0.02268
-pmud-compact-ports,synth_cells,73419
+pmud-compact-ports,power_mw,83.4211
+pmud-compact-ports,setup_slack_ns,0.020152
+pmud-compact-ports,synth_cells,75753
 pmud-compact-ports,timed_endpoints,61750
-pmud-compact-ports,wire_length_um,632912
+pmud-compact-ports,wire_length_um,607397
 pmud-eco,bench_latency_cycles,18
 pmud-eco,bench_prb_cycles,128
 pmud-eco,cell_area_um2,13167.6
@@ -91,19 +91,19 @@ pmud-metal,timed_endpoints,61734
 pmud-metal,wire_length_um,649515
 pmud-power,bench_latency_cycles,18
 pmud-power,bench_prb_cycles,128
-pmud-power,cell_area_um2,13460.4
+pmud-power,cell_area_um2,13276.3
 pmud-power,core_area_um2,36590.7
 pmud-power,die_area_um2,38276.3
 pmud-power,excepted_endpoints,672
 pmud-power,exceptions,15
-pmud-power,hold_slack_ns,0.01469
+pmud-power,hold_slack_ns,0.012304
 pmud-power,max_delays_ns,13.3138
 pmud-power,period_ns,0.8138
-pmud-power,power_mw,58.9497
-pmud-power,setup_slack_ns,0.005848
-pmud-power,synth_cells,73219
+pmud-power,power_mw,58.7935
+pmud-power,setup_slack_ns,0.013476
+pmud-power,synth_cells,73350
 pmud-power,timed_endpoints,61864
-pmud-power,wire_length_um,621269
+pmud-power,wire_length_um,641320
 pmud-spares,bench_latency_cycles,18
 pmud-spares,bench_prb_cycles,128
 pmud-spares,cell_area_um2,13362.4
