@@ -892,6 +892,24 @@ the fixes; 1.0.1 to 2.1 keep the faults (release notes, Known faults).
        runs r52 to r54 (1.56% and 1.65%). Run r55 measured the delivered
        1.3.1 and 2.1 layouts over the burst (2.76% and 2.82% on VSS), a
        listed miss of those releases.
+   * - Q5
+     - In 2.2 and 3.0 as first laid out (runs r52 to r54, commit bb5429a),
+       the slave stopped with its own state as soon as ``hresetn`` fell,
+       while ``ahb_hreadyout`` reached the port 0.52 ns later at SS. At an
+       ``hclk`` edge in between the master saw a data phase end that the
+       slave did not carry out: the second cycle of an ERROR stayed pending
+       through the reset, and a read taken at that edge ended with ERROR
+       after it.
+     - medium
+     - The slave carries out a data phase (register write, command launch,
+       end of an ERROR) where the bus's HREADY, ``ahb_hready``, is high,
+       which in function is where ``ahb_hreadyout`` is high (interface,
+       "Commands and wait states").
+     - Run r57: the copies' bench carries HREADY 0.6 ns late; 27 rounds at
+       the end of the ``hreset`` case sweep the fall across an ERROR's
+       second cycle with a read behind it. The r52 RTL fails, the new RTL
+       passes; ``make bench-ports-race-fault`` holds the test to failing
+       on the old completion. Runs r58 and r59 sign off the new layouts.
    * - Q4
      - The shift-mode constraints labelled the ``clk`` port list "chains 0
        to 21" and the ``hclk`` list "chains 22 and 23", where the lists, the

@@ -98,15 +98,23 @@ balancing, since the two copies sit at different distances from the root.
 
 Releases 2.2 and 3.0 stop the AHB-Lite slave as soon as ``hresetn`` falls:
 ``ahb_hreadyout`` follows the output of the fabric reset's synchronizer,
-which the fall clears at once, within 0.52 ns of the pin at SS on the 2.2
-layout. A data phase open at the fall is held through the reset and ends
-with ERROR after it, and a transfer that was still in its address phase waits
-and is taken after the reset, so a master that the SoC does not reset with
-``hresetn`` loses no access silently. A reset of both domains together
-clears the open data phase instead, and such a master then gets OKAY with no
-effect (interface, "Commands and wait states"). Releases 1.0.1 to 2.1 keep
-``ahb_hreadyout`` high for two ``hclk`` edges after the fall and end a held
-data phase with OKAY and no effect (release notes, Known faults).
+which the fall clears at once, 449 ps after the pin at SS on the 2.2 layout
+and 515 ps on the 3.0 layout (``make reset-ready-delay``). The slave carries
+out a data phase where the bus's HREADY (``ahb_hready``) is high, so an edge
+at which the bus still shows ``ahb_hreadyout`` from before the fall acts as
+an edge before it; ``ahb_hready`` must therefore be the bus's HREADY, as
+AHB-Lite has it, and not a constant. A data phase still open after that edge
+is held through the reset and ends with ERROR after it, and a transfer that
+was still in its address phase waits and is taken after the reset, so a
+master that the SoC does not reset with ``hresetn`` loses no access
+silently. A command write launched less than about 0.7 ns before the fall,
+or at such an edge after it, ends with OKAY but is dropped with the channel
+if the compute side has not yet taken it, as the specification's reset table
+states; software writes it again after the reset. A reset of both domains
+together clears the open data phase instead, and such a master then gets
+OKAY with no effect (interface, "Commands and wait states"). Releases 1.0.1
+to 2.1 keep ``ahb_hreadyout`` high for two ``hclk`` edges after the fall and
+end a held data phase with OKAY and no effect (release notes, Known faults).
 
 Both resets are asynchronous and enter only their synchronizers. The
 Liberty views carry setup arcs from ``rst_n`` and ``hresetn`` to both
@@ -231,8 +239,9 @@ points along 16 µm. With that feed the release run measured 1.49% on the
 worse rail at 67.3 mW, within the 2% budget per rail (14 mV at 0.7 V). That
 figure is the mean over the whole workload, whose gaps between slots hold
 more than half of its cycles. Over a burst at the rated throughput, which the
-grid carries as a static load, releases 2.2 and 3.0 are signed off at 1.56%
-(83.5 mW, compact outline) and 1.65% (58.95 mW) after adding VSS straps on
+grid carries as a static load, releases 2.2 and 3.0 are signed off at 1.62%
+(83.4 mW, compact outline, run r58) and 1.88% (58.79 mW, run r59) on their
+worse rail after adding VSS straps on
 M8 (`Release 2.2 mends at the ports`_, `Release 3.0 at the required
 outline`_). The 1.0 grid gave 2.45% on VSS over a burst with the 3.0 layout
 (run r51), and the 1.3.1 layout 2.76% on VSS at 84.1 mW (run r55). A sparser feed or SoC
@@ -779,13 +788,14 @@ chains are stitched anew: 22 on ``clk`` of 556 flops and 4 of 557 (chains 6,
 12, 19 and 25, whose outputs are inverted), and 2 on ``hclk`` of 170. The
 SoC's scan patterns must come from the 2.2 netlist.
 
-Over a burst at the rated throughput the block draws 83.5 mW, and the static
-drop is 1.56% on the worse rail (run r52). 2.0's grid gave 2.26% on VDD and
+Over a burst at the rated throughput the block draws 83.4 mW, and the static
+drop is 1.62% on the worse rail, VDD (run r58). 2.0's grid gave 2.26% on VDD and
 2.88% on VSS on the same netlist (run r51).
 
 ``make harness HARNESS_VIEWS=views/compact_ports BLOCK=build/pmud_compact_ports``
-and ``make views-top`` with the same variables passed on the 2.2 views (run
-r52): every pin was timed in both, every margin was met, and no port group
+and ``make views-top`` with the same variables passed on the first 2.2 views
+(run r52, before review Q5; not repeated on the views of run r58): every pin
+was timed in both, every margin was met, and no port group
 came out better in the views than flat by over 5 ps. The views give up to
 17.1 ps less setup margin (``res_*`` at SS) and 14.5 ps less hold margin
 (``bs_ready`` at FF) than the flat timing, and at most 0.5 ps more. The
@@ -811,9 +821,9 @@ and 2 on ``hclk`` of 170. Chains 6, 12, 19 and 25 come out inverted, the
 others true (``make check-scan-shift-power``), so the SoC's scan patterns
 must be generated from the 3.0 netlist and not reused from 1.3.1.
 
-The block draws 58.95 mW over a burst at the rated throughput, where the
-static drop is 1.65% (run r53), and 37.9 mW over the whole workload (make
-power-breakdown, run r53), against 67.3 mW for 1.3.1. Between bursts the six
+The block draws 58.79 mW over a burst at the rated throughput, where the
+static drop is 1.88% on VDD and 1.68% on VSS (run r59), and 37.9 mW over the
+whole workload (make power-breakdown, run r59), against 67.3 mW for 1.3.1. Between bursts the six
 SRAM clocks and most register banks stop, so the block's current steps up by
 about 35 mW at a slot's first beat and down after its last word. The
 walk-queue rule of 2.1 applies: a start that finds the four walk jobs busy

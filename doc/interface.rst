@@ -245,37 +245,56 @@ channel takes a few cycles of each clock per command, about 15 ns.
 until about four ``hclk`` cycles after it rises, when the slave's own
 synchronous reset ends. It falls with the output of the reset synchronizer,
 which ``hresetn`` clears asynchronously, before the reset reaches the logic:
-at the slow corner within 0.52 ns of ``hresetn`` falling at the pin (releases
-2.2 and 3.0). A master that is not reset with ``hresetn`` sees these outcomes:
+at the slow corner 449 ps after ``hresetn`` falls at the pin on the 2.2
+layout and 515 ps on the 3.0 layout (``make reset-ready-delay``). The slave
+carries out a data phase at the edge where the bus's HREADY, its
+``ahb_hready`` input, is high, as the master ends it there. A master that is
+not reset with ``hresetn`` sees these outcomes (releases 2.2 and 3.0):
 
-* A transfer whose address phase has not been taken when ``hresetn`` falls
-  waits and is then taken, after the reset.
-* A data phase that is open when ``hresetn`` falls, whether it is waiting for
-  the command channel or would have completed at the next edge, is held
-  through the reset and then ends with ERROR. It has no effect: a write is not
-  carried out and nothing is sent. A master that is reset with ``hresetn``
-  has dropped the transfer, and the response goes to no one.
+* An ``hclk`` edge that comes so soon after the fall that the bus still shows
+  ``ahb_hreadyout`` from before it (the delay above plus the bus's own) acts
+  as an edge before the fall: a data phase that ends there is carried out
+  and ends with OKAY, or ends its ERROR response, and an address phase taken
+  there waits and is taken after the reset. After the first edge at which
+  the bus shows ``ahb_hreadyout`` low, the outcomes below hold.
+* A transfer whose address phase has not been taken when the bus shows the
+  fall waits and is then taken, after the reset.
+* A data phase that is open then, whether it is waiting for the command
+  channel or would have completed at the next edge, is held through the
+  reset and then ends with ERROR. It has no effect: a write is not carried
+  out and nothing is sent. A master that is reset with ``hresetn`` has
+  dropped the transfer, and the response goes to no one. An ERROR response
+  whose first cycle came before the fall keeps ``ahb_hresp`` high through the
+  reset and ends with its second cycle after it.
 * On a bus where another slave's data phase completes while this slave is in
   reset, an address phase to this slave can be taken in the reset. Its data
   phase waits and is carried out after the reset.
-* No data phase completes with OKAY while the slave is in reset. An ``hclk``
-  edge that comes less than 0.52 ns after ``hresetn`` falls can still see
-  ``ahb_hreadyout`` high while the slave has already stopped, so a transfer
-  that the master takes as completed at that edge can be lost; the bench
-  does not time that window.
+* No data phase completes while the slave is in reset.
+* A command write that has ended with OKAY is launched, and the fabric reset
+  drops a command that the compute side has not yet taken ("What each reset
+  alone does" in the specification). A command write that ends less than
+  about 0.7 ns before ``hresetn`` falls, or at an edge after the fall, can
+  therefore have no effect though it ended with OKAY (run r57, in RTL
+  simulation; the bound depends on the phase of ``clk``). Software that
+  resets the fabric side writes such commands again after the reset.
 * When a compute reset is also low at some time during the fabric reset, as
   at power-up, the slave forgets the open data phase: a master that is not
   reset and still holds one gets OKAY after the reset, with no effect. Such a
   master must not keep a transfer open across a reset of both domains.
+* ``hresetn`` is asynchronous, so the bus's HREADY changes at an arbitrary
+  time after the fall. If it changes within the setup and hold window of an
+  ``hclk`` edge, the master's registers and the slave's may each take either
+  value, as for any asynchronous input; the bench does not time that window.
 
 This departs from the AHB rule that a slave drives HREADYOUT high during
 reset, so that the first access after a fabric reset is never lost. On a
 shared bus the other slaves see the same wait states. Releases 1.0.1 to 2.1
 keep ``ahb_hreadyout`` high for the first two ``hclk`` edges after
 ``hresetn`` falls and end a data phase held through the reset with OKAY and
-no effect (the release notes, Known faults). The bench cases
-``hreset_address`` and ``hreset_held`` sweep the fall across an address phase
-and across a held data phase and read both registers back.
+no effect (the release notes, Known faults). The bench's ``hreset`` case, in
+the copies of 2.2 and 3.0, sweeps the fall across an address phase, across a
+held data phase and across the second cycle of an ERROR response, with
+HREADY carried 0.6 ns late on the bench's bus, and reads the registers back.
 
 Errors and precedence
 ~~~~~~~~~~~~~~~~~~~~~
@@ -386,10 +405,11 @@ Meeting cases
      - taken; a command write waits with ``ahb_hreadyout`` low until the
        channel has finished its own reset
    * - ``hresetn`` falls during an AHB transfer of a master that is not reset
-     - releases 2.2 and 3.0: a data phase open at the fall ends with ERROR
-       after the reset and has no effect; a transfer whose address phase was
-       not yet taken waits and is taken after the reset ("Commands and wait
-       states"). Releases 1.0.1 to 2.1 take an address phase in the first two
+     - releases 2.2 and 3.0: an edge at which the bus still shows
+       ``ahb_hreadyout`` from before the fall acts as an edge before it; a
+       data phase open after it ends with ERROR after the reset and has no
+       effect; a transfer whose address phase was not yet taken waits and is
+       taken after the reset ("Commands and wait states"). Releases 1.0.1 to 2.1 take an address phase in the first two
        ``hclk`` edges after the fall and end a data phase held through the
        reset with OKAY and no effect (a known fault, see the release notes,
        Known faults)

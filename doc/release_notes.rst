@@ -17,8 +17,8 @@ Release 3.0
 Release 3.0 is the 2.1 function with the mends at the ports of 2.2, laid
 out anew at the requirements' outline, with clock gates that cut the power
 on the sign-off's workload from 67.3 mW (1.3.1, run r29) to 37.9 mW over the
-whole run, and to 58.95 mW over a burst at the rated throughput, the window
-that its sign-off now takes (run r53), against a goal of at most 60.5 mW. It
+whole run, and to 58.79 mW over a burst at the rated throughput, the window
+that its sign-off now takes (run r59), against a goal of at most 60.5 mW. It
 takes 1.3.1's place in the SoC: outline, macro places, pins (names, sides,
 order, positions and layers), grid pitches and M9 straps are those of 1.0 to
 1.3 (``make compare-lef-power`` and ``make compare-macros-power``), and the
@@ -44,7 +44,7 @@ came from the breakdown of the 1.3 layout (run r44), which put 20.8 mW of the
 the five gated units equal to the ungated 2.2 copy at every cycle from reset
 with each gate modelled as its enable (runs r45 and r50), and ``make
 check-gating-power`` holds every gate of the routed netlist to its planned
-duty in six cases (runs r46 and r53).
+duty in six cases (runs r46, r53 and r59).
 
 The layout (``make power-spares``, run r47) places each bank gate at its
 bank, puts each macro gate with a buffer at its macro's clock pin, and sizes
@@ -57,27 +57,27 @@ which times at +10.0 ps in the flow's own timing, it made no cell smaller.
    :header-rows: 1
 
    * - Figure
-     - 3.0 (run r53)
+     - 3.0 (run r59)
      - 3.0 before the mends (run r48)
      - 1.3.1 (r29)
    * - power: sign-off window
-     - 58.95 mW over the second slot's burst
+     - 58.79 mW over the second slot's burst
      - 37.5 mW over the whole run
      - 67.3 mW over the whole run
    * - power: whole run, bursts, gaps (``make power-breakdown``)
-     - 37.9 mW; 59.4 and 24.0 mW
+     - 37.9 mW; 59.2 and 24.1 mW
      - 37.7 mW; 59.0 and 24.0 mW
      - 67.6 mW; 84.6 and 56.7 mW
    * - clock, sequential, combinational, macro in the sign-off window
-     - 8.1, 14.4, 13.6, 22.9 mW
+     - 7.9, 14.6, 13.4, 22.9 mW
      - 5.5, 8.2, 5.3, 18.6 mW
      - 9.7, 16.4, 5.4, 35.8 mW
    * - setup at SS, hold at FF
-     - +5.8 ps, +14.7 ps
+     - +13.5 ps, +12.3 ps
      - +3.4 ps, +13.1 ps
      - +29.5 ps, +11.0 ps
    * - static IR drop
-     - 1.65% over the burst
+     - 1.88% on VDD and 1.68% on VSS over the burst
      - 1.11% over the whole run
      - 1.49% over the whole run
    * - clock gates, gated flops
@@ -85,10 +85,11 @@ which times at +10.0 ps in the flow's own timing, it made no cell smaller.
      - 90, 11,986
      - 3, 6,355
 
-The level ``pmud-power`` signed off the working build in run r53, and the
-release run r54 signed it off from an empty build. Open: the setup margin
-over the input ports is +5.8 ps at the sign-off, under the 15 ps that the
-flow keeps (the cause is in run r47).
+The level ``pmud-power`` signed off the working build in run r59, with the
+completion on the bus's HREADY (review Q5); the first 3.0 layout was signed
+off in runs r53 and r54 at commit bb5429a. Open: the setup margin over the
+input ports is +13.5 ps at the sign-off, under the 15 ps that the flow keeps
+(the cause is in run r47).
 
 Release 2.2
 -----------
@@ -106,7 +107,10 @@ M9 supply straps are those of 2.0 and 2.1.
 * The AHB-Lite slave stops as soon as ``hresetn`` falls. A data phase open at
   the fall ends with ERROR after the reset and has no effect, and a transfer
   still in its address phase waits and is taken after the reset (interface,
-  "Commands and wait states").
+  "Commands and wait states"). The slave carries out a data phase where the
+  bus's HREADY is high, so an edge that the bus still shows high after the
+  fall acts as one before it (review Q5; the layouts signed off at commit
+  bb5429a lacked this, see Known faults).
 
 The copy is the 2.1 copy with ``eco/pmud_ports.patch`` (``make
 ports-source``), which also brings the tests of both mends, as more rounds of
@@ -121,27 +125,30 @@ this netlist (run r51).
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r52)
+   * - Figure (run r58)
      - 2.2
      - 2.1 (run r39)
    * - setup at SS, hold at FF
-     - +22.7 ps, +8.5 ps
+     - +20.2 ps, +14.5 ps
      - +19.9 ps, +14.9 ps
    * - power and static drop
-     - 83.5 mW and 1.56% over a burst at the rated throughput
+     - 83.4 mW; 1.62% on VDD and 1.57% on VSS over a burst at the rated
+       throughput
      - 66.9 mW and 1.82%, mean of the whole workload
    * - placed cells, spares
-     - 90,192 with 1,296 spares
+     - 94,007 with 1,232 spares
      - 91,285 with 1,232 spares
    * - scan chains
      - 22 of 556 and 4 of 557 on ``clk``, 2 of 170 on ``hclk``
      - 26 of 556 or 557 on ``clk``, 2 of 169 on ``hclk``
    * - mutants (all, control)
-     - 93.3%, 90.0%
+     - 100% (93.3% by the design's own bench), 95.0%
      - 30 of 30, 18 of 20
 
-The level ``pmud-compact-ports`` signed off the working build in run r52
-with every check passed, and ``make ports-compact-own-checks`` passed.
+The level ``pmud-compact-ports`` signed off the working build in run r58
+with every check passed, and ``make ports-compact-own-checks`` passed. The
+first 2.2 layout, signed off in runs r52 and r54 at commit bb5429a, lacked
+the completion on the bus's HREADY (review Q5).
 
 Release 2.1
 -----------
@@ -710,6 +717,14 @@ Known faults
   nothing was written or sent: a parameter write, ``COMMIT``, ``WITHDRAW``,
   ``STATUS_CLEAR`` or a table word is lost. The 2.2 bench's ``hreset`` run
   fails on the 2.1 and 1.3 RTL (run r50). Releases 2.2 and 3.0 fix it.
+* Review Q5, the layouts of 2.2 and 3.0 signed off at commit bb5429a (runs
+  r52 to r54): the slave stopped with its own state as soon as ``hresetn``
+  fell, while ``ahb_hreadyout`` reached the port 0.52 ns later at SS. At an
+  ``hclk`` edge in between, the master saw a data phase end that the slave
+  did not carry out; the second cycle of an ERROR then stayed pending through
+  the reset, and a read taken at that edge ended with ERROR after it. The
+  copies' ``hreset`` run fails on that RTL (run r57). The layouts of runs r58
+  and r59, at the same release numbers, fix it.
 * Review R3, releases 1.0 to 1.2: a ``WITHDRAW`` or fabric reset that ends
   an armed commit within two cycles before a run of one-beat PRBs (beam-0
   beats of different PRBs in consecutive cycles) makes the second start swap
@@ -900,6 +915,8 @@ The targets of releases 1.0 to 3.0, with the step that each one runs:
    make ports-compact-views     # its views; make ports-compact-update-views copies them into views/compact_ports/ with the feed points
    make ports-compact-own-checks  # the 2.0 own checks and the bound assertions on 2.2
    make bench-ports-fault       # the 2.2 bench on the 2.1 RTL, whose commit and hreset runs must fail
+   make bench-ports-race-fault  # the 2.2 hreset run with the old completion, which must fail on the read
+   make reset-ready-delay       # hresetn to ahb_hreadyout at SS on the 2.2 and 3.0 layouts
    make ports-compact-doc-image # doc pictures and spare map of 2.2 (also ports-compact-unit-image, ports-compact-spare-map-doc)
    make power-source            # release 3.0 sources: the 2.1 patches, eco/pmud_power.patch and eco/pmud_power_ports.patch
    make power-spares            # release 3.0 layout through downsizing and spares, into build/pmud_power/

@@ -969,9 +969,11 @@ What each reset alone does
    * - AHB port
      - accesses to the UE table, ``COMMIT``, ``WITHDRAW``, ``STATUS`` and
        ``STATUS_CLEAR`` get ERROR
-     - in reset, ``ahb_hreadyout`` low from the fall of ``hresetn``; a data
-       phase open at the fall ends with ERROR after the reset (releases 2.2
-       and 3.0; the PMUD interface, "Commands and wait states")
+     - in reset, ``ahb_hreadyout`` low from the fall of ``hresetn``; an
+       edge at which the bus still shows it high acts as one before the
+       fall, and a data phase open after it ends with ERROR after the reset
+       (releases 2.2 and 3.0; the PMUD interface, "Commands and wait
+       states")
 
 While ``compute_reset_seen`` is set, UE-table writes and ``COMMIT`` get ERROR.
 The bit is set by a compute reset that the fabric domain sees while it is out
