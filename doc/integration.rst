@@ -793,14 +793,12 @@ drop is 1.62% on the worse rail, VDD (run r58). 2.0's grid gave 2.26% on VDD and
 2.88% on VSS on the same netlist (run r51).
 
 ``make harness HARNESS_VIEWS=views/compact_ports BLOCK=build/pmud_compact_ports``
-and ``make views-top`` with the same variables passed on the first 2.2 views
-(run r52, before review Q5; not repeated on the views of run r58): every pin
-was timed in both, every margin was met, and no port group
+and ``make views-top`` with the same variables passed on these 2.2 views (run
+r58): every pin was timed in both, every margin was met, and no port group
 came out better in the views than flat by over 5 ps. The views give up to
-17.1 ps less setup margin (``res_*`` at SS) and 14.5 ps less hold margin
-(``bs_ready`` at FF) than the flat timing, and at most 0.5 ps more. The
-``bs_*`` inputs have +28.8 ps of setup at SS and +8.6 ps of hold at FF in the
-flat timing.
+18.8 ps less setup margin and 16.7 ps less hold margin (both on ``bs_ready``
+at SS) than the flat timing, and at most 0.4 ps more. The ``bs_*`` inputs
+have +20.8 ps of setup at SS and +19.4 ps of hold at FF in the flat timing.
 
 Release 3.0 at the required outline
 -----------------------------------
@@ -832,14 +830,14 @@ walk-queue fix`_).
 
 ``make harness HARNESS_VIEWS=views/power BLOCK=build/pmud_power`` and
 ``make views-top`` with the same variables passed on these 3.0 views (run
-r53): every pin was timed in both, every margin was met, and no port group
+r59): every pin was timed in both, every margin was met, and no port group
 came out better in the views than flat by over 5 ps. The views give up to
-9.6 ps less setup margin (``res_*`` at SS) and 7.0 ps less hold margin
-(``bs_ready`` at SS) than the flat timing. The input ports ``bs_*`` have
-+6.2 ps of setup at SS in the flat timing and +5.8 ps in the sign-off's,
-against +29.5 ps on 1.3.1, because the budget's reference register sits
-behind a clock gate (runs r47 and r53); the SoC must keep its 530 ps input
-budget exactly.
+12.5 ps less setup margin (``ahb_*`` outputs at SS) and 9.2 ps less hold
+margin (``res_*`` at SS) than the flat timing, and at most 2.7 ps more
+(``bs_*`` hold at SS). The input ports ``bs_*`` have +15.5 ps of setup at SS
+in the flat timing and +13.5 ps in the sign-off's, against +29.5 ps on
+1.3.1, because the budget's reference register sits behind a clock gate
+(runs r47 and r59); the SoC must keep its 530 ps input budget exactly.
 
 
 Programming sequence

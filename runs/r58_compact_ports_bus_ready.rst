@@ -73,3 +73,13 @@ the sign-off proved it equivalent. DRC
 ran on 68 of the die's 336 windows with no marker beyond the rules that
 stock blocks break. ``make bench-ports-race-fault`` and ``make
 bench-ports-fault`` pass on this commit.
+
+Views in a top
+--------------
+
+``make harness HARNESS_VIEWS=views/compact_ports BLOCK=build/pmud_compact_ports
+THREADS=4`` and ``make views-top`` with the same variables passed on the
+views of this run: every pin timed in both, every margin met, no group better
+in the views than flat by over 5 ps. The views give up to 18.8 ps less setup
+and 16.7 ps less hold than the flat timing (``bs_ready`` at SS), and at most
+0.4 ps more.

@@ -83,3 +83,13 @@ Own checks
 and the bound assertions (12 runs, smallest record margin 8 cycles). The
 gating check counted every one of the 90 gates equal to its plan in each
 case.
+
+Views in a top
+--------------
+
+``make harness HARNESS_VIEWS=views/power BLOCK=build/pmud_power THREADS=4``
+and ``make views-top`` with the same variables passed on the views of this
+run: every pin timed in both, every margin met, no group better in the views
+than flat by over 5 ps (at most 2.7 ps, the ``bs_*`` hold at SS in the top).
+The views give up to 12.5 ps less setup (``ahb_*`` outputs at SS) and 9.2 ps
+less hold (``res_*`` at SS) than the flat timing.

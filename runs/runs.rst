@@ -490,3 +490,32 @@ Each run has a record beside this file.
      -
      -
      - 36 passed, 0 failed in about 11 minutes; the 1.3 survivor proofs set the time
+   * - r57 the AHB completion on the bus's HREADY, its test and a probe
+     - RTL runs of the 2.2 copy's bench with HREADY carried 0.6 ns late, on the new and the r52 RTL;
+       ``make bench-ports-race-fault``, ``make bench-ports-fault``, ``make power-gate-plan``; a probe
+       of ``STATUS_CLEAR`` met by the fabric reset, not kept
+     -
+     -
+     -
+     -
+     -
+     - the 27 new ``hreset`` rounds fail on the r52 RTL and pass on the new; all twelve runs pass;
+       a command write ending with OKAY less than about 0.7 ns before the fall is dropped
+   * - r58 release 2.2 laid out again, sign-off on the working build
+     - ``make ports-compact-views`` and its digests at 8 threads; ``signoff run
+       signoff/pmud_compact_ports.toml --record``; own checks; harness and views-top
+     - +20.2 (sign-off)
+     - 0
+     - +14.5 (sign-off)
+     -
+     - 0
+     - 94,007 cells with 1,232 spares; 83.4 mW and 1.62% over the burst; all checks passed
+   * - r59 release 3.0 laid out again, sign-off on the working build
+     - ``make power-views`` and its digests at 8 threads; ``signoff run signoff/pmud_power.toml
+       --record``; own checks; ``make power-breakdown``; harness and views-top
+     - +13.5 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     -
+     - 0
+     - 93,397 cells with 1,696 spares; 58.79 mW and 1.88% over the burst, 37.9 mW over the run
