@@ -889,7 +889,7 @@ the fixes; 1.0.1 to 2.1 keep the faults (release notes, Known faults).
        pitches are kept.
      - Run r51: grid variants compared on the same currents by ``make
        ir-window``; the sign-off's figures of 2.2 and 3.0 over the burst in
-       runs r52 to r54 (1.56% and 1.65%). Run r55 measured the delivered
+       runs r58 to r60 (1.62% and 1.88%). Run r55 measured the delivered
        1.3.1 and 2.1 layouts over the burst (2.76% and 2.82% on VSS), a
        listed miss of those releases.
    * - Q5
@@ -909,7 +909,7 @@ the fixes; 1.0.1 to 2.1 keep the faults (release notes, Known faults).
        the end of the ``hreset`` case sweep the fall across an ERROR's
        second cycle with a read behind it. The r52 RTL fails, the new RTL
        passes; ``make bench-ports-race-fault`` holds the test to failing
-       on the old completion. Runs r58 and r59 sign off the new layouts.
+       on the old completion. Runs r58 to r60 sign off the new layouts.
    * - Q4
      - The shift-mode constraints labelled the ``clk`` port list "chains 0
        to 21" and the ``hclk`` list "chains 22 and 23", where the lists, the

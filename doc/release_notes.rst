@@ -86,8 +86,9 @@ which times at +10.0 ps in the flow's own timing, it made no cell smaller.
      - 3, 6,355
 
 The level ``pmud-power`` signed off the working build in run r59, with the
-completion on the bus's HREADY (review Q5); the first 3.0 layout was signed
-off in runs r53 and r54 at commit bb5429a. Open: the setup margin over the
+completion on the bus's HREADY (review Q5), and the release run r60 signed it
+off again from an empty build; the first 3.0 layout was signed off in runs
+r53 and r54 at commit bb5429a. Open: the setup margin over the
 input ports is +13.5 ps at the sign-off, under the 15 ps that the flow keeps
 (the cause is in run r47).
 
@@ -146,8 +147,9 @@ this netlist (run r51).
      - 30 of 30, 18 of 20
 
 The level ``pmud-compact-ports`` signed off the working build in run r58
-with every check passed, and ``make ports-compact-own-checks`` passed. The
-first 2.2 layout, signed off in runs r52 and r54 at commit bb5429a, lacked
+with every check passed, and ``make ports-compact-own-checks`` passed; the
+release run r60 signed it off again from an empty build. The first 2.2
+layout, signed off in runs r52 and r54 at commit bb5429a, lacked
 the completion on the bus's HREADY (review Q5).
 
 Release 2.1
@@ -798,8 +800,17 @@ tests alone cover (run r14).
 Release runs
 ------------
 
+Run r60 built every level from an empty build in a clean clone of commit
+1d7aa45 and signed off releases 2.2 and 3.0 with the release bars: **SIGNOFF
+PASS** with nothing open for ``pmud-compact-ports`` and ``pmud-power``, each
+with 31 checks passed and its figures within tolerance of the records of
+runs r58 and r59, and the own checks of both passed. Every committed view,
+base digest, feed-point file and count file of the eight levels equalled the
+one just built, and ``git status`` was clean after it. It took 88 minutes.
+
 Run r54 built every level from an empty build in a clean clone of commit
-bb5429a and signed off releases 2.2 and 3.0 with the release bars: **SIGNOFF
+bb5429a, whose 2.2 and 3.0 layouts lacked the completion on the bus's HREADY
+(review Q5), and signed off releases 2.2 and 3.0 with the release bars: **SIGNOFF
 PASS** with nothing open for ``pmud-compact-ports`` and ``pmud-power``, each
 with 31 checks passed and its figures within tolerance of the records of
 runs r52 and r53, and the own checks of both passed. Every committed view,

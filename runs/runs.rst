@@ -519,3 +519,13 @@ Each run has a record beside this file.
      -
      - 0
      - 93,397 cells with 1,696 spares; 58.79 mW and 1.88% over the burst, 37.9 mW over the run
+   * - r60 release run of 2.2 and 3.0
+     - clean clone of 1d7aa45, empty build: every level's layout and views built; ``signoff run --release``
+       of ``pmud-compact-ports`` and ``pmud-power``; own checks of both
+     - +20.2, +13.5 (sign-off)
+     - 0
+     - +14.5, +12.3 (sign-off)
+     -
+     - 0
+     - both SIGNOFF PASS with the release bars; every committed view and digest of the eight levels equal
+       to the rebuilt one; figures those of r58 and r59; 88 minutes
