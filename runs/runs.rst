@@ -529,3 +529,13 @@ Each run has a record beside this file.
      - 0
      - both SIGNOFF PASS with the release bars; every committed view and digest of the eight levels equal
        to the rebuilt one; figures those of r58 and r59; 88 minutes
+   * - r61 local CI on 3e35c21
+     - ``.ci/run`` from a clean clone with an empty HOME and an empty environment (``env -i``), commit
+       3e35c21
+     -
+     -
+     -
+     -
+     -
+     - 37 passed, 0 failed in 19 minutes (17:04 to 17:23 UTC), with ``bench-ports-race-fault`` (67 s);
+       the 1.3 survivor proofs set the time (679 s)
