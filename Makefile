@@ -190,11 +190,13 @@ views-report: views
 	python3 scripts/read_views.py --lef $(VIEWS)/pmud.lef --ss $(VIEWS)/pmud_ss.lib --ff $(VIEWS)/pmud_ff.lib \
 	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
-# sign-off of the eight levels: every check on each routed layout, then the project's own checks even if it failed
+# sign-off of the ten levels: every check on each routed layout, then the project's own checks even if it failed
 signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares-views spares-base-digest \
 	metal-views metal-base-digest metal-gds compact-views compact-base-digest compact-feed-points compact-spare-map \
 	compact-metal-views compact-metal-base-digest compact-metal-gds ports-compact-views ports-compact-base-digest \
-	ports-compact-feed-points ports-compact-spare-map power-views power-base-digest power-spare-map
+	ports-compact-feed-points ports-compact-spare-map power-views power-base-digest power-spare-map \
+	resets-compact-views resets-compact-base-digest resets-compact-feed-points resets-compact-spare-map \
+	power-resets-views power-resets-base-digest power-resets-spare-map
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
@@ -215,6 +217,10 @@ signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares
 	$(MAKE) ports-compact-own-checks BUILD=$(BUILD) || status=1; \
 	$(SIGNOFF) run $(POWER_CONFIG) -D power=$(POWER_BUILD) -D layout=$(POWER_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) power-own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(CRESETS_CONFIG) -D build=$(BUILD) -D cresets=$(CRESETS_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) resets-compact-own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(PRESETS_CONFIG) -D power=$(PRESETS_BUILD) -D layout=$(PRESETS_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) power-resets-own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout. They have no prerequisites, so that they judge
@@ -770,7 +776,8 @@ check-floorplan-only:
 ci: placed equiv early check-floorplan
 
 clean:
-	rm -rf $(OUT) $(abspath $(ECO_BUILD)) $(abspath $(SPARES_BUILD)) $(METAL_OUT) $(COMPACT_OUT) $(CMETAL_OUT) $(POWER_OUT)
+	rm -rf $(OUT) $(abspath $(ECO_BUILD)) $(abspath $(SPARES_BUILD)) $(METAL_OUT) $(COMPACT_OUT) $(CMETAL_OUT) $(POWER_OUT) \
+	  $(abspath $(CRESETS_BUILD)) $(abspath $(PRESETS_BUILD))
 
 # Release 2.0: the resynthesized 1.3 netlist laid out again in the compact outline, with settings
 # of its own. The base layout's stages run under base/, and the spared layout, which is signed
@@ -1162,10 +1169,18 @@ CPORTS_OUT = $(abspath $(CPORTS_BUILD))
 CPORTS_SYNTH = $(CPORTS_OUT)/synth
 CPORTS_CONFIG ?= signoff/pmud_compact_ports.toml
 PORTS_PATCH ?= eco/pmud_ports.patch
+# patches after the ports patch (release 2.3 sets the resets patch), and the names of the level's
+# release, targets and committed files
+PORTS_MORE_PATCHES ?=
+CPORTS_RELEASE ?= 2.2
+CPORTS_PREFIX ?= ports-
+CPORTS_VIEWS ?= views/compact_ports
+CPORTS_FEED ?= signoff/pmud_compact_ports.power.toml
+CPORTS_DOC ?= compact_ports
 cports_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CPORTS_BUILD)/src/design.json)
 CPORTS_GRID = flow/grid_compact_ports.tcl
 cports_make = $(MAKE) --no-print-directory $(1) BUILD=$(BUILD) COMPACT_BUILD=$(CPORTS_BUILD) COMPACT_SOURCE=ports-synth \
-	COMPACT_NETLIST=$(CPORTS_SYNTH) COMPACT_SRC=$(CPORTS_BUILD)/src COMPACT_RELEASE=2.2 COMPACT_PREFIX=ports- \
+	COMPACT_NETLIST=$(CPORTS_SYNTH) COMPACT_SRC=$(CPORTS_BUILD)/src COMPACT_RELEASE=$(CPORTS_RELEASE) COMPACT_PREFIX=$(CPORTS_PREFIX) \
 	COMPACT_CONFIG=$(CPORTS_CONFIG) COMPACT_GRID=$(CPORTS_GRID)
 
 .PHONY: ports-source ports-synth ports-compact-spares ports-compact-spare-map ports-compact-views \
@@ -1174,10 +1189,10 @@ cports_make = $(MAKE) --no-print-directory $(1) BUILD=$(BUILD) COMPACT_BUILD=$(C
 
 ports-source:
 	@python3 scripts/stage.py ports-source --build $(CPORTS_OUT) \
-	  --in $(ECO_PATCH) $(METAL_PATCH) $(WALK_PATCH) $(PORTS_PATCH) eco/make_copy.py $(ECO_FILES) \
+	  --in $(ECO_PATCH) $(METAL_PATCH) $(WALK_PATCH) $(PORTS_PATCH) $(PORTS_MORE_PATCHES) eco/make_copy.py $(ECO_FILES) \
 	  --out $(CPORTS_BUILD)/src/design.json -- \
 	  "python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) --patch $(PORTS_PATCH) \
-	  --out $(CPORTS_BUILD)/src $(ECO_SOURCES)"
+	  $(foreach patch,$(PORTS_MORE_PATCHES),--patch $(patch) )--out $(CPORTS_BUILD)/src $(ECO_SOURCES)"
 
 ports-synth: ports-source
 	python3 scripts/stage.py synth --build $(CPORTS_OUT) --env PLATFORM_DIR THREADS --in $(cports_rtl) tools/synth.tcl \
@@ -1194,10 +1209,10 @@ ports-compact-equiv ports-compact-own-checks: ports-source
 
 # the committed LEF, Liberty and base digest of 2.2, and its feed points
 ports-compact-update-views: ports-compact-views ports-compact-base-digest ports-compact-feed-points
-	mkdir -p views/compact_ports
+	mkdir -p $(CPORTS_VIEWS)
 	cp $(CPORTS_OUT)/views/pmud.lef $(CPORTS_OUT)/views/pmud_ss.lib $(CPORTS_OUT)/views/pmud_ff.lib \
-	  $(CPORTS_OUT)/views/pmud.base views/compact_ports/
-	cp $(CPORTS_OUT)/feed_points.toml signoff/pmud_compact_ports.power.toml
+	  $(CPORTS_OUT)/views/pmud.base $(CPORTS_VIEWS)/
+	cp $(CPORTS_OUT)/feed_points.toml $(CPORTS_FEED)
 
 # The 2.2 bench run on the 2.1 RTL must fail, and each of its two new tests must fail on its own
 # rule: the commit run on a STATUS read out of order after a WITHDRAW that meets a swapping start,
@@ -1240,12 +1255,12 @@ bench-ports-race-fault: ports-source
 
 # hand-off pictures and spare map of the 2.2 layout
 ports-compact-doc-image: ports-compact-spares
-	$(call cports_make,compact-doc-image) COMPACT_IMAGE=doc/pmud_compact_ports_layout.png
+	$(call cports_make,compact-doc-image) COMPACT_IMAGE=doc/pmud_$(CPORTS_DOC)_layout.png
 ports-compact-unit-image: ports-compact-spares
-	$(call cports_make,compact-unit-image) COMPACT_UNITS=doc/pmud_compact_ports_units.png
+	$(call cports_make,compact-unit-image) COMPACT_UNITS=doc/pmud_$(CPORTS_DOC)_units.png
 ports-compact-spare-map-doc: ports-compact-spare-map
-	cp $(CPORTS_OUT)/spare_map.rst doc/compact_ports_spare_map.rst
-	cp $(CPORTS_OUT)/pmud_spares.png doc/pmud_compact_ports_spares.png
+	cp $(CPORTS_OUT)/spare_map.rst doc/$(CPORTS_DOC)_spare_map.rst
+	cp $(CPORTS_OUT)/pmud_spares.png doc/pmud_$(CPORTS_DOC)_spares.png
 
 # Release 3.0: the 2.1 function with clock gating, laid out anew at the 1.0 outline with the 1.0 pins,
 # macro places and grid. The copy is the 2.1 copy with the power patch on top, which touches rtl/ only.
@@ -1257,6 +1272,14 @@ POWER_SIZED = $(POWER_OUT)/sized
 POWER_PATCH ?= eco/pmud_power.patch
 POWER_PORTS_PATCH ?= eco/pmud_power_ports.patch
 POWER_CONFIG ?= signoff/pmud_power.toml
+# patches after the ports patch (release 3.1 sets the resets patch), and the names of the level's release,
+# targets and committed files; the ungated copy of the same function is the one in CPORTS_BUILD
+POWER_MORE_PATCHES ?=
+POWER_RELEASE ?= 3.0
+POWER_PREFIX ?= power-
+POWER_VIEWS ?= views/power
+POWER_DOC ?= power
+POWER_GATE_TABLE ?= doc/clock_gates.tsv
 POWER_SETTINGS ?= flow/settings_power.tcl
 POWER_COMMON = flow/setup.tcl $(POWER_SETTINGS) flow/load.tcl $(SDC_FILES)
 power_stage = python3 scripts/stage.py $(1) --build $(POWER_BASE) --env PLATFORM_DIR THREADS
@@ -1273,10 +1296,10 @@ POWER_RUN = LAYOUT_SETTINGS=$(POWER_SETTINGS) BUILD_DIR=$(POWER_BASE) SDC=$(LAYO
 # move the lines that the 2.2 patch changes.
 power-source:
 	@python3 scripts/stage.py power-source --build $(POWER_OUT) \
-	  --in $(ECO_PATCH) $(METAL_PATCH) $(WALK_PATCH) $(POWER_PATCH) $(POWER_PORTS_PATCH) eco/make_copy.py $(ECO_FILES) \
-	  --out $(POWER_BUILD)/src/design.json -- \
+	  --in $(ECO_PATCH) $(METAL_PATCH) $(WALK_PATCH) $(POWER_PATCH) $(POWER_PORTS_PATCH) $(POWER_MORE_PATCHES) eco/make_copy.py \
+	  $(ECO_FILES) --out $(POWER_BUILD)/src/design.json -- \
 	  "python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) --patch $(POWER_PATCH) \
-	  --patch $(POWER_PORTS_PATCH) --out $(POWER_BUILD)/src $(ECO_SOURCES)"
+	  --patch $(POWER_PORTS_PATCH) $(foreach patch,$(POWER_MORE_PATCHES),--patch $(patch) )--out $(POWER_BUILD)/src $(ECO_SOURCES)"
 
 # the 3.0 copy's bench, cases and model against the 2.2 copy's, and the gating patch's files against rtl/
 power-source-check: power-source ports-source
@@ -1364,23 +1387,23 @@ power-spare-map: power-spares
 	  $(POWER_OUT)/spare_count.toml -- \
 	  "$(SPARE_MAP) map --def $(POWER_OUT)/6_final.def --plan $(POWER_OUT)/spare_plan.json \
 	  --changes $(POWER_OUT)/reports/spare_changes.txt --lef $(PLATFORM_LEF) --out $(POWER_OUT) \
-	  --release 3.0 --base 'downsized 3.0' --target power-spare-map"
+	  --release $(POWER_RELEASE) --base 'downsized $(POWER_RELEASE)' --target $(POWER_PREFIX)spare-map"
 	@tail -3 $(POWER_OUT)/logs/spare-map.log
 
 power-gds: power-spares
 	$(call gds_of,$(POWER_OUT),power_top_stage)
 
 power-views: power-gds
-	$(call views_of,$(POWER_OUT),power_top_stage,power-views,$(POWER_SETTINGS))
+	$(call views_of,$(POWER_OUT),power_top_stage,$(POWER_PREFIX)views,$(POWER_SETTINGS))
 
 power-base-digest: power-spares
-	$(call digest_of,$(POWER_OUT),power_top_stage,power-base-digest)
+	$(call digest_of,$(POWER_OUT),power_top_stage,$(POWER_PREFIX)base-digest)
 
 # the committed LEF, Liberty and base digest of 3.0
 power-update-views: power-views power-base-digest
-	mkdir -p views/power
+	mkdir -p $(POWER_VIEWS)
 	cp $(POWER_OUT)/views/pmud.lef $(POWER_OUT)/views/pmud_ss.lib $(POWER_OUT)/views/pmud_ff.lib \
-	  $(POWER_OUT)/views/pmud.base views/power/
+	  $(POWER_OUT)/views/pmud.base $(POWER_VIEWS)/
 
 # the spared 3.0 netlist against the 3.0 RTL
 power-equiv: power-spares power-synth
@@ -1427,7 +1450,7 @@ power-own-checks:
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
 	done; \
-	echo "== check-assertions on the 3.0 copy"; \
+	echo "== check-assertions on the $(POWER_RELEASE) copy"; \
 	python3 scripts/check_assertions.py --config $(POWER_CONFIG) --work $(POWER_OUT)/assertions || failed="$$failed check-assertions"; \
 	if [ -n "$$failed" ]; then echo "power-own-checks: failed:$$failed"; exit 1; fi; \
 	echo "power-own-checks: all passed"
@@ -1445,13 +1468,13 @@ prove-power: power-source ports-source
 .PHONY: power-gate-plan check-gating-power
 power-gate-plan: power-source ports-source
 	python3 scripts/clock_gates.py plan --copy $(CPORTS_BUILD)/src --synth $(POWER_SYNTH) \
-	  --work $(POWER_OUT)/gating/plan --out doc/clock_gates.tsv --simulator "$(SIMULATION)"
+	  --work $(POWER_OUT)/gating/plan --out $(POWER_GATE_TABLE) --target $(POWER_PREFIX)gate-plan --simulator "$(SIMULATION)"
 
 # the 3.0 layout netlist's gated clocks counted in gate simulation of the same cases against the plan;
 # no prerequisites, so that it judges the files as they stand
 check-gating-power:
 	python3 scripts/clock_gates.py check --netlist $(POWER_OUT)/6_final.v --copy $(POWER_BUILD)/src \
-	  --table doc/clock_gates.tsv --platform $(PLATFORM_DIR) --work $(POWER_OUT)/gating/check \
+	  --table $(POWER_GATE_TABLE) --platform $(PLATFORM_DIR) --work $(POWER_OUT)/gating/check \
 	  --simulator "$(SIMULATION)"
 
 # hand-off documents of the 3.0 layout: pictures, stage table, cloned registers and spare map
@@ -1460,13 +1483,13 @@ power-doc-image: power-spares
 	$(call power_top_stage,doc-image) --in $(POWER_OUT)/6_final.def flow/image.tcl --out $(POWER_OUT)/pmud_layout.png -- \
 	  "QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) IMAGE_DEF=$(POWER_OUT)/6_final.def \
 	  IMAGE_WIDTH=420 IMAGE_PNG=$(POWER_OUT)/pmud_layout.png $(VIEWER) flow/image.tcl"
-	cp $(POWER_OUT)/pmud_layout.png doc/pmud_power_layout.png
+	cp $(POWER_OUT)/pmud_layout.png doc/pmud_$(POWER_DOC)_layout.png
 
 power-unit-image: power-spares
 	$(call power_top_stage,unit-image) --in $(POWER_OUT)/6_final.def flow/unit_image.py --out $(POWER_OUT)/pmud_units.png -- \
 	  "python3 flow/unit_image.py $(POWER_OUT)/6_final.def $(POWER_OUT)/pmud_units.png --width 420 --lef $(PLATFORM_LEF) \
-	  --note 'Generated by make power-unit-image from 6_final.def'"
-	cp $(POWER_OUT)/pmud_units.png doc/pmud_power_units.png
+	  --note 'Generated by make $(POWER_PREFIX)unit-image from 6_final.def'"
+	cp $(POWER_OUT)/pmud_units.png doc/pmud_$(POWER_DOC)_units.png
 
 power-stage-table: power-spares
 	$(call power_top_stage,stage-paths) --in $(POWER_OUT)/6_final.odb $(POWER_OUT)/6_final.spef flow/stage_paths.tcl \
@@ -1474,7 +1497,8 @@ power-stage-table: power-spares
 	  "STAGE_INPUT=6_final.odb LAYOUT_SETTINGS=$(POWER_SETTINGS) BUILD_DIR=$(POWER_OUT) SDC=$(FUNC_SDC) $(LAYOUT) \
 	  flow/stage_paths.tcl"
 	python3 scripts/stage_table.py $(POWER_OUT)/reports/stage_paths.tsv --map scripts/stage_map_power.tsv \
-	  --run "release 3.0, gated layout of $(STAGE_RUN)" --target power-stage-table --out doc/power_stage_table.rst
+	  --run "release $(POWER_RELEASE), gated layout of $(STAGE_RUN)" --target $(POWER_PREFIX)stage-table \
+	  --out doc/$(POWER_DOC)_stage_table.rst
 
 power-cloned-registers: power-spares
 	mkdir -p $(POWER_OUT)/reports
@@ -1482,12 +1506,89 @@ power-cloned-registers: power-spares
 	  REGISTER_DATA=$(POWER_OUT)/reports/register_fanout_final.tsv LAYOUT_SETTINGS=$(POWER_SETTINGS) \
 	  BUILD_DIR=$(POWER_OUT) SDC=$(LAYOUT_SDC) $(LAYOUT) $(REGISTER_SCRIPT)
 	python3 scripts/broadcast_registers.py clones $(POWER_OUT)/reports/register_fanout_final.tsv \
-	  --baseline $(REGISTER_BASELINE) --database $(POWER_BUILD)/6_final.odb --doc doc/power_cloned_registers.rst \
-	  --target power-cloned-registers
+	  --baseline $(REGISTER_BASELINE) --database $(POWER_BUILD)/6_final.odb --doc doc/$(POWER_DOC)_cloned_registers.rst \
+	  --target $(POWER_PREFIX)cloned-registers
 
 power-spare-map-doc: power-spare-map
-	cp $(POWER_OUT)/spare_map.rst doc/power_spare_map.rst
-	cp $(POWER_OUT)/pmud_spares.png doc/pmud_power_spares.png
+	cp $(POWER_OUT)/spare_map.rst doc/$(POWER_DOC)_spare_map.rst
+	cp $(POWER_OUT)/pmud_spares.png doc/pmud_$(POWER_DOC)_spares.png
+
+# Releases 2.3 and 3.1: the 2.2 and 3.0 copies with the resets patch on top, in which no reset of
+# either domain, alone or together, clears the AHB slave's record of an open data phase, laid out anew
+# by the targets of 2.2 and 3.0 in build folders of their own. resets-X runs the 2.2 target ports-X,
+# and power-resets-X the 3.0 target power-X, with the variables below.
+RESETS_PATCH ?= eco/pmud_resets.patch
+CRESETS_BUILD = $(BUILD)_compact_resets
+CRESETS_CONFIG ?= signoff/pmud_compact_resets.toml
+PRESETS_BUILD = $(BUILD)_power_resets
+PRESETS_CONFIG ?= signoff/pmud_power_resets.toml
+cresets_make = $(MAKE) --no-print-directory $(1) BUILD=$(BUILD) CPORTS_BUILD=$(CRESETS_BUILD) \
+	PORTS_MORE_PATCHES=$(RESETS_PATCH) CPORTS_CONFIG=$(CRESETS_CONFIG) CPORTS_RELEASE=2.3 CPORTS_PREFIX=resets- \
+	CPORTS_VIEWS=views/compact_resets CPORTS_FEED=signoff/pmud_compact_resets.power.toml CPORTS_DOC=compact_resets
+presets_make = $(MAKE) --no-print-directory $(1) BUILD=$(BUILD) POWER_BUILD=$(PRESETS_BUILD) \
+	POWER_MORE_PATCHES=$(RESETS_PATCH) POWER_CONFIG=$(PRESETS_CONFIG) POWER_RELEASE=3.1 POWER_PREFIX=power-resets- \
+	POWER_VIEWS=views/power_resets POWER_DOC=power_resets POWER_GATE_TABLE=doc/clock_gates_resets.tsv \
+	CPORTS_BUILD=$(CRESETS_BUILD) PORTS_MORE_PATCHES=$(RESETS_PATCH)
+
+resets-%:
+	$(call cresets_make,ports-$*)
+
+power-resets-%:
+	$(call presets_make,power-$*)
+
+.PHONY: prove-power-resets check-gating-power-resets bench-resets-fault
+prove-power-resets:
+	$(call presets_make,prove-power)
+
+check-gating-power-resets:
+	$(call presets_make,check-gating-power)
+
+# The 2.3 bench on the 2.2 RTL must fail, and so must each kind of round in the hreset case's part
+# with both resets on its own (tests/faults/both_resets_rounds.py keeps one kind): the pair rounds on
+# a held write that ends with OKAY or a register that lost it, the error rounds on an ERROR response
+# that ends with OKAY, and the other-slave rounds on a write taken in the reset that is lost. Each kind
+# alone passes on the 2.3 RTL.
+RESETS_FAULT_BUILD = $(BUILD)_resets_fault
+RESETS_FAULT_RUN = +verilator+seed+1 +verilator+error+limit+1000 +test=hreset +period_ns=0.8138
+bench-resets-fault: ports-source resets-source
+	rm -rf $(RESETS_FAULT_BUILD)
+	python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) --patch $(PORTS_PATCH) \
+	  --patch $(RESETS_PATCH) --out $(RESETS_FAULT_BUILD)/src $(ECO_SOURCES) > /dev/null
+	cp $(CPORTS_BUILD)/src/rtl/*.sv $(RESETS_FAULT_BUILD)/src/rtl/
+	@if $(SIGNOFF) run $(CRESETS_CONFIG) --only design,bench -D cresets=$(RESETS_FAULT_BUILD) \
+	  --out $(RESETS_FAULT_BUILD)/signoff > $(RESETS_FAULT_BUILD)/bench.log 2>&1; then \
+	  echo "bench-resets-fault: FAIL  the 2.3 bench passed on the 2.2 RTL"; exit 1; fi
+	@grep -E "^ +fail run/" $(RESETS_FAULT_BUILD)/bench.log || true
+	@grep -qE "^ +fail run/test=hreset," $(RESETS_FAULT_BUILD)/bench.log \
+	  || { echo "bench-resets-fault: FAIL  the hreset run does not fail on the 2.2 RTL"; exit 1; }
+	@$(SIGNOFF) run $(CRESETS_CONFIG) --only design,bench -D cresets=$(CRESETS_BUILD) \
+	  --out $(RESETS_FAULT_BUILD)/signoff_mended > $(RESETS_FAULT_BUILD)/bench_mended.log 2>&1 \
+	  || { echo "bench-resets-fault: FAIL  the 2.3 bench fails on the 2.3 RTL"; exit 1; }
+	@for kind in pair error other; do \
+	  for rtl in fault mended; do \
+	    folder=$(RESETS_FAULT_BUILD)/cases_$${kind}_$$rtl; \
+	    mkdir -p $$folder && cp -r $(CRESETS_BUILD)/src/tests/cases/hreset $$folder/ \
+	      && python3 tests/faults/both_resets_rounds.py $$kind $$folder/hreset > /dev/null || exit 1; \
+	    bench=$(RESETS_FAULT_BUILD)/signoff/bench/obj/bench; \
+	    if [ $$rtl = mended ]; then bench=$(RESETS_FAULT_BUILD)/signoff_mended/bench/obj/bench; fi; \
+	    $$bench $(RESETS_FAULT_RUN) +cases=$$folder > $$folder/run.log 2>&1; \
+	    echo "$$kind rounds on the $$rtl RTL: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $$folder/run.log)"; \
+	  done; \
+	done
+	@grep -q "^BENCH FAIL" $(RESETS_FAULT_BUILD)/cases_pair_fault/run.log \
+	  && grep -qE "rst_n from .*(ended with OKAY|reads [0-9a-f]+, expected)" $(RESETS_FAULT_BUILD)/cases_pair_fault/run.log \
+	  || { echo "bench-resets-fault: FAIL  the pair rounds do not fail on a held write lost at both resets"; exit 1; }
+	@grep -q "^BENCH FAIL" $(RESETS_FAULT_BUILD)/cases_error_fault/run.log \
+	  && grep -qE "rst_n from .*: the write to ID ended with OKAY" $(RESETS_FAULT_BUILD)/cases_error_fault/run.log \
+	  || { echo "bench-resets-fault: FAIL  the error rounds do not fail on an ERROR response ended with OKAY"; exit 1; }
+	@grep -q "^BENCH FAIL" $(RESETS_FAULT_BUILD)/cases_other_fault/run.log \
+	  && grep -qE "other slave at [0-9]+ ps, rst_n from .*reads 00000400, expected" $(RESETS_FAULT_BUILD)/cases_other_fault/run.log \
+	  || { echo "bench-resets-fault: FAIL  the other-slave rounds do not fail on a write taken in the reset and lost"; exit 1; }
+	@for kind in pair error other; do \
+	  grep -q "^BENCH PASS" $(RESETS_FAULT_BUILD)/cases_$${kind}_mended/run.log \
+	    || { echo "bench-resets-fault: FAIL  the $$kind rounds alone fail on the 2.3 RTL"; exit 1; }; \
+	done
+	@echo "bench-resets-fault: PASS  each kind of round with both resets fails on the 2.2 RTL and passes on the 2.3 RTL"
 
 # Power of a routed layout over the sign-off's workload, by kind, unit and register bank, in three
 # windows: the whole run, the bursts (each slot's first beat to its last result word) and the gaps.
