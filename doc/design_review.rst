@@ -918,3 +918,44 @@ the fixes; 1.0.1 to 2.1 keep the faults (release notes, Known faults).
      - The two comments say 0 to 25 and 26 and 27. No constraint changed.
      - ``git diff`` of ``constraints/pmud_shift.sdc`` in the commit shows
        the two comment lines only.
+
+Releases 2.3 and 3.1
+--------------------
+
+A finding on the 2.2 and 3.0 function at the AHB port. Releases 2.3 (compact
+outline) and 3.1 (required outline) carry the fix; 2.2 and 3.0 keep the
+fault (release notes, Known faults).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q6
+     - When a compute reset overlaps the fabric reset, the AHB-Lite slave
+       clears its record of the open data phase at every ``hclk`` edge at
+       which both resets are seen on ``hclk``. A master that is not reset
+       with ``hresetn`` and holds a data phase through both resets gets OKAY
+       after them for a write that was not carried out, or OKAY at the end
+       of an ERROR response, and a write whose address phase is taken in the
+       reset (behind another slave's data phase) ends with OKAY and is lost.
+       The case with ``rst_n`` released before ``hresetn`` loses the write
+       only where the compute reset is still seen at the edge that takes it.
+     - high
+     - The record (``data_valid``, ``data_live``, ``data_stale``,
+       ``error_second``) has no reset. At an edge where the bus shows HREADY
+       low it keeps the open data phase; at an edge where the bus shows HREADY
+       high in the reset it takes the bus's state, which gives it its start
+       value at power-up, where the bus shows HREADY high (interface,
+       "Commands and wait states").
+     - Run r62: the 2.3 and 3.1 copies' bench shows HREADY high in its
+       power-up reset and has a second slave with nine wait states; the
+       ``hreset`` case adds 10 falls in that slave's data phase and runs
+       the pair, error and other-slave rounds again with a compute reset
+       released before or after ``hresetn`` (158 rounds). ``make
+       bench-resets-fault`` fails each kind of round on the 2.2 RTL and
+       passes it on the 2.3 RTL. Runs r63 and r64 sign off the new
+       layouts.

@@ -96,10 +96,11 @@ registers. The port budgets were signed off from the mean arrival at those
 registers, which lies inside the range above. Each copy needs its own
 balancing, since the two copies sit at different distances from the root.
 
-Releases 2.2 and 3.0 stop the AHB-Lite slave as soon as ``hresetn`` falls:
+Releases 2.2, 2.3, 3.0 and 3.1 stop the AHB-Lite slave as soon as ``hresetn`` falls:
 ``ahb_hreadyout`` follows the output of the fabric reset's synchronizer,
-which the fall clears at once, 449 ps after the pin at SS on the 2.2 layout
-and 515 ps on the 3.0 layout (``make reset-ready-delay``). The slave carries
+which the fall clears at once, 449 ps after the pin at SS on the 2.2 layout,
+515 ps on the 3.0 layout, 440 ps on the 2.3 layout and 476 ps on the 3.1
+layout (``make reset-ready-delay``). The slave carries
 out a data phase where the bus's HREADY (``ahb_hready``) is high, so an edge
 at which the bus still shows ``ahb_hreadyout`` from before the fall acts as
 an edge before it; ``ahb_hready`` must therefore be the bus's HREADY, as
@@ -110,9 +111,18 @@ master that the SoC does not reset with ``hresetn`` loses no access
 silently. A command write launched less than about 0.7 ns before the fall,
 or at such an edge after it, ends with OKAY but is dropped with the channel
 if the compute side has not yet taken it, as the specification's reset table
-states; software writes it again after the reset. A reset of both domains
-together clears the open data phase instead, and such a master then gets
-OKAY with no effect (interface, "Commands and wait states"). Releases 1.0.1
+states; software writes it again after the reset. In releases 2.3 and 3.1 a
+compute reset that overlaps the fabric reset, in either order, changes none
+of this: no reset clears the slave's record of the open data phase. In
+releases 2.2 and 3.0 a reset of both domains together clears that record,
+and such a master then gets OKAY with no effect (release notes, Known
+faults). The record has no reset of its own in 2.3 and 3.1 and takes its
+start value at power-up from the bus: ``ahb_hready`` must be high at one
+``hclk`` edge or more while ``hresetn`` is low at power-up, as on an
+AHB-Lite bus whose masters and interconnect are reset with the block. Where
+``ahb_hready`` is this block's own ``ahb_hreadyout`` with no other slave,
+the bus's power-up reset must hold it high, since ``ahb_hreadyout`` is low
+in reset (interface, "Commands and wait states"). Releases 1.0.1
 to 2.1 keep ``ahb_hreadyout`` high for two ``hclk`` edges after the fall and
 end a held data phase with OKAY and no effect (release notes, Known faults).
 
@@ -243,7 +253,9 @@ grid carries as a static load, releases 2.2 and 3.0 are signed off at 1.62%
 (83.4 mW, compact outline, run r58) and 1.88% (58.79 mW, run r59) on their
 worse rail after adding VSS straps on
 M8 (`Release 2.2 mends at the ports`_, `Release 3.0 at the required
-outline`_). The 1.0 grid gave 2.45% on VSS over a burst with the 3.0 layout
+outline`_), and releases 2.3 and 3.1, on the same grids, at 1.62% (83.19 mW,
+run r63) and 1.98% (59.27 mW) (run r64; `Releases 2.3 and 3.1`_). The 1.0 grid gave
+2.45% on VSS over a burst with the 3.0 layout
 (run r51), and the 1.3.1 layout 2.76% on VSS at 84.1 mW (run r55). A sparser feed or SoC
 straps that join the block's only at its edges will raise the drop, and the
 SoC's own drop comes on top.
@@ -838,6 +850,42 @@ margin (``res_*`` at SS) than the flat timing, and at most 2.7 ps more
 in the flat timing and +13.5 ps in the sign-off's, against +29.5 ps on
 1.3.1, because the budget's reference register sits behind a clock gate
 (runs r47 and r59); the SoC must keep its 530 ps input budget exactly.
+
+Releases 2.3 and 3.1
+--------------------
+
+Release 2.3 takes the place of 2.2 in the compact outline and release 3.1
+that of 3.0 at the required outline. Each is laid out anew by the flow of the
+release it replaces, so each is a new hard macro with its own views, under
+``views/compact_resets/`` and ``views/power_resets/``; outline, macro places,
+pins, grid and feed points are those of 2.2 and 3.0. The function adds one
+mend at the AHB port: a compute reset that overlaps the fabric reset no
+longer clears the slave's record of an open data phase, and the record takes
+its start value at power-up from the bus's HREADY, which must then be high
+at one ``hclk`` edge while ``hresetn`` is low (`Clocks and resets`_;
+interface, "Commands and wait states" and Meeting cases).
+
+The scan chains are stitched anew: on both, 22 chains on ``clk`` of 556
+flops and 4 of 557 (chains 6, 12, 19 and 25, whose outputs are inverted),
+and 2 on ``hclk`` of 170. The SoC's scan patterns must come from the 2.3 or
+3.1 netlist.
+
+Release 2.3 draws 83.19 mW over a burst at the rated throughput, with a
+static drop of 1.62% on VDD and 1.54% on VSS (run r63). Release 3.1 draws
+59.27 mW over the burst, with 1.98% on VDD and 1.63% on VSS (run r64).
+
+``make harness`` and ``make views-top`` with ``HARNESS_VIEWS`` and ``BLOCK``
+set to each release's views and build folder passed on both (runs r63 and
+r64): every pin was timed in both, every margin was met, and no port group
+came out better in the views than flat by over 5 ps. On 2.3 the views give
+up to 14.4 ps less setup and 11.8 ps less hold margin (``bs_ready`` at SS)
+than the flat timing, and the ``bs_*`` inputs have +2.5 ps of setup at SS in
+the flat timing and +7.2 ps in the sign-off's, against +20.8 ps and +20.2 ps
+on 2.2; the SoC must keep its 530 ps input budget exactly.
+On 3.1 the views give up to 19.7 ps less setup and 18.4 ps less hold margin
+(``bs_ready`` at SS), and the ``bs_*`` inputs have +13.2 ps of setup at SS
+in the flat timing and +12.9 ps in the sign-off's, against +15.5 ps and
++13.5 ps on 3.0.
 
 
 Programming sequence

@@ -246,10 +246,13 @@ until about four ``hclk`` cycles after it rises, when the slave's own
 synchronous reset ends. It falls with the output of the reset synchronizer,
 which ``hresetn`` clears asynchronously, before the reset reaches the logic:
 at the slow corner 449 ps after ``hresetn`` falls at the pin on the 2.2
-layout and 515 ps on the 3.0 layout (``make reset-ready-delay``). The slave
+layout, 515 ps on the 3.0 layout, 440 ps on the 2.3 layout and 476 ps on the
+3.1 layout (``make reset-ready-delay``, with ``CPORTS_BUILD`` and
+``POWER_BUILD`` set to the 2.3 and 3.1 build folders for those). The slave
 carries out a data phase at the edge where the bus's HREADY, its
 ``ahb_hready`` input, is high, as the master ends it there. A master that is
-not reset with ``hresetn`` sees these outcomes (releases 2.2 and 3.0):
+not reset with ``hresetn`` sees these outcomes (releases 2.2, 2.3, 3.0 and
+3.1, except where a bullet names releases):
 
 * An ``hclk`` edge that comes so soon after the fall that the bus still shows
   ``ahb_hreadyout`` from before it (the delay above plus the bus's own) acts
@@ -277,10 +280,31 @@ not reset with ``hresetn`` sees these outcomes (releases 2.2 and 3.0):
   therefore have no effect though it ended with OKAY (run r57, in RTL
   simulation; the bound depends on the phase of ``clk``). Software that
   resets the fabric side writes such commands again after the reset.
-* When a compute reset is also low at some time during the fabric reset, as
-  at power-up, the slave forgets the open data phase: a master that is not
-  reset and still holds one gets OKAY after the reset, with no effect. Such a
-  master must not keep a transfer open across a reset of both domains.
+* A compute reset that is also low at some time during the fabric reset,
+  falling before or after ``hresetn`` and rising before or after it, changes
+  none of these outcomes (releases 2.3 and 3.1). No reset of either domain,
+  alone or together, clears the slave's record of an open data phase or of
+  an ERROR response in flight. A write held through both resets ends with
+  ERROR after them and has no effect, an ERROR response ends with its second
+  cycle after them, and a write whose address phase is taken while the slave
+  is in reset is carried out after it; a parameter write carried out while
+  the compute side is still in reset gets OKAY, and its set is sent after
+  that reset ("Errors and precedence"). In releases 2.2 and 3.0 such an
+  overlap clears the record: a master that is not reset and still holds a
+  data phase gets OKAY after the reset with no effect, also at the end of an
+  ERROR response, and a write taken in the reset is lost (release notes,
+  Known faults).
+* The record has no reset: at every ``hclk`` edge at which the bus shows
+  HREADY high while the slave is in reset, it takes the state of the bus,
+  the address phase taken there or nothing open. At power-up that edge gives
+  it its start value, so the bus must show HREADY high at one ``hclk`` edge
+  or more while ``hresetn`` is low. An AHB-Lite bus whose masters and
+  interconnect are reset at power-up does so, as its other slaves drive
+  HREADYOUT high in reset and the masters drive IDLE. On a bus where
+  ``ahb_hready`` is this slave's own ``ahb_hreadyout``, which is low in
+  reset, the bus's power-up reset must hold ``ahb_hready`` high; otherwise
+  the first transfer after power-up can be answered from an unknown record
+  (releases 2.3 and 3.1).
 * ``hresetn`` is asynchronous, so the bus's HREADY changes at an arbitrary
   time after the fall. If it changes within the setup and hold window of an
   ``hclk`` edge, the master's registers and the slave's may each take either
@@ -295,6 +319,13 @@ no effect (the release notes, Known faults). The bench's ``hreset`` case, in
 the copies of 2.2 and 3.0, sweeps the fall across an address phase, across a
 held data phase and across the second cycle of an ERROR response, with
 HREADY carried 0.6 ns late on the bench's bus, and reads the registers back.
+In the copies of 2.3 and 3.1 the bench's bus shows HREADY high while it is
+in its power-up reset and has a second slave that holds its data phases for
+nine wait states; the case adds falls in that slave's data phase, with a
+``THRESHOLD`` write taken behind it, and then runs all three kinds of round
+again with ``rst_n`` falling 0.9 ns after ``hresetn`` and rising before it
+(8 ``clk`` cycles) or after it (80 cycles), the ERROR rounds with falls
+across both ERROR cycles.
 
 Errors and precedence
 ~~~~~~~~~~~~~~~~~~~~~
@@ -413,6 +444,13 @@ Meeting cases
        ``hclk`` edges after the fall and end a data phase held through the
        reset with OKAY and no effect (a known fault, see the release notes,
        Known faults)
+   * - ``hresetn`` and ``rst_n`` both low during an AHB transfer of a master
+       that is not reset
+     - releases 2.3 and 3.1: the outcomes of ``hresetn`` alone, whichever
+       reset falls or rises first. Releases 2.2 and 3.0 end a data phase
+       held through both resets with OKAY and no effect, also at the end of
+       an ERROR response, and lose a write taken in the reset (a known
+       fault, see the release notes, Known faults)
    * - first beat in the cycle after ``bs_ready`` rises
      - taken; a PRB start is framed at once
    * - damaged PRB (sideband error or truncation)

@@ -6,10 +6,113 @@ changes 1.1, 1.2 and 1.3, each made on the routed layout of the one before,
 and as the derivative 2.0 in a smaller outline of its own, with its change
 2.1 made on the routed 2.0 layout. Release 2.2 lays the 2.1 function out
 anew in the compact outline with two mends at the ports, and release 3.0 lays
-the same function out anew, with clock gates, on the requirements' outline. A point release
+the same function out anew, with clock gates, on the requirements' outline.
+Releases 2.3 and 3.1 add a third mend at the AHB port to 2.2 and 3.0 and lay
+each out anew in its outline. A point release
 (1.0.1, 1.1.1, 1.3.1) corrects the hand-off or the checks of a release and
 keeps its layout. Every figure names the run that made it, and the records of
 the runs stand in ``runs/`` beside the run table.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the mend of review Q6: the AHB-Lite slave's
+record of an open data phase has no reset, so a compute reset that overlaps
+the fabric reset, in either order, no longer clears it. A master that is not
+reset with ``hresetn`` and holds a data phase through both resets gets ERROR
+after them, as with the fabric reset alone, an ERROR response ends with its
+second cycle, and a write whose address phase is taken in the reset is
+carried out after it (interface, "Commands and wait states"). The record
+takes its start value at power-up at an ``hclk`` edge where the bus shows
+HREADY high while ``hresetn`` is low, which the integration notes ("Clocks
+and resets") now ask of the SoC's bus.
+
+The source is the 3.0 copy with ``eco/pmud_resets.patch`` (``make
+power-resets-source``), which changes ``pmud_ahb.sv``, the bench, the model's
+``hreset`` case and its files, equal in 2.3 and 3.1 (``make
+power-resets-source-check``). It is laid out anew by the 3.0 flow at the
+1.0 outline, with the pins, macro places and grid of 3.0, in
+``build/pmud_power_resets`` (``make power-resets-spares``), and signed off as
+``pmud-power-resets`` (run r64). ``make prove-power-resets`` proves its gates
+against the ungated 2.3 copy, and ``make check-gating-power-resets`` holds
+them to ``doc/clock_gates_resets.tsv`` (run r62).
+
+.. image:: pmud_power_resets_layout.png
+   :width: 420
+
+The picture (``make power-resets-doc-image``) is the routed and spared 3.1
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r64)
+     - 3.1
+     - 3.0 (run r59)
+   * - setup at SS, hold at FF
+     - +12.9 ps (``bs_data[245]`` into the capture register), +14.5 ps
+     - +13.5 ps, +12.3 ps
+   * - power over the second slot's burst (goal at most 60.5 mW)
+     - 59.27 mW
+     - 58.79 mW
+   * - static IR drop over the burst
+     - 1.98% on VDD and 1.63% on VSS
+     - 1.88% on VDD and 1.68% on VSS
+   * - placed cells, spares
+     - 94,770 with 1,616 spares in 101 groups
+     - 93,397 with 1,696 spares in 106 groups
+   * - scan chains
+     - 22 of 556 and 4 of 557 on ``clk``, 2 of 170 on ``hclk``
+     - the same
+   * - clock gates
+     - 90, each equal to its plan in the six cases
+     - the same
+   * - mutants (all, control)
+     - 100% (93.3% by the design's own bench), 95.0%
+     - the same
+
+The drop on VDD is 0.02 points under the 2% per rail, and the power 1.2 mW
+under its goal; both are the figures of this one layout, which the flow made
+without a target on either. The downsizing stage resized no cell, as the
+routed layout times at +12.7 ps in the flow's own timing, under its 15 ps
+floor. The whole-run power (``make power-breakdown``) was not measured on
+3.1.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the mend of review Q6 (see `Release 3.1`_),
+from the same patch on the 2.2 copy (``make resets-source``), laid out anew
+by the 2.0 flow with the grid of 2.2 in ``build/pmud_compact_resets`` (``make
+resets-compact-spares``) and signed off as ``pmud-compact-resets`` (run r63).
+``make bench-resets-fault`` shows the new rounds of the ``hreset`` case
+failing on the 2.2 RTL and passing on 2.3 (run r62).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r63)
+     - 2.3
+     - 2.2 (run r58)
+   * - setup at SS, hold at FF
+     - +7.2 ps, +14.7 ps
+     - +20.2 ps, +14.5 ps
+   * - power and static drop over a burst at the rated throughput
+     - 83.19 mW; 1.62% on VDD and 1.54% on VSS
+     - 83.4 mW; 1.62% on VDD and 1.57% on VSS
+   * - placed cells, spares
+     - 92,522 with 1,216 spares
+     - 94,007 with 1,232 spares
+   * - scan chains
+     - 22 of 556 and 4 of 557 on ``clk``, 2 of 170 on ``hclk``
+     - the same
+   * - mutants (all, control)
+     - 100% (93.3% by the design's own bench), 95.0%
+     - the same
+
+The setup margin of 2.3 is 13 ps below 2.2's, on the ``bs_data`` input
+budget into the capture register; in the harness with the 2.3 views the
+``bs_*`` inputs keep +2.3 ps of setup at SS (run r63).
 
 Release 3.0
 -----------
@@ -727,6 +830,16 @@ Known faults
   the reset, and a read taken at that edge ended with ERROR after it. The
   copies' ``hreset`` run fails on that RTL (run r57). The layouts of runs r58
   and r59, at the same release numbers, fix it.
+* Review Q6, releases 2.2 and 3.0: when a compute reset overlaps the fabric
+  reset, the AHB-Lite slave clears its record of the open data phase at
+  every ``hclk`` edge at which both resets are seen on ``hclk``. A master
+  that is not reset with ``hresetn`` and holds a data phase through both
+  resets then gets OKAY after them for a write that was not carried out, or
+  OKAY at the end of an ERROR response, and a write whose address phase is
+  taken in the reset (behind another slave's data phase) ends with OKAY and
+  is lost. The 2.3 bench's ``hreset`` run fails on the 2.2 RTL in each kind
+  of round with both resets (``make bench-resets-fault``, run r62).
+  Releases 2.3 and 3.1 fix it.
 * Review R3, releases 1.0 to 1.2: a ``WITHDRAW`` or fabric reset that ends
   an armed commit within two cycles before a run of one-beat PRBs (beam-0
   beats of different PRBs in consecutive cycles) makes the second start swap
@@ -872,12 +985,12 @@ release 1.1's stand in their own table under `Release 1.1`_.
 Make targets
 ------------
 
-The targets of releases 1.0 to 3.0, with the step that each one runs:
+The targets of releases 1.0 to 3.1, with the step that each one runs:
 
 ::
 
    make place        # synthesis through global placement, into build/pmud/
-   make signoff      # all eight levels to GDS, the whole sign-off and the own checks of each
+   make signoff      # all ten levels to GDS, the whole sign-off and the own checks of each
    make views        # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode
    make update-views # copies the built LEF and Liberty into views/, for a commit
    make eco-layout   # release 1.1: the patched copy, its synthesis and the ECO on the 1.0 layout
@@ -927,7 +1040,7 @@ The targets of releases 1.0 to 3.0, with the step that each one runs:
    make ports-compact-own-checks  # the 2.0 own checks and the bound assertions on 2.2
    make bench-ports-fault       # the 2.2 bench on the 2.1 RTL, whose commit and hreset runs must fail
    make bench-ports-race-fault  # the 2.2 hreset run with the old completion, which must fail on the read
-   make reset-ready-delay       # hresetn to ahb_hreadyout at SS on the 2.2 and 3.0 layouts
+   make reset-ready-delay       # hresetn to ahb_hreadyout at SS on the 2.2 and 3.0 layouts (CPORTS_BUILD, POWER_BUILD for 2.3, 3.1)
    make ports-compact-doc-image # doc pictures and spare map of 2.2 (also ports-compact-unit-image, ports-compact-spare-map-doc)
    make power-source            # release 3.0 sources: the 2.1 patches, eco/pmud_power.patch and eco/pmud_power_ports.patch
    make power-spares            # release 3.0 layout through downsizing and spares, into build/pmud_power/
@@ -938,3 +1051,14 @@ The targets of releases 1.0 to 3.0, with the step that each one runs:
    make power-breakdown         # power by window, kind, unit and bank on a routed layout (BREAKDOWN_* variables)
    make power-window            # the workload's slot windows from an RTL run of the 3.0 copy
    make ir-window               # static drop over the bursts, with grid variants (IR_WINDOW_* variables)
+   make resets-source           # release 2.3 sources: the 2.2 patches then eco/pmud_resets.patch, into build/pmud_compact_resets/src
+   make resets-compact-spares   # release 2.3: the 2.2 targets (resets-X runs ports-X) on the 2.3 copy
+   make resets-compact-views    # its views; make resets-compact-update-views copies them into views/compact_resets/ with the feed points
+   make resets-compact-own-checks  # the 2.0 own checks and the bound assertions on 2.3
+   make bench-resets-fault      # the 2.3 bench on the 2.2 RTL; each kind of round with both resets must fail there and pass on 2.3
+   make power-resets-source     # release 3.1 sources: the 3.0 patches then eco/pmud_resets.patch, into build/pmud_power_resets/src
+   make power-resets-spares     # release 3.1: the 3.0 targets (power-resets-X runs power-X) on the 3.1 copy
+   make power-resets-views      # its views; make power-resets-update-views copies them into views/power_resets/
+   make power-resets-own-checks # the 3.0 own checks on 3.1, with check-gating-power-resets
+   make prove-power-resets      # the 3.1 gates proved to change no output of the ungated 2.3 copy
+   make power-resets-gate-plan  # doc/clock_gates_resets.tsv from the 2.3 copy's load conditions

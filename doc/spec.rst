@@ -972,8 +972,17 @@ What each reset alone does
      - in reset, ``ahb_hreadyout`` low from the fall of ``hresetn``; an
        edge at which the bus still shows it high acts as one before the
        fall, and a data phase open after it ends with ERROR after the reset
-       (releases 2.2 and 3.0; the PMUD interface, "Commands and wait
-       states")
+       (releases 2.2, 2.3, 3.0 and 3.1; the PMUD interface, "Commands and
+       wait states")
+
+When both resets are low at once, each does what its column gives. At the
+AHB port the fabric reset's row holds whether or not the compute reset
+overlaps it, in either order (releases 2.3 and 3.1): the slave's record of
+an open data phase and of an ERROR response in flight (``data_valid``,
+``data_live``, ``data_stale``, ``error_second`` in ``pmud_ahb``) has no reset
+and follows the bus's HREADY alone, and it takes its start value at power-up
+at an ``hclk`` edge where the bus shows HREADY high in the reset. In 2.2 and
+3.0 the overlap clears that record (release notes, Known faults).
 
 While ``compute_reset_seen`` is set, UE-table writes and ``COMMIT`` get ERROR.
 The bit is set by a compute reset that the fabric domain sees while it is out

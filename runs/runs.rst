@@ -539,3 +539,32 @@ Each run has a record beside this file.
      -
      - 37 passed, 0 failed in 19 minutes (17:04 to 17:23 UTC), with ``bench-ports-race-fault`` (67 s);
        the 1.3 survivor proofs set the time (679 s)
+   * - r62 transfers held through both resets: the mend in RTL and its test
+     - RTL runs of the 2.3 copy's bench (twelve runs) and ``make bench-resets-fault`` on the 2.2 and
+       2.3 RTL; ``make prove-power-resets``, ``make power-resets-source-check``, ``make
+       power-resets-gate-plan``; a probe of a power-up with HREADY following the slave
+     -
+     -
+     -
+     -
+     -
+     - each kind of round with both resets fails on the 2.2 RTL (pair 20, error 20, other slave 17
+       failures) and passes on 2.3; the proof passed in 368 s
+   * - r63 release 2.3 laid out, sign-off on the working build
+     - ``make resets-compact-views`` and its digests at 8 threads; ``signoff run
+       signoff/pmud_compact_resets.toml --record``; own checks; harness and views-top
+     - +7.2 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     -
+     - 0
+     - 92,522 cells with 1,216 spares; 83.19 mW and 1.62% over the burst; all checks passed
+   * - r64 release 3.1 laid out, sign-off on the working build
+     - ``make power-resets-views`` and its digests at 8 threads; ``signoff run
+       signoff/pmud_power_resets.toml --record``; own checks with the gating check; harness and views-top
+     - +12.9 (sign-off)
+     - 0
+     - +14.5 (sign-off)
+     -
+     - 0
+     - 94,770 cells with 1,616 spares; 59.27 mW and 1.98% over the burst; all checks passed

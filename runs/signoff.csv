@@ -59,6 +59,21 @@ pmud-compact-ports,setup_slack_ns,0.020152
 pmud-compact-ports,synth_cells,75753
 pmud-compact-ports,timed_endpoints,61750
 pmud-compact-ports,wire_length_um,607397
+pmud-compact-resets,bench_latency_cycles,18
+pmud-compact-resets,bench_prb_cycles,128
+pmud-compact-resets,cell_area_um2,13230.4
+pmud-compact-resets,core_area_um2,31279.7
+pmud-compact-resets,die_area_um2,32839.6
+pmud-compact-resets,excepted_endpoints,672
+pmud-compact-resets,exceptions,15
+pmud-compact-resets,hold_slack_ns,0.014718
+pmud-compact-resets,max_delays_ns,13.3138
+pmud-compact-resets,period_ns,0.8138
+pmud-compact-resets,power_mw,83.1949
+pmud-compact-resets,setup_slack_ns,0.007164
+pmud-compact-resets,synth_cells,75575
+pmud-compact-resets,timed_endpoints,61750
+pmud-compact-resets,wire_length_um,610317
 pmud-eco,bench_latency_cycles,18
 pmud-eco,bench_prb_cycles,128
 pmud-eco,cell_area_um2,13167.6
@@ -104,6 +119,21 @@ pmud-power,setup_slack_ns,0.013476
 pmud-power,synth_cells,73350
 pmud-power,timed_endpoints,61864
 pmud-power,wire_length_um,641320
+pmud-power-resets,bench_latency_cycles,18
+pmud-power-resets,bench_prb_cycles,128
+pmud-power-resets,cell_area_um2,13417.4
+pmud-power-resets,core_area_um2,36590.7
+pmud-power-resets,die_area_um2,38276.3
+pmud-power-resets,excepted_endpoints,672
+pmud-power-resets,exceptions,15
+pmud-power-resets,hold_slack_ns,0.014483
+pmud-power-resets,max_delays_ns,13.3138
+pmud-power-resets,period_ns,0.8138
+pmud-power-resets,power_mw,59.2729
+pmud-power-resets,setup_slack_ns,0.012861
+pmud-power-resets,synth_cells,73274
+pmud-power-resets,timed_endpoints,61864
+pmud-power-resets,wire_length_um,651449
 pmud-spares,bench_latency_cycles,18
 pmud-spares,bench_prb_cycles,128
 pmud-spares,cell_area_um2,13362.4
