@@ -33,7 +33,8 @@ power-resets-source``), which changes ``pmud_ahb.sv``, the bench, the model's
 power-resets-source-check``). It is laid out anew by the 3.0 flow at the
 1.0 outline, with the pins, macro places and grid of 3.0, in
 ``build/pmud_power_resets`` (``make power-resets-spares``), and signed off as
-``pmud-power-resets`` (run r64). ``make prove-power-resets`` proves its gates
+``pmud-power-resets`` (run r64), and again from an empty build with the
+release bars in run r66. ``make prove-power-resets`` proves its gates
 against the ungated 2.3 copy, and ``make check-gating-power-resets`` holds
 them to ``doc/clock_gates_resets.tsv`` (run r62).
 
@@ -84,7 +85,8 @@ Release 2.3
 Release 2.3 is release 2.2 with the mend of review Q6 (see `Release 3.1`_),
 from the same patch on the 2.2 copy (``make resets-source``), laid out anew
 by the 2.0 flow with the grid of 2.2 in ``build/pmud_compact_resets`` (``make
-resets-compact-spares``) and signed off as ``pmud-compact-resets`` (run r63).
+resets-compact-spares``) and signed off as ``pmud-compact-resets`` (run r63),
+and again from an empty build with the release bars in run r66.
 ``make bench-resets-fault`` shows the new rounds of the ``hreset`` case
 failing on the 2.2 RTL and passing on 2.3 (run r62).
 
@@ -912,6 +914,16 @@ tests alone cover (run r14).
 
 Release runs
 ------------
+
+Run r66 built every level from an empty build in a clean clone of commit
+ad8a4c5 and signed off releases 2.3 and 3.1 with the release bars: **SIGNOFF
+PASS** with nothing open for ``pmud-compact-resets`` and
+``pmud-power-resets``, each with 31 checks passed and its figures within
+tolerance of the records of runs r63 and r64, and the own checks of both
+passed. Every committed view, base digest, feed-point file and count file of
+the ten levels equalled the one just built, the 2.3 and 3.1 layouts equalled
+the working build's, and ``git status`` was clean after it. It took 64
+minutes.
 
 Run r60 built every level from an empty build in a clean clone of commit
 1d7aa45 and signed off releases 2.2 and 3.0 with the release bars: **SIGNOFF

@@ -59,7 +59,7 @@ netlist equal to ``doc/clock_gates_resets.tsv`` in the six cases.
      - 94,770, 4.2%
      - 93,397, 4.7%
    * - wire
-     - 651,450 µm
+     - 651,449 µm
      - 641,320 µm
    * - mutants (all, control), lines, branches
      - 100% (93.3% by the design's own bench), 95.0% (19 of 20), 99.5%,

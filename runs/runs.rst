@@ -568,3 +568,24 @@ Each run has a record beside this file.
      -
      - 0
      - 94,770 cells with 1,616 spares; 59.27 mW and 1.98% over the burst; all checks passed
+   * - r65 local CI on 788c433
+     - ``.ci/run`` from a clean clone with an empty HOME and an empty environment (``env -i``), commit
+       788c433
+     -
+     -
+     -
+     -
+     -
+     - 50 passed, 0 failed in 15 minutes (19:37 to 19:52 UTC), with ``bench-resets-fault`` (75 s),
+       the 3.1 flow through spares (207 s) and ``prove-power-resets`` (354 s); the 1.3 survivor proofs
+       set the time (406 s)
+   * - r66 release run of 2.3 and 3.1
+     - clean clone of ad8a4c5, empty build: every level's layout and views built; ``signoff run --release``
+       of ``pmud-compact-resets`` and ``pmud-power-resets``; own checks of both
+     - +7.2, +12.9 (sign-off)
+     - 0
+     - +14.7, +14.5 (sign-off)
+     -
+     - 0
+     - both SIGNOFF PASS with the release bars; every committed view and digest of the ten levels equal
+       to the rebuilt one; 2.3 and 3.1 layouts equal to the working build's; 64 minutes
