@@ -405,7 +405,7 @@ Meeting cases
        "Bank selection at a start"). In releases 1.0.1 to 2.1 a withdraw taken
        in the swapping start's selection cycle or the cycle after it shows
        in ``STATUS`` as a withdraw first and the swap a few reads later (a known fault, see the release notes, Known
-       faults); 2.2 and 3.0 show only the swap
+       faults); 2.2, 2.3, 3.0 and 3.1 show only the swap
    * - a PRB start in the cycle right after a swap, whose values were selected
        before the swap and name the bank swapped out (only after a one-beat
        PRB)
@@ -436,7 +436,7 @@ Meeting cases
      - taken; a command write waits with ``ahb_hreadyout`` low until the
        channel has finished its own reset
    * - ``hresetn`` falls during an AHB transfer of a master that is not reset
-     - releases 2.2 and 3.0: an edge at which the bus still shows
+     - releases 2.2, 2.3, 3.0 and 3.1: an edge at which the bus still shows
        ``ahb_hreadyout`` from before the fall acts as an edge before it; a
        data phase open after it ends with ERROR after the reset and has no
        effect; a transfer whose address phase was not yet taken waits and is

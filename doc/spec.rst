@@ -611,7 +611,7 @@ slot at ``prb_start``. Release 1.3 fixes the order of a start and a
   fabric reset in the swapping start's selection cycle. Any other start right
   after a swap is a normal start on the new bank.
 
-In releases 2.2 and 3.0 the status word follows the same order. A withdraw
+In releases 2.2, 2.3, 3.0 and 3.1 the status word follows the same order. A withdraw
 or fabric reset that ends a received commit reaches the status word (its
 commit bit and the toggle of ``resolved``) two cycles after the control takes
 it. If a start whose values were selected before it swaps within those two
@@ -1160,7 +1160,7 @@ the block's supply pins. The static drop is held to 2% of the supply per rail,
 14 mV at the typical 0.7 V, with 3.0 mW for each 64x256 macro and 1.5 mW for
 each 256x128 macro. At about 60 mW on 0.03 mm² the block draws about 2 W/mm².
 Releases 1.0 to 2.1 signed the drop off at the mean power of the whole
-workload, gaps between slots included. Releases 2.2 and 3.0 sign it off over
+workload, gaps between slots included. Releases 2.2, 2.3, 3.0 and 3.1 sign it off over
 a burst at the rated throughput: the second slot of the workload, 36 PRBs
 back to back from its first beat to its last result word (15,760 to
 19,640 ns of the run).
