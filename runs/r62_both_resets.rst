@@ -119,6 +119,7 @@ to 50,417 ``hclk`` cycles, and each gate's planned count differs from
 ``doc/clock_gates.tsv`` in the ``hreset`` column alone; the other
 columns are equal.
 
-Not run: a case in which the compute reset falls before ``hresetn``, and
-falls of ``rst_n`` swept across the edges (one offset, 0.9 ns); the order of
-the falls does not reach the record, which no longer reads ``rst_seen``.
+Not run here: a case in which the compute reset falls before ``hresetn``
+(run r67 probed it later), and falls of ``rst_n`` swept across the edges (one
+offset, 0.9 ns); the order of the falls does not reach the record, which no
+longer reads ``rst_seen``.

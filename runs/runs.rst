@@ -589,3 +589,12 @@ Each run has a record beside this file.
      - 0
      - both SIGNOFF PASS with the release bars; every committed view and digest of the ten levels equal
        to the rebuilt one; 2.3 and 3.1 layouts equal to the working build's; 64 minutes
+   * - r67 probe: the compute reset falling before the fabric reset
+     - the 158 rounds with both resets on a scratch copy of the 2.3 sources whose bench lets ``rst_n``
+       fall 0.9 ns before ``hresetn``; the 2.3 and 2.2 RTL; not kept
+     -
+     -
+     -
+     -
+     -
+     - all twelve runs pass on 2.3; each kind of round fails on 2.2 (20, 20 and 16 failures)
