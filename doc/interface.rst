@@ -286,10 +286,11 @@ not reset with ``hresetn`` sees these outcomes (releases 2.2, 2.3, 3.0 and
   alone or together, clears the slave's record of an open data phase or of
   an ERROR response in flight. A write held through both resets ends with
   ERROR after them and has no effect, an ERROR response ends with its second
-  cycle after them, and a write whose address phase is taken while the slave
-  is in reset is carried out after it; a parameter write carried out while
-  the compute side is still in reset gets OKAY, and its set is sent after
-  that reset ("Errors and precedence"). In releases 2.2 and 3.0 such an
+  cycle after them, and a transfer whose address phase is taken while the
+  slave is in reset is carried out after it, with the response that "Errors
+  and precedence" gives at that time: a parameter write while the compute
+  side is still in reset gets OKAY, and its set is sent after that reset. In
+  releases 2.2 and 3.0 such an
   overlap clears the record: a master that is not reset and still holds a
   data phase gets OKAY after the reset with no effect, also at the end of an
   ERROR response, and a write taken in the reset is lost (release notes,
