@@ -190,13 +190,15 @@ views-report: views
 	python3 scripts/read_views.py --lef $(VIEWS)/pmud.lef --ss $(VIEWS)/pmud_ss.lib --ff $(VIEWS)/pmud_ff.lib \
 	  --sdc $(VIEWS)/pmud_func.sdc --config $(CONFIG)
 
-# sign-off of the ten levels: every check on each routed layout, then the project's own checks even if it failed
+# sign-off of the twelve levels: every check on each routed layout, then the project's own checks even if it failed
 signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares-views spares-base-digest \
 	metal-views metal-base-digest metal-gds compact-views compact-base-digest compact-feed-points compact-spare-map \
 	compact-metal-views compact-metal-base-digest compact-metal-gds ports-compact-views ports-compact-base-digest \
 	ports-compact-feed-points ports-compact-spare-map power-views power-base-digest power-spare-map \
 	resets-compact-views resets-compact-base-digest resets-compact-feed-points resets-compact-spare-map \
-	power-resets-views power-resets-base-digest power-resets-spare-map
+	power-resets-views power-resets-base-digest power-resets-spare-map \
+	powerup-compact-views powerup-compact-base-digest powerup-compact-feed-points powerup-compact-spare-map \
+	power-powerup-views power-powerup-base-digest power-powerup-spare-map
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
@@ -221,12 +223,19 @@ signoff: views base-digest eco-views eco-base-digest eco-source spare-map spares
 	$(MAKE) resets-compact-own-checks BUILD=$(BUILD) || status=1; \
 	$(SIGNOFF) run $(PRESETS_CONFIG) -D power=$(PRESETS_BUILD) -D layout=$(PRESETS_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) power-resets-own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(CPOWERUP_CONFIG) -D build=$(BUILD) -D cpowerup=$(CPOWERUP_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) powerup-compact-own-checks BUILD=$(BUILD) || status=1; \
+	$(SIGNOFF) run $(PPOWERUP_CONFIG) -D power=$(PPOWERUP_BUILD) -D layout=$(PPOWERUP_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) power-powerup-own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout. They have no prerequisites, so that they judge
 # the built files as they stand (also in a copied build, whose stamps would remake every stage).
 check-scan-shift:
 	python3 scripts/check_scan_shift.py $(OUT)/6_final.v $(if $(SPARES),--spares $(SPARES)) $(if $(USED),--used $(USED))
+
+# bus variants of the four-state reset check (scripts/check_reset_x.py --variants)
+RESET_X_VARIANTS ?= tied
 
 check-reset-x:
 	python3 scripts/check_reset_x.py $(SYNTH)/pmud.v $(OUT)/6_final.v
@@ -777,7 +786,7 @@ ci: placed equiv early check-floorplan
 
 clean:
 	rm -rf $(OUT) $(abspath $(ECO_BUILD)) $(abspath $(SPARES_BUILD)) $(METAL_OUT) $(COMPACT_OUT) $(CMETAL_OUT) $(POWER_OUT) \
-	  $(abspath $(CRESETS_BUILD)) $(abspath $(PRESETS_BUILD))
+	  $(abspath $(CRESETS_BUILD)) $(abspath $(PRESETS_BUILD)) $(abspath $(CPOWERUP_BUILD)) $(abspath $(PPOWERUP_BUILD))
 
 # Release 2.0: the resynthesized 1.3 netlist laid out again in the compact outline, with settings
 # of its own. The base layout's stages run under base/, and the spared layout, which is signed
@@ -959,7 +968,7 @@ check-scan-shift-compact:
 	python3 scripts/check_scan_shift.py $(COMPACT_OUT)/6_final.v --spares $(COMPACT_MAP_FILE)
 
 check-reset-x-compact:
-	python3 scripts/check_reset_x.py $(COMPACT_NETLIST)/pmud.v $(COMPACT_OUT)/6_final.v
+	python3 scripts/check_reset_x.py $(COMPACT_NETLIST)/pmud.v $(COMPACT_OUT)/6_final.v --variants $(RESET_X_VARIANTS)
 
 check-targets-compact:
 	python3 scripts/check_targets.py $(COMPACT_OUT)/6_final.v --synth $(SYNTH)/pmud.v --settings $(COMPACT_SETTINGS)
@@ -1418,7 +1427,7 @@ check-scan-shift-power:
 	python3 scripts/check_scan_shift.py $(POWER_OUT)/6_final.v --spares $(POWER_MAP_FILE)
 
 check-reset-x-power:
-	python3 scripts/check_reset_x.py $(POWER_SYNTH)/pmud.v $(POWER_OUT)/6_final.v
+	python3 scripts/check_reset_x.py $(POWER_SYNTH)/pmud.v $(POWER_OUT)/6_final.v --variants $(RESET_X_VARIANTS)
 
 check-targets-power:
 	python3 scripts/check_targets.py $(POWER_OUT)/6_final.v --synth $(SYNTH)/pmud.v --settings $(POWER_SETTINGS)
@@ -1589,6 +1598,73 @@ bench-resets-fault: ports-source resets-source
 	    || { echo "bench-resets-fault: FAIL  the $$kind rounds alone fail on the 2.3 RTL"; exit 1; }; \
 	done
 	@echo "bench-resets-fault: PASS  each kind of round with both resets fails on the 2.2 RTL and passes on the 2.3 RTL"
+
+# Releases 2.4 and 3.2: the 2.3 and 3.1 copies with the power-up patch on top, in which both resets at
+# once end what the AHB slave's record of a data phase holds with ERROR and then empty it, so that the
+# record starts from the block's own resets on any AHB-Lite bus. They are laid out anew by the targets
+# of 2.2 and 3.0 in build folders of their own: powerup-X runs the 2.2 target ports-X, and
+# power-powerup-X the 3.0 target power-X, with the variables below. Their own checks run the four-state
+# reset check on the bus with this slave alone as well.
+POWERUP_PATCH ?= eco/pmud_powerup.patch
+CPOWERUP_BUILD = $(BUILD)_compact_powerup
+CPOWERUP_CONFIG ?= signoff/pmud_compact_powerup.toml
+PPOWERUP_BUILD = $(BUILD)_power_powerup
+PPOWERUP_CONFIG ?= signoff/pmud_power_powerup.toml
+POWERUP_RESET_X = tied,own_compute_first,own_fabric_first
+cpowerup_make = $(MAKE) --no-print-directory $(1) BUILD=$(BUILD) CPORTS_BUILD=$(CPOWERUP_BUILD) \
+	PORTS_MORE_PATCHES="$(RESETS_PATCH) $(POWERUP_PATCH)" CPORTS_CONFIG=$(CPOWERUP_CONFIG) CPORTS_RELEASE=2.4 \
+	CPORTS_PREFIX=powerup- CPORTS_VIEWS=views/compact_powerup CPORTS_FEED=signoff/pmud_compact_powerup.power.toml \
+	CPORTS_DOC=compact_powerup RESET_X_VARIANTS=$(POWERUP_RESET_X)
+ppowerup_make = $(MAKE) --no-print-directory $(1) BUILD=$(BUILD) POWER_BUILD=$(PPOWERUP_BUILD) \
+	POWER_MORE_PATCHES="$(RESETS_PATCH) $(POWERUP_PATCH)" POWER_CONFIG=$(PPOWERUP_CONFIG) POWER_RELEASE=3.2 \
+	POWER_PREFIX=power-powerup- POWER_VIEWS=views/power_powerup POWER_DOC=power_powerup \
+	POWER_GATE_TABLE=doc/clock_gates_powerup.tsv CPORTS_BUILD=$(CPOWERUP_BUILD) \
+	PORTS_MORE_PATCHES="$(RESETS_PATCH) $(POWERUP_PATCH)" RESET_X_VARIANTS=$(POWERUP_RESET_X)
+
+powerup-%:
+	$(call cpowerup_make,ports-$*)
+
+power-powerup-%:
+	$(call ppowerup_make,power-$*)
+
+.PHONY: prove-power-powerup check-gating-power-powerup bench-powerup-fault
+prove-power-powerup:
+	$(call ppowerup_make,prove-power)
+
+check-gating-power-powerup:
+	$(call ppowerup_make,check-gating-power)
+
+# The 2.4 bench must fail on the 2.3 RTL and pass on the 2.4 RTL from random starts of the registers
+# (tests/faults/power_up_starts.py): the params run in each order of release, from all ones and from
+# POWERUP_FAULT_SEEDS random starts, where the bus's HREADY is the slave's own from power-up. From the
+# zero start of the sign-off's bench the 2.3 RTL passes, since its record then starts empty. The 2.4
+# bench's hreset run must also fail on the 2.2 RTL, whose reset of both domains forgets held transfers.
+POWERUP_FAULT_BUILD = $(BUILD)_powerup_fault
+POWERUP_FAULT_SEEDS ?= 16
+POWERUP_FAULT_RTL = fault_23:$(CRESETS_BUILD) fault_22:$(CPORTS_BUILD) mended:$(CPOWERUP_BUILD)
+bench-powerup-fault: ports-source resets-source powerup-source
+	rm -rf $(POWERUP_FAULT_BUILD)
+	@for pair in $(POWERUP_FAULT_RTL); do \
+	  name=$${pair%%:*}; rtl=$${pair#*:}; folder=$(POWERUP_FAULT_BUILD)/$$name; \
+	  python3 eco/make_copy.py --patch $(ECO_PATCH) --patch $(METAL_PATCH) --patch $(WALK_PATCH) --patch $(PORTS_PATCH) \
+	    --patch $(RESETS_PATCH) --patch $(POWERUP_PATCH) --out $$folder/src $(ECO_SOURCES) > /dev/null || exit 1; \
+	  cp $$rtl/src/rtl/*.sv $$folder/src/rtl/; \
+	  $(SIGNOFF) run $(CPOWERUP_CONFIG) --only design,bench -D cpowerup=$$folder --out $$folder/signoff \
+	    > $$folder/bench.log 2>&1; \
+	  echo "2.4 bench on the $$name RTL from the zero start: $$(grep -E '^(PASS|FAIL|ERROR) +bench' $$folder/bench.log)"; \
+	  [ -x $$folder/signoff/bench/obj/bench ] || { echo "bench-powerup-fault: FAIL  no bench built for $$name"; exit 1; }; \
+	done
+	@grep -qE "^ +fail run/test=hreset," $(POWERUP_FAULT_BUILD)/fault_22/bench.log \
+	  || { echo "bench-powerup-fault: FAIL  the 2.4 hreset run does not fail on the 2.2 RTL"; exit 1; }
+	@grep -qE "^PASS +bench" $(POWERUP_FAULT_BUILD)/mended/bench.log \
+	  || { echo "bench-powerup-fault: FAIL  the 2.4 bench fails on the 2.4 RTL"; exit 1; }
+	python3 tests/faults/power_up_starts.py $(POWERUP_FAULT_BUILD)/fault_23/signoff/bench/obj/bench \
+	  --cases $(POWERUP_FAULT_BUILD)/fault_23/src/tests/cases --seeds $(POWERUP_FAULT_SEEDS) --expect fail \
+	  --work $(POWERUP_FAULT_BUILD)/starts_23
+	python3 tests/faults/power_up_starts.py $(POWERUP_FAULT_BUILD)/mended/signoff/bench/obj/bench \
+	  --cases $(POWERUP_FAULT_BUILD)/mended/src/tests/cases --seeds $(POWERUP_FAULT_SEEDS) --expect pass \
+	  --work $(POWERUP_FAULT_BUILD)/starts_24
+	@echo "bench-powerup-fault: PASS  the power-up fails on the 2.3 RTL from random starts and passes on 2.4; the 2.4 hreset run fails on the 2.2 RTL"
 
 # Power of a routed layout over the sign-off's workload, by kind, unit and register bank, in three
 # windows: the whole run, the bursts (each slot's first beat to its last result word) and the gaps.

@@ -18,6 +18,13 @@ MACRO_MODELS = os.path.join(ROOT, "tb", "models")
 TOOLS_MAKE = os.path.join(ROOT, "tools", "tools.mk")
 CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+SUMMARY = re.compile(r"RESET-X (\d+) clk and (\d+) hclk cycles checked, (\d+) with an unknown output"
+                     r"(?:, (\d+) not a ready OKAY)?")
+VARIANTS = {
+    "tied": ["+bus=tied"],
+    "own_compute_first": ["+bus=own", "+power_up=compute_first"],
+    "own_fabric_first": ["+bus=own", "+power_up=fabric_first"],
+}
 
 
 class CheckError(Exception):
@@ -77,7 +84,7 @@ def cell_models(platform, work, cells):
     return files
 
 
-def check(netlist, command, platform, work):
+def netlist_models(netlist, platform, work):
     if not os.path.exists(netlist):
         raise CheckError(f"no netlist {netlist}")
     with open(netlist) as handle:
@@ -85,7 +92,11 @@ def check(netlist, command, platform, work):
     if not cells:
         raise CheckError(f"no cells in {netlist}")
     os.makedirs(work, exist_ok=True)
-    models = cell_models(platform, work, cells)
+    return cell_models(platform, work, cells)
+
+
+def check(netlist, models, command, variant, work):
+    os.makedirs(work, exist_ok=True)
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
         handle.write(BENCH + "\n" + netlist + "\n")
@@ -93,18 +104,34 @@ def check(netlist, command, platform, work):
     log = os.path.join(work, "reset_x.log")
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(command + ["-f", file_list, "--top", "reset_x_tb"], stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=900)
+            result = subprocess.run(command + ["-f", file_list, "--top", "reset_x_tb"] + VARIANTS[variant],
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=900)
     except FileNotFoundError:
         raise CheckError(f"simulator {command[0]} not found")
     except subprocess.TimeoutExpired:
         raise CheckError(f"simulation ran over 15 minutes (see {log})")
     with open(log) as handle:
         text = handle.read()
-    summary = re.search(r"RESET-X (\d+) clk and (\d+) hclk cycles checked, (\d+) with an unknown output", text)
-    passed = result.returncode == 0 and "RESET-X PASS" in text and "RESET-X FAIL" not in text
     errors = [line for line in text.splitlines() if re.search(r"error|cycle \d+ after release", line, re.I)]
-    return passed, summary.groups() if summary else None, result.returncode, errors[:6], log
+    summary = SUMMARY.search(text)
+
+    # The own bus adds the response count; without it the bench ran another variant.
+    if summary and (summary.group(4) is None) == variant.startswith("own_"):
+        summary = None
+    if not summary:
+        errors.insert(0, "no summary line for this variant")
+    passed = result.returncode == 0 and summary and "RESET-X PASS" in text and "RESET-X FAIL" not in text
+    return bool(passed), summary.groups() if summary else None, result.returncode, errors[:6], log
+
+
+def variant_list(text):
+    names = [name.strip() for name in text.split(",") if name.strip()]
+    unknown = [name for name in names if name not in VARIANTS]
+    if unknown:
+        raise argparse.ArgumentTypeError(f"unknown variant {', '.join(unknown)}; known: {', '.join(VARIANTS)}")
+    if not names:
+        raise argparse.ArgumentTypeError(f"no variant given; known: {', '.join(VARIANTS)}")
+    return list(dict.fromkeys(names))
 
 
 def main():
@@ -115,6 +142,10 @@ def main():
                         "cells' specify blocks (default: SIMULATION from the environment or tools/tools.mk)")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--work", help="folder for the models and logs (default: a temporary one, kept on failure)")
+    parser.add_argument("--variants", type=variant_list, default=["tied"],
+                        help="comma-separated: tied (ahb_hready high, both resets released together), "
+                        "own_compute_first and own_fabric_first (this slave alone on its bus, resets released "
+                        "in that order) (default: tied)")
     args = parser.parse_args()
 
     work = args.work or tempfile.mkdtemp(prefix="pmud_reset_x_")
@@ -130,19 +161,32 @@ def main():
         name = os.path.relpath(netlist, ROOT) if netlist.startswith(ROOT + os.sep) else netlist
         folder = os.path.join(work, f"{index}_{os.path.basename(netlist)}")
         try:
-            passed, summary, code, errors, log = check(netlist, command, args.platform, folder)
+            models = netlist_models(netlist, args.platform, folder)
         except (CheckError, OSError) as error:
             failures.append(f"{name}: could not run: {error}")
-            rows.append((name, "-", "-", "-", "FAIL"))
+            rows.extend((name, variant, "-", "-", "-", "-", "FAIL") for variant in args.variants)
             continue
-        clk_cycles, hclk_cycles, unknown = summary if summary else ("-", "-", "-")
-        rows.append((name, clk_cycles, hclk_cycles, unknown, "PASS" if passed else "FAIL"))
-        if not passed:
-            failures.append(f"{name}: exit {code}, log {log}" + "".join(f"\n      {line}" for line in errors))
 
-    print(f"{'netlist':<28} {'clk cycles':>10} {'hclk cycles':>11} {'unknown':>7}  result")
+        for variant in args.variants:
+            try:
+                passed, summary, code, errors, log = check(netlist, models, command, variant,
+                                                           os.path.join(folder, variant))
+            except (CheckError, OSError) as error:
+                failures.append(f"{name} {variant}: could not run: {error}")
+                rows.append((name, variant, "-", "-", "-", "-", "FAIL"))
+                continue
+            clk_cycles, hclk_cycles, unknown, response = summary if summary else ("-", "-", "-", "-")
+            rows.append((name, variant, clk_cycles, hclk_cycles, unknown, response or "-",
+                         "PASS" if passed else "FAIL"))
+            if not passed:
+                failures.append(f"{name} {variant}: exit {code}, log {log}"
+                                + "".join(f"\n      {line}" for line in errors))
+
+    width = max([28] + [len(row[0]) for row in rows])
+    print(f"{'netlist':<{width}} {'variant':<17} {'clk cycles':>10} {'hclk cycles':>11} {'unknown':>7} "
+          f"{'bad response':>12}  result")
     for row in rows:
-        print(f"{row[0]:<28} {row[1]:>10} {row[2]:>11} {row[3]:>7}  {row[4]}")
+        print(f"{row[0]:<{width}} {row[1]:<17} {row[2]:>10} {row[3]:>11} {row[4]:>7} {row[5]:>12}  {row[6]}")
     for failure in failures:
         print(f"FAIL  {failure}")
     if failures or not rows:
@@ -150,7 +194,10 @@ def main():
         sys.exit(1)
     if not args.work:
         shutil.rmtree(work, ignore_errors=True)
-    print("PASS  no output unknown after reset")
+    if any(variant.startswith("own_") for variant in args.variants):
+        print("PASS  no output unknown after reset, and a ready OKAY for each IDLE on the slave's own bus")
+    else:
+        print("PASS  no output unknown after reset")
 
 
 if __name__ == "__main__":

@@ -9,6 +9,19 @@ module reset_x_tb;
   parameter int RUN_HCLK_CYCLES = 300;
   parameter int SETTLE_CYCLES = 20;
 
+  function automatic string plusarg(string name, string fallback);
+    string value;
+    if ($value$plusargs({name, "=%s"}, value)) begin
+      return value;
+    end
+    return fallback;
+  endfunction
+
+  // variant
+  string       bus = plusarg("bus", "tied");
+  string       power_up = plusarg("power_up", "compute_first");
+  bit          own_bus = bus == "own";
+
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
   logic        rst_n = 1'b0;
@@ -20,10 +33,25 @@ module reset_x_tb;
   logic [31:0] ahb_hrdata;
   logic        ahb_hresp;
   logic [27:0] scan_out;
+  logic        ahb_hsel;
+  logic [12:0] ahb_haddr;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        hready_late = 1'b0;
   logic        released = 1'b0;
   int          clk_checks = 0;
   int          hclk_checks = 0;
   int          unknown_count = 0;
+  int          response_count = 0;
+
+  // bus of this slave alone, idle
+  assign ahb_hsel = own_bus;
+  assign ahb_haddr = own_bus ? 13'h0A5C : '0;
+  assign ahb_hwdata = own_bus ? 32'h0752B458 : '0;
+  assign ahb_hready = own_bus ? hready_late : 1'b1;
+
+  // The bus returns HREADYOUT as HREADY 0.6 ns late, with every change kept, as its multiplexer would.
+  always @(ahb_hreadyout) hready_late <= #0.6 ahb_hreadyout;
 
   pmud dut (
     .clk           (clk),
@@ -38,15 +66,15 @@ module reset_x_tb;
     .res_data      (res_data),
     .hclk          (hclk),
     .hresetn       (hresetn),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     ('0),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (2'b00),
     .ahb_hwrite    (1'b0),
     .ahb_hsize     (3'b010),
     .ahb_hburst    ('0),
     .ahb_hprot     ('0),
-    .ahb_hwdata    ('0),
-    .ahb_hready    (1'b1),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
@@ -90,6 +118,13 @@ module reset_x_tb;
                    hclk_after_release, ahb_hreadyout, ahb_hresp, ahb_hrdata);
           end
         end
+        if (own_bus && (ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b1)) begin
+          response_count++;
+          if (response_count <= 10) begin
+            $error("hclk cycle %0d after release: IDLE answered with ahb_hreadyout %b ahb_hresp %b",
+                   hclk_after_release, ahb_hreadyout, ahb_hresp);
+          end
+        end
       end
     end
   end
@@ -104,14 +139,52 @@ module reset_x_tb;
 
   // Both resets rise between clock edges, as an asynchronous release would.
   initial begin
-    #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS + 0.3);
-    rst_n = 1'b1;
-    hresetn = 1'b1;
+    int      rst_n_edges;
+    int      hresetn_edges;
+    realtime rst_n_rise;
+    realtime hresetn_rise;
+
+    if (!(bus inside {"tied", "own"}) || !(power_up inside {"compute_first", "fabric_first"})) begin
+      $error("RESET-X FAIL: unknown variant +bus=%s +power_up=%s", bus, power_up);
+      $finish;
+    end
+
+    if (own_bus) begin
+      $display("RESET-X variant: own bus, %s", power_up);
+      rst_n_edges = power_up == "compute_first" ? 12 : 42;
+      hresetn_edges = power_up == "compute_first" ? 14 : 4;
+      fork
+        begin
+          repeat (rst_n_edges) @(posedge clk);
+          #0.1;
+          rst_n = 1'b1;
+          rst_n_rise = $realtime;
+        end
+        begin
+          repeat (hresetn_edges) @(posedge hclk);
+          #0.1;
+          hresetn = 1'b1;
+          hresetn_rise = $realtime;
+        end
+      join
+      $display("RESET-X rst_n rose at %0.3f ns, hresetn at %0.3f ns", rst_n_rise, hresetn_rise);
+    end else begin
+      $display("RESET-X variant: tied bus");
+      #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS + 0.3);
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+    end
     released = 1'b1;
+
     #(RUN_HCLK_CYCLES * HCLK_PERIOD_NS);
-    $display("RESET-X %0d clk and %0d hclk cycles checked, %0d with an unknown output", clk_checks, hclk_checks,
-             unknown_count);
-    if (unknown_count == 0 && clk_checks > 0 && hclk_checks > 0) begin
+    if (own_bus) begin
+      $display("RESET-X %0d clk and %0d hclk cycles checked, %0d with an unknown output, %0d not a ready OKAY",
+               clk_checks, hclk_checks, unknown_count, response_count);
+    end else begin
+      $display("RESET-X %0d clk and %0d hclk cycles checked, %0d with an unknown output", clk_checks, hclk_checks,
+               unknown_count);
+    end
+    if (unknown_count == 0 && response_count == 0 && clk_checks > 0 && hclk_checks > 0) begin
       $display("RESET-X PASS");
     end else begin
       $error("RESET-X FAIL");
