@@ -959,3 +959,45 @@ fault (release notes, Known faults).
        bench-resets-fault`` fails each kind of round on the 2.2 RTL and
        passes it on the 2.3 RTL. Runs r63 and r64 sign off the new
        layouts.
+
+Releases 2.4 and 3.2
+--------------------
+
+A finding on the 2.3 and 3.1 function at the AHB port. Releases 2.4 (compact
+outline) and 3.2 (required outline) carry the fix; 2.3 and 3.1 keep the
+fault (release notes, Known faults).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q7
+     - The slave's record of the data phase has no reset and takes its
+       start value at an ``hclk`` edge where the bus shows HREADY high in the
+       reset. On a bus where ``ahb_hready`` is this slave's own
+       ``ahb_hreadyout``, which is low in reset, no such edge comes, and
+       after power-up the slave answers from whatever the record held: an
+       ERROR that ends an IDLE, wait states with no transfer open, a
+       register written with the master's leftover write data, or a command
+       that nobody wrote. In four-state simulation ``ahb_hresp`` and
+       ``ahb_hreadyout`` are unknown after the reset.
+     - high
+     - While both resets are seen on ``hclk`` (``cold``), the slave ends
+       whatever the record holds with a whole ERROR in the reset, drives
+       ``ahb_hreadyout`` high for the ERROR's second cycle, and empties the
+       record at every edge. Both resets are low together at power-up, so
+       two edges of ``cold`` give the record its start value on any bus. A
+       data phase held through both resets still ends with ERROR, now in the
+       reset or after it (interface, "Commands and wait states").
+     - Run r68: the 2.4 and 3.2 copies' bench powers up on the bus with
+       this slave alone, in either order of release, reads every register
+       from the rise of ``hresetn`` and judges every IDLE data phase. ``make
+       bench-powerup-fault`` fails it on the 2.3 RTL from the all-ones start
+       and 9 of 16 random starts in each order and passes it on 2.4 from
+       all 17. The four-state reset check on that bus fails the 2.3
+       netlist and passes the 2.2 and 2.4 netlists. Runs r69 and r70 sign
+       off the new layouts.

@@ -96,11 +96,12 @@ registers. The port budgets were signed off from the mean arrival at those
 registers, which lies inside the range above. Each copy needs its own
 balancing, since the two copies sit at different distances from the root.
 
-Releases 2.2, 2.3, 3.0 and 3.1 stop the AHB-Lite slave as soon as ``hresetn`` falls:
-``ahb_hreadyout`` follows the output of the fabric reset's synchronizer,
-which the fall clears at once, 449 ps after the pin at SS on the 2.2 layout,
-515 ps on the 3.0 layout, 440 ps on the 2.3 layout and 476 ps on the 3.1
-layout (``make reset-ready-delay``). The slave carries
+Releases 2.2 to 2.4 and 3.0 to 3.2 stop the AHB-Lite slave as soon as
+``hresetn`` falls: ``ahb_hreadyout`` follows the output of the fabric reset's
+synchronizer, which the fall clears at once, 449 ps after the pin at SS on
+the 2.2 layout, 515 ps on the 3.0 layout, 440 ps on the 2.3 layout, 476 ps
+on the 3.1 layout, 439 ps on the 2.4 layout and 436 ps on the 3.2 layout
+(``make reset-ready-delay``). The slave carries
 out a data phase where the bus's HREADY (``ahb_hready``) is high, so an edge
 at which the bus still shows ``ahb_hreadyout`` from before the fall acts as
 an edge before it; ``ahb_hready`` must therefore be the bus's HREADY, as
@@ -111,20 +112,20 @@ master that the SoC does not reset with ``hresetn`` loses no access
 silently. A command write launched less than about 0.7 ns before the fall,
 or at such an edge after it, ends with OKAY but is dropped with the channel
 if the compute side has not yet taken it, as the specification's reset table
-states; software writes it again after the reset. In releases 2.3 and 3.1 a
-compute reset that overlaps the fabric reset, in either order, changes none
-of this: no reset clears the slave's record of the open data phase. In
-releases 2.2 and 3.0 a reset of both domains together clears that record,
-and such a master then gets OKAY with no effect (release notes, Known
-faults). The record has no reset of its own in 2.3 and 3.1 and takes its
-start value at power-up from the bus: ``ahb_hready`` must be high at one
-``hclk`` edge or more while ``hresetn`` is low at power-up, as on an
-AHB-Lite bus whose masters and interconnect are reset with the block. Where
-``ahb_hready`` is this block's own ``ahb_hreadyout`` with no other slave,
-the bus's power-up reset must hold it high, since ``ahb_hreadyout`` is low
-in reset (interface, "Commands and wait states"). Releases 1.0.1
-to 2.1 keep ``ahb_hreadyout`` high for two ``hclk`` edges after the fall and
-end a held data phase with OKAY and no effect (release notes, Known faults).
+states; software writes it again after the reset.
+
+While both resets are on, in releases 2.4 and 3.2, the slave ends whatever
+data phase it holds with a whole ERROR in the reset, with ``ahb_hreadyout``
+high for the ERROR's second cycle, and then holds no record. Both resets are
+low together at power-up, so the slave starts from its own resets on any
+AHB-Lite bus, also on one where ``ahb_hready`` is this block's own
+``ahb_hreadyout``, and the bus's reset need not show HREADY high. A master
+that is not reset and holds a data phase through both resets gets ERROR, in
+the reset or after it (interface, "Commands and wait states"). Releases 2.3
+and 3.1 take the record's start value from the bus at power-up and 2.2 and
+3.0 clear it when both resets overlap, and releases 1.0.1 to 2.1 keep
+``ahb_hreadyout`` high for two ``hclk`` edges after the fall (release notes,
+Known faults).
 
 Both resets are asynchronous and enter only their synchronizers. The
 Liberty views carry setup arcs from ``rst_n`` and ``hresetn`` to both
@@ -253,8 +254,10 @@ grid carries as a static load, releases 2.2 and 3.0 are signed off at 1.62%
 (83.4 mW, compact outline, run r58) and 1.88% (58.79 mW, run r59) on their
 worse rail after adding VSS straps on
 M8 (`Release 2.2 mends at the ports`_, `Release 3.0 at the required
-outline`_), and releases 2.3 and 3.1, on the same grids, at 1.62% (83.19 mW,
-run r63) and 1.98% (59.27 mW) (run r64; `Releases 2.3 and 3.1`_). The 1.0 grid gave
+outline`_), releases 2.3 and 3.1, on the same grids, at 1.62% (83.19 mW,
+run r63) and 1.98% (59.27 mW) (run r64; `Releases 2.3 and 3.1`_), and
+releases 2.4 and 3.2 at 1.59% (83.13 mW, run r69) and 1.83% (58.23 mW, run
+r70; `Releases 2.4 and 3.2`_). The 1.0 grid gave
 2.45% on VSS over a burst with the 3.0 layout
 (run r51), and the 1.3.1 layout 2.76% on VSS at 84.1 mW (run r55). A sparser feed or SoC
 straps that join the block's only at its edges will raise the drop, and the
@@ -860,10 +863,11 @@ release it replaces, so each is a new hard macro with its own views, under
 ``views/compact_resets/`` and ``views/power_resets/``; outline, macro places,
 pins, grid and feed points are those of 2.2 and 3.0. The function adds one
 mend at the AHB port: a compute reset that overlaps the fabric reset no
-longer clears the slave's record of an open data phase, and the record takes
-its start value at power-up from the bus's HREADY, which must then be high
-at one ``hclk`` edge while ``hresetn`` is low (`Clocks and resets`_;
-interface, "Commands and wait states" and Meeting cases).
+longer clears the slave's record of an open data phase (interface,
+"Commands and wait states" and Meeting cases). The record then takes its
+start value at power-up from the bus, which a bus whose HREADY is this
+block's own ``ahb_hreadyout`` never gives, a known fault that releases 2.4
+and 3.2 mend (`Releases 2.4 and 3.2`_).
 
 The scan chains are stitched anew: on both, 22 chains on ``clk`` of 556
 flops and 4 of 557 (chains 6, 12, 19 and 25, whose outputs are inverted),
@@ -887,6 +891,39 @@ On 3.1 the views give up to 19.7 ps less setup and 18.4 ps less hold margin
 in the flat timing and +12.9 ps in the sign-off's, against +15.5 ps and
 +13.5 ps on 3.0.
 
+
+Releases 2.4 and 3.2
+--------------------
+
+Release 2.4 takes the place of 2.3 in the compact outline and release 3.2
+that of 3.1 at the required outline. Each is laid out anew by the flow of the
+release it replaces, so each is a new hard macro with its own views, under
+``views/compact_powerup/`` and ``views/power_powerup/``; outline, macro
+places, pins, grid and feed points are those of 2.2 and 3.0. The function
+adds one mend at the AHB port: while both resets are on, the slave ends what
+its record of a data phase holds with ERROR in the reset and empties it, so
+it starts from its own resets at power-up on any AHB-Lite bus (`Clocks and
+resets`_; interface, "Commands and wait states").
+
+The scan chains are stitched anew: on both, 22 chains on ``clk`` of 556
+flops and 4 of 557 (chains 6, 12, 19 and 25, whose outputs are inverted),
+and 2 on ``hclk`` of 170. The SoC's scan patterns must come from the 2.4 or
+3.2 netlist.
+
+Release 2.4 draws 83.13 mW over a burst at the rated throughput, with a
+static drop of 1.59% on VDD and 1.57% on VSS (run r69). Release 3.2 draws
+58.23 mW over the burst, with 1.83% on VDD and 1.59% on VSS (run r70).
+
+``make harness`` and ``make views-top`` with ``HARNESS_VIEWS`` and ``BLOCK``
+set to each release's views and build folder passed on both (runs r69 and
+r70): every pin was timed in both, every margin was met, and no port group
+came out better in the views than flat by over 5 ps. On 2.4 the views give
+up to 32.4 ps less setup and 28.8 ps less hold margin (``res_*`` outputs at
+SS) than the flat timing, and the ``bs_*`` inputs have +21.3 ps of setup at
+SS in the flat timing and +24.6 ps in the sign-off's. On 3.2 the views give up to
+14.0 ps less setup (``bs_ready``) and 14.4 ps less hold margin (``ahb_*``
+outputs) at SS, and the ``bs_*`` inputs have +32.1 ps of setup at SS in the
+flat timing.
 
 Programming sequence
 --------------------

@@ -243,16 +243,19 @@ channel takes a few cycles of each clock per command, about 15 ns.
 
 ``ahb_hreadyout`` is low while the slave is in reset, from ``hresetn`` falling
 until about four ``hclk`` cycles after it rises, when the slave's own
-synchronous reset ends. It falls with the output of the reset synchronizer,
+synchronous reset ends. In releases 2.4 and 3.2 it is high in the reset only
+for the second cycle of an ERROR response that ends a data phase while both
+resets are on (below). It falls with the output of the reset synchronizer,
 which ``hresetn`` clears asynchronously, before the reset reaches the logic:
 at the slow corner 449 ps after ``hresetn`` falls at the pin on the 2.2
-layout, 515 ps on the 3.0 layout, 440 ps on the 2.3 layout and 476 ps on the
-3.1 layout (``make reset-ready-delay``, with ``CPORTS_BUILD`` and
-``POWER_BUILD`` set to the 2.3 and 3.1 build folders for those). The slave
+layout, 515 ps on the 3.0 layout, 440 ps on the 2.3 layout, 476 ps on the
+3.1 layout, 439 ps on the 2.4 layout and 436 ps on the 3.2 layout (``make
+reset-ready-delay``, with ``CPORTS_BUILD`` and
+``POWER_BUILD`` set to the build folders of the later releases). The slave
 carries out a data phase at the edge where the bus's HREADY, its
 ``ahb_hready`` input, is high, as the master ends it there. A master that is
-not reset with ``hresetn`` sees these outcomes (releases 2.2, 2.3, 3.0 and
-3.1, except where a bullet names releases):
+not reset with ``hresetn`` sees these outcomes (releases 2.2 to 2.4 and 3.0
+to 3.2, except where a bullet names releases):
 
 * An ``hclk`` edge that comes so soon after the fall that the bus still shows
   ``ahb_hreadyout`` from before it (the delay above plus the bus's own) acts
@@ -272,7 +275,7 @@ not reset with ``hresetn`` sees these outcomes (releases 2.2, 2.3, 3.0 and
 * On a bus where another slave's data phase completes while this slave is in
   reset, an address phase to this slave can be taken in the reset. Its data
   phase waits and is carried out after the reset.
-* No data phase completes while the slave is in reset.
+* No data phase completes with OKAY while the slave is in reset.
 * A command write that has ended with OKAY is launched, and the fabric reset
   drops a command that the compute side has not yet taken ("What each reset
   alone does" in the specification). A command write that ends less than
@@ -280,32 +283,30 @@ not reset with ``hresetn`` sees these outcomes (releases 2.2, 2.3, 3.0 and
   therefore have no effect though it ended with OKAY (run r57, in RTL
   simulation; the bound depends on the phase of ``clk``). Software that
   resets the fabric side writes such commands again after the reset.
-* A compute reset that is also low at some time during the fabric reset,
-  falling before or after ``hresetn`` and rising before or after it, changes
-  none of these outcomes (releases 2.3 and 3.1). No reset of either domain,
-  alone or together, clears the slave's record of an open data phase or of
-  an ERROR response in flight. A write held through both resets ends with
-  ERROR after them and has no effect, an ERROR response ends with its second
-  cycle after them, and a transfer whose address phase is taken while the
-  slave is in reset is carried out after it, with the response that "Errors
-  and precedence" gives at that time: a parameter write while the compute
-  side is still in reset gets OKAY, and its set is sent after that reset. In
-  releases 2.2 and 3.0 such an
-  overlap clears the record: a master that is not reset and still holds a
-  data phase gets OKAY after the reset with no effect, also at the end of an
-  ERROR response, and a write taken in the reset is lost (release notes,
-  Known faults).
-* The record has no reset: at every ``hclk`` edge at which the bus shows
-  HREADY high while the slave is in reset, it takes the state of the bus,
-  the address phase taken there or nothing open. At power-up that edge gives
-  it its start value, so the bus must show HREADY high at one ``hclk`` edge
-  or more while ``hresetn`` is low. An AHB-Lite bus whose masters and
-  interconnect are reset at power-up does so, as its other slaves drive
-  HREADYOUT high in reset and the masters drive IDLE. On a bus where
-  ``ahb_hready`` is this slave's own ``ahb_hreadyout``, which is low in
-  reset, the bus's power-up reset must hold ``ahb_hready`` high; otherwise
-  the first transfer after power-up can be answered from an unknown record
-  (releases 2.3 and 3.1).
+* While the compute reset is seen on ``hclk`` during the fabric reset (both
+  resets on, as at power-up, whichever falls first), the slave can't tell a
+  data phase that a master still holds from the value that its record had at
+  power-up. It therefore ends whatever the record holds with a whole ERROR
+  in the reset, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then both
+  high, and has no effect, so a data phase held through both resets ends
+  with ERROR, in the reset or after it, and an ERROR response in flight ends
+  with its second cycle. An address phase taken in that second cycle, or
+  behind another slave's data phase, ends with ERROR in turn. One taken in
+  the fabric reset once the compute reset is no longer seen is carried out
+  after the reset, with the response that "Errors and precedence" gives at
+  that time: a parameter write while the compute side is still in reset gets
+  OKAY, and its set is sent after that reset. The slave's own reset lasts
+  until about four ``hclk`` cycles after ``hresetn`` rises, so an address
+  phase taken in that time can also end with ERROR. Two ``hclk`` edges of
+  both resets leave the record empty on any bus, and both resets are low
+  together at power-up, so the slave starts from its own resets, also where
+  ``ahb_hready`` is this slave's own ``ahb_hreadyout`` (releases 2.4 and
+  3.2). Releases 2.3 and 3.1 keep the record through both resets and take
+  its start value from an edge where the bus shows HREADY high in the reset,
+  so on a bus where HREADY is this slave's own they can answer the first
+  transfers after power-up from an unknown record, and releases 2.2 and 3.0
+  clear the record, so a held write ends with OKAY and no effect (release
+  notes, Known faults).
 * ``hresetn`` is asynchronous, so the bus's HREADY changes at an arbitrary
   time after the fall. If it changes within the setup and hold window of an
   ``hclk`` edge, the master's registers and the slave's may each take either
@@ -320,13 +321,18 @@ no effect (the release notes, Known faults). The bench's ``hreset`` case, in
 the copies of 2.2 and 3.0, sweeps the fall across an address phase, across a
 held data phase and across the second cycle of an ERROR response, with
 HREADY carried 0.6 ns late on the bench's bus, and reads the registers back.
-In the copies of 2.3 and 3.1 the bench's bus shows HREADY high while it is
-in its power-up reset and has a second slave that holds its data phases for
-nine wait states; the case adds falls in that slave's data phase, with a
-``THRESHOLD`` write taken behind it, and then runs all three kinds of round
-again with ``rst_n`` falling 0.9 ns after ``hresetn`` and rising before it
-(8 ``clk`` cycles) or after it (80 cycles), the ERROR rounds with falls
-across both ERROR cycles.
+In the copies of 2.3 and later the bench's bus has a second slave that holds
+its data phases for nine wait states; the case adds falls in that slave's
+data phase, with a ``THRESHOLD`` write taken behind it, and then runs all
+three kinds of round again with ``rst_n`` falling 0.9 ns after ``hresetn``
+and rising before it (8 ``clk`` cycles) or after it (80 cycles), the ERROR
+rounds with falls across both ERROR cycles. In the copies of 2.4 and 3.2 the
+bus's HREADY is this slave's ``ahb_hreadyout`` from power-up, with
+``ahb_hsel`` high and IDLE driven in the reset. Six of the twelve runs
+release ``hresetn`` first (``+power_up=fabric_first``), the others ``rst_n``.
+From the rise of ``hresetn`` the master reads every register and requires
+each reset value, OKAY with ``ahb_hresp`` low in every IDLE data phase, and
+HREADY high in those from five edges after the rise.
 
 Errors and precedence
 ~~~~~~~~~~~~~~~~~~~~~
@@ -406,7 +412,7 @@ Meeting cases
        "Bank selection at a start"). In releases 1.0.1 to 2.1 a withdraw taken
        in the swapping start's selection cycle or the cycle after it shows
        in ``STATUS`` as a withdraw first and the swap a few reads later (a known fault, see the release notes, Known
-       faults); 2.2, 2.3, 3.0 and 3.1 show only the swap
+       faults); 2.2 to 2.4 and 3.0 to 3.2 show only the swap
    * - a PRB start in the cycle right after a swap, whose values were selected
        before the swap and name the bank swapped out (only after a one-beat
        PRB)
@@ -437,7 +443,7 @@ Meeting cases
      - taken; a command write waits with ``ahb_hreadyout`` low until the
        channel has finished its own reset
    * - ``hresetn`` falls during an AHB transfer of a master that is not reset
-     - releases 2.2, 2.3, 3.0 and 3.1: an edge at which the bus still shows
+     - releases 2.2 to 2.4 and 3.0 to 3.2: an edge at which the bus still shows
        ``ahb_hreadyout`` from before the fall acts as an edge before it; a
        data phase open after it ends with ERROR after the reset and has no
        effect; a transfer whose address phase was not yet taken waits and is
@@ -447,11 +453,14 @@ Meeting cases
        Known faults)
    * - ``hresetn`` and ``rst_n`` both low during an AHB transfer of a master
        that is not reset
-     - releases 2.3 and 3.1: the outcomes of ``hresetn`` alone, whichever
-       reset falls or rises first. Releases 2.2 and 3.0 end a data phase
-       held through both resets with OKAY and no effect, also at the end of
-       an ERROR response, and lose a write taken in the reset (a known
-       fault, see the release notes, Known faults)
+     - releases 2.4 and 3.2: while both resets are on, the slave ends the
+       data phase with a whole ERROR in the reset, and it has no effect; an
+       ERROR response in flight ends with its second cycle ("Commands and
+       wait states"). Releases 2.3 and 3.1 give the outcomes of ``hresetn``
+       alone, and releases 2.2 and 3.0 end a data phase held through both
+       resets with OKAY and no effect, also at the end of an ERROR response,
+       and lose a write taken in the reset (known faults, see the release
+       notes, Known faults)
    * - first beat in the cycle after ``bs_ready`` rises
      - taken; a PRB start is framed at once
    * - damaged PRB (sideband error or truncation)

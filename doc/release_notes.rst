@@ -8,10 +8,108 @@ and as the derivative 2.0 in a smaller outline of its own, with its change
 anew in the compact outline with two mends at the ports, and release 3.0 lays
 the same function out anew, with clock gates, on the requirements' outline.
 Releases 2.3 and 3.1 add a third mend at the AHB port to 2.2 and 3.0 and lay
-each out anew in its outline. A point release
+each out anew in its outline, and releases 2.4 and 3.2 add a fourth to 2.3
+and 3.1 in the same way. A point release
 (1.0.1, 1.1.1, 1.3.1) corrects the hand-off or the checks of a release and
 keeps its layout. Every figure names the run that made it, and the records of
 the runs stand in ``runs/`` beside the run table.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with the mend of review Q7: while both resets are
+seen on ``hclk``, the AHB-Lite slave ends whatever its record of a data phase
+holds with a whole ERROR in the reset and then empties the record, whatever
+the bus shows. Both resets are low together at power-up, so the slave starts
+from its own resets on any AHB-Lite bus, also one whose HREADY is the
+slave's own ``ahb_hreadyout``, and the bus need no longer show HREADY high in
+its power-up reset. A data phase held through both resets still ends with
+ERROR, now in the reset or after it, and an ERROR response in flight ends
+with its second cycle (interface, "Commands and wait states").
+
+The source is the 3.1 copy with ``eco/pmud_powerup.patch`` (``make
+power-powerup-source``), which changes ``pmud_ahb.sv``, the bench and the
+copy's bench runs, equal in 2.4 and 3.2 (``make
+power-powerup-source-check``). It is laid out anew by the 3.0 flow at the
+1.0 outline, with the pins, macro places and grid of 3.0, in
+``build/pmud_power_powerup`` (``make power-powerup-spares``), and signed off
+as ``pmud-power-powerup`` (run r70). ``make prove-power-powerup`` proves its
+gates against the ungated 2.4 copy, and ``make check-gating-power-powerup``
+holds them to ``doc/clock_gates_powerup.tsv`` (run r70).
+
+.. image:: pmud_power_powerup_layout.png
+   :width: 420
+
+The picture (``make power-powerup-doc-image``) is the routed and spared 3.2
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r70)
+     - 3.2
+     - 3.1 (run r64)
+   * - setup at SS, hold at FF
+     - +26.2 ps, +12.0 ps
+     - +12.9 ps, +14.5 ps
+   * - power over the second slot's burst (goal at most 60.5 mW)
+     - 58.23 mW
+     - 59.27 mW
+   * - static IR drop over the burst
+     - 1.83% on VDD and 1.59% on VSS
+     - 1.98% on VDD and 1.63% on VSS
+   * - placed cells, spares
+     - 93,781 with 1,648 spares in 103 groups
+     - 94,770 with 1,616 spares in 101 groups
+   * - scan chains
+     - 22 of 556 and 4 of 557 on ``clk``, 2 of 170 on ``hclk``
+     - the same
+   * - clock gates
+     - 90, each equal to its plan in the six cases
+     - the same
+   * - mutants (all, control)
+     - 100% (93.3% by the design's own bench), 95.0%
+     - the same
+
+The routed layout timed at +32.9 ps before downsizing, over the flow's 15 ps
+floor, so the downsizing stage resized cells this time (5,870 kept), which
+3.1 skipped; the lower power and drop come with it. The whole-run power
+(``make power-breakdown``) was not measured on 3.2.
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with the mend of review Q7 (see `Release 3.2`_),
+from the same patch on the 2.3 copy (``make powerup-source``), laid out anew
+by the 2.0 flow with the grid of 2.2 in ``build/pmud_compact_powerup``
+(``make powerup-compact-spares``) and signed off as ``pmud-compact-powerup``
+(run r69). ``make bench-powerup-fault`` shows the power-up failing on the
+2.3 RTL from random starts and passing on 2.4 (run r68).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r69)
+     - 2.4
+     - 2.3 (run r63)
+   * - setup at SS, hold at FF
+     - +24.6 ps, +12.7 ps
+     - +7.2 ps, +14.7 ps
+   * - power and static drop over a burst at the rated throughput
+     - 83.13 mW; 1.59% on VDD and 1.57% on VSS
+     - 83.19 mW; 1.62% on VDD and 1.54% on VSS
+   * - placed cells, spares
+     - 91,783 with 1,248 spares
+     - 92,522 with 1,216 spares
+   * - scan chains
+     - 22 of 556 and 4 of 557 on ``clk``, 2 of 170 on ``hclk``
+     - the same
+   * - mutants (all, control)
+     - 100% (93.3% by the design's own bench), 100%
+     - 100% (93.3%), 95.0%
+
+The burst of 2.4 and 3.2 is 15,880 to 19,760 ns of the workload run, as the
+bench now reads the registers at power-up before the program starts.
 
 Release 3.1
 -----------
@@ -842,6 +940,20 @@ Known faults
   is lost. The 2.3 bench's ``hreset`` run fails on the 2.2 RTL in each kind
   of round with both resets (``make bench-resets-fault``, run r62).
   Releases 2.3 and 3.1 fix it.
+* Review Q7, releases 2.3 and 3.1: the AHB-Lite slave's record of the data
+  phase has no reset and takes its start value at an ``hclk`` edge where the
+  bus shows HREADY high while the slave is in reset. On a bus where
+  ``ahb_hready`` is this slave's own ``ahb_hreadyout``, which is low in
+  reset, no such edge comes, and after power-up the slave answers from
+  whatever the record held: an ERROR that ends an IDLE, wait states with no
+  transfer open, a register written with the master's leftover write data,
+  or a command that nobody wrote. The same holds on a bus whose interconnect
+  shows this slave's ``ahb_hreadyout`` while it is in reset. The 2.4 bench's
+  power-up fails on the 2.3 RTL from the all-ones start and from 9 of 16
+  random starts in each order of release (``make bench-powerup-fault``, run
+  r68), and the four-state reset check on the bus with this slave alone
+  finds ``ahb_hresp`` and ``ahb_hreadyout`` unknown after the reset on the
+  2.3 netlist. Releases 2.4 and 3.2 fix it.
 * Review R3, releases 1.0 to 1.2: a ``WITHDRAW`` or fabric reset that ends
   an armed commit within two cycles before a run of one-beat PRBs (beam-0
   beats of different PRBs in consecutive cycles) makes the second start swap
@@ -997,12 +1109,12 @@ release 1.1's stand in their own table under `Release 1.1`_.
 Make targets
 ------------
 
-The targets of releases 1.0 to 3.1, with the step that each one runs:
+The targets of releases 1.0 to 3.2, with the step that each one runs:
 
 ::
 
    make place        # synthesis through global placement, into build/pmud/
-   make signoff      # all ten levels to GDS, the whole sign-off and the own checks of each
+   make signoff      # all twelve levels to GDS, the whole sign-off and the own checks of each
    make views        # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode
    make update-views # copies the built LEF and Liberty into views/, for a commit
    make eco-layout   # release 1.1: the patched copy, its synthesis and the ECO on the 1.0 layout
@@ -1074,3 +1186,15 @@ The targets of releases 1.0 to 3.1, with the step that each one runs:
    make power-resets-own-checks # the 3.0 own checks on 3.1, with check-gating-power-resets
    make prove-power-resets      # the 3.1 gates proved to change no output of the ungated 2.3 copy
    make power-resets-gate-plan  # doc/clock_gates_resets.tsv from the 2.3 copy's load conditions
+   make powerup-source          # release 2.4 sources: the 2.3 patches then eco/pmud_powerup.patch, into build/pmud_compact_powerup/src
+   make powerup-compact-spares  # release 2.4: the 2.2 targets (powerup-X runs ports-X) on the 2.4 copy
+   make powerup-compact-views   # its views; make powerup-compact-update-views copies them into views/compact_powerup/ with the feed points
+   make powerup-compact-own-checks  # the 2.0 own checks, with the reset check on the slave's own bus, and the bound assertions on 2.4
+   make bench-powerup-fault     # the 2.4 power-up on the 2.3 RTL from random starts must fail, and pass on 2.4; its hreset run fails on 2.2
+   make power-powerup-source    # release 3.2 sources: the 3.1 patches then eco/pmud_powerup.patch, into build/pmud_power_powerup/src
+   make power-powerup-spares    # release 3.2: the 3.0 targets (power-powerup-X runs power-X) on the 3.2 copy
+   make power-powerup-views     # its views; make power-powerup-update-views copies them into views/power_powerup/
+   make power-powerup-own-checks  # the 3.0 own checks on 3.2, with the reset check on the slave's own bus and check-gating-power-powerup
+   make prove-power-powerup     # the 3.2 gates proved to change no output of the ungated 2.4 copy
+   make power-powerup-gate-plan # doc/clock_gates_powerup.tsv from the 2.4 copy's load conditions
+   make power-powerup-window    # the workload's slot windows of the 2.4 and 3.2 bench

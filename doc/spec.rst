@@ -611,7 +611,7 @@ slot at ``prb_start``. Release 1.3 fixes the order of a start and a
   fabric reset in the swapping start's selection cycle. Any other start right
   after a swap is a normal start on the new bank.
 
-In releases 2.2, 2.3, 3.0 and 3.1 the status word follows the same order. A withdraw
+In releases 2.2 to 2.4 and 3.0 to 3.2 the status word follows the same order. A withdraw
 or fabric reset that ends a received commit reaches the status word (its
 commit bit and the toggle of ``resolved``) two cycles after the control takes
 it. If a start whose values were selected before it swaps within those two
@@ -972,17 +972,21 @@ What each reset alone does
      - in reset, ``ahb_hreadyout`` low from the fall of ``hresetn``; an
        edge at which the bus still shows it high acts as one before the
        fall, and a data phase open after it ends with ERROR after the reset
-       (releases 2.2, 2.3, 3.0 and 3.1; the PMUD interface, "Commands and
+       (releases 2.2 to 2.4 and 3.0 to 3.2; the PMUD interface, "Commands and
        wait states")
 
 When both resets are low at once, each does what its column gives. At the
-AHB port the fabric reset's row holds whether or not the compute reset
-overlaps it, in either order (releases 2.3 and 3.1): the slave's record of
-an open data phase and of an ERROR response in flight (``data_valid``,
-``data_live``, ``data_stale``, ``error_second`` in ``pmud_ahb``) has no reset
-and follows the bus's HREADY alone, and it takes its start value at power-up
-at an ``hclk`` edge where the bus shows HREADY high in the reset. In 2.2 and
-3.0 the overlap clears that record (release notes, Known faults).
+AHB port, while the compute reset is seen on ``hclk`` during the fabric reset
+(``cold`` in ``pmud_ahb``, both reset outputs high), the slave ends whatever
+its record of a data phase and of an ERROR response in flight holds
+(``data_valid``, ``data_live``, ``data_stale``, ``error_second``) with a
+whole ERROR in the reset and then empties it, whatever the bus shows
+(releases 2.4 and 3.2). Outside that the record has no reset and follows the
+bus's HREADY alone, so the fabric reset's row holds. Both resets are low
+together at power-up, so the record starts empty after two ``hclk`` edges
+of both resets on any bus. Releases 2.3 and 3.1 keep the record through both
+resets and take its start value from the bus, and 2.2 and 3.0 clear it
+(release notes, Known faults).
 
 While ``compute_reset_seen`` is set, UE-table writes and ``COMMIT`` get ERROR.
 The bit is set by a compute reset that the fabric domain sees while it is out
@@ -1160,10 +1164,11 @@ the block's supply pins. The static drop is held to 2% of the supply per rail,
 14 mV at the typical 0.7 V, with 3.0 mW for each 64x256 macro and 1.5 mW for
 each 256x128 macro. At about 60 mW on 0.03 mm² the block draws about 2 W/mm².
 Releases 1.0 to 2.1 signed the drop off at the mean power of the whole
-workload, gaps between slots included. Releases 2.2, 2.3, 3.0 and 3.1 sign it off over
-a burst at the rated throughput: the second slot of the workload, 36 PRBs
-back to back from its first beat to its last result word (15,760 to
-19,640 ns of the run).
+workload, gaps between slots included. Releases 2.2 to 2.4 and 3.0 to 3.2 sign
+it off over a burst at the rated throughput: the second slot of the workload,
+36 PRBs back to back from its first beat to its last result word (15,760 to
+19,640 ns of the run, and 15,880 to 19,760 ns in 2.4 and 3.2, whose bench
+reads the registers at power-up first).
 
 Clock tree
 ~~~~~~~~~~

@@ -598,3 +598,34 @@ Each run has a record beside this file.
      -
      -
      - all twelve runs pass on 2.3; each kind of round fails on 2.2 (20, 20 and 16 failures)
+   * - r68 power-up on a bus whose HREADY is the slave's own: the mend in RTL and its test
+     - RTL runs of the 2.4 copy's bench (twelve runs, with coverage and mutants), ``make
+       bench-powerup-fault`` on the 2.3, 2.2 and 2.4 RTL, the four-state reset check in three bus variants
+       on the 2.2, 2.3 and 2.4 netlists, ``make power-powerup-window``
+     -
+     -
+     -
+     -
+     -
+     - the power-up fails on the 2.3 RTL from the all-ones start and 9 of 16 random starts in each
+       order and passes on 2.4 from all 17; the four-state check fails the 2.3 netlist on the slave's
+       own bus and passes 2.2 and 2.4
+   * - r69 release 2.4 laid out, sign-off on the working build
+     - ``make powerup-compact-views`` and its digests at 8 threads; ``signoff run
+       signoff/pmud_compact_powerup.toml --record``; own checks; harness and views-top
+     - +24.6 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     -
+     - 0
+     - 91,783 cells with 1,248 spares; 83.13 mW and 1.59% over the burst; all checks passed
+   * - r70 release 3.2 laid out, sign-off on the working build
+     - ``make power-powerup-views`` and its digests at 8 threads; ``signoff run
+       signoff/pmud_power_powerup.toml --record``; own checks with the gating check; ``make
+       prove-power-powerup``; harness and views-top
+     - +26.2 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     -
+     - 0
+     - 93,781 cells with 1,648 spares; 58.23 mW and 1.83% over the burst; all checks passed

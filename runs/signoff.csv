@@ -59,6 +59,21 @@ pmud-compact-ports,setup_slack_ns,0.020152
 pmud-compact-ports,synth_cells,75753
 pmud-compact-ports,timed_endpoints,61750
 pmud-compact-ports,wire_length_um,607397
+pmud-compact-powerup,bench_latency_cycles,18
+pmud-compact-powerup,bench_prb_cycles,128
+pmud-compact-powerup,cell_area_um2,13220.8
+pmud-compact-powerup,core_area_um2,31279.7
+pmud-compact-powerup,die_area_um2,32839.6
+pmud-compact-powerup,excepted_endpoints,672
+pmud-compact-powerup,exceptions,15
+pmud-compact-powerup,hold_slack_ns,0.012723
+pmud-compact-powerup,max_delays_ns,13.3138
+pmud-compact-powerup,period_ns,0.8138
+pmud-compact-powerup,power_mw,83.1261
+pmud-compact-powerup,setup_slack_ns,0.024583
+pmud-compact-powerup,synth_cells,73534
+pmud-compact-powerup,timed_endpoints,61750
+pmud-compact-powerup,wire_length_um,616077
 pmud-compact-resets,bench_latency_cycles,18
 pmud-compact-resets,bench_prb_cycles,128
 pmud-compact-resets,cell_area_um2,13230.4
@@ -119,6 +134,21 @@ pmud-power,setup_slack_ns,0.013476
 pmud-power,synth_cells,73350
 pmud-power,timed_endpoints,61864
 pmud-power,wire_length_um,641320
+pmud-power-powerup,bench_latency_cycles,18
+pmud-power-powerup,bench_prb_cycles,128
+pmud-power-powerup,cell_area_um2,13287.5
+pmud-power-powerup,core_area_um2,36590.7
+pmud-power-powerup,die_area_um2,38276.3
+pmud-power-powerup,excepted_endpoints,672
+pmud-power-powerup,exceptions,15
+pmud-power-powerup,hold_slack_ns,0.011965
+pmud-power-powerup,max_delays_ns,13.3138
+pmud-power-powerup,period_ns,0.8138
+pmud-power-powerup,power_mw,58.2344
+pmud-power-powerup,setup_slack_ns,0.026211
+pmud-power-powerup,synth_cells,72299
+pmud-power-powerup,timed_endpoints,61864
+pmud-power-powerup,wire_length_um,662296
 pmud-power-resets,bench_latency_cycles,18
 pmud-power-resets,bench_prb_cycles,128
 pmud-power-resets,cell_area_um2,13417.4
