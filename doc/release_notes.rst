@@ -122,8 +122,9 @@ after them, as with the fabric reset alone, an ERROR response ends with its
 second cycle, and a write whose address phase is taken in the reset is
 carried out after it (interface, "Commands and wait states"). The record
 takes its start value at power-up at an ``hclk`` edge where the bus shows
-HREADY high while ``hresetn`` is low, which the integration notes ("Clocks
-and resets") now ask of the SoC's bus.
+HREADY high while ``hresetn`` is low, which a bus whose HREADY is this
+slave's own never gives (review Q7 under `Known faults`_, which release 3.2
+mends).
 
 The source is the 3.0 copy with ``eco/pmud_resets.patch`` (``make
 power-resets-source``), which changes ``pmud_ahb.sv``, the bench, the model's
