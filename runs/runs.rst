@@ -629,3 +629,16 @@ Each run has a record beside this file.
      -
      - 0
      - 93,781 cells with 1,648 spares; 58.23 mW and 1.83% over the burst; all checks passed
+   * - r71 local CI on 120365b
+     - ``.ci/run`` from a clean clone with an empty HOME and an empty environment (``env -i``), commit
+       120365b
+     -
+     -
+     -
+     -
+     -
+     - 64 passed, 0 failed in 18 minutes (23:40 to 23:58 UTC), with ``bench-powerup-fault``, the 3.2
+       flow through spares (207 s) and the 2.4 reset check on both buses; the 1.3 survivor proofs set
+       the time (469 s). The first attempt, on 7998ad5, failed 28 steps: from an empty environment bash
+       left its default search path unexported, so the tools that the steps start were not found;
+       commit 120365b exports it
