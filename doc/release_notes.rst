@@ -33,7 +33,8 @@ copy's bench runs, equal in 2.4 and 3.2 (``make
 power-powerup-source-check``). It is laid out anew by the 3.0 flow at the
 1.0 outline, with the pins, macro places and grid of 3.0, in
 ``build/pmud_power_powerup`` (``make power-powerup-spares``), and signed off
-as ``pmud-power-powerup`` (run r70). ``make prove-power-powerup`` proves its
+as ``pmud-power-powerup`` (run r70), and again from an empty build with the
+release bars in run r72. ``make prove-power-powerup`` proves its
 gates against the ungated 2.4 copy, and ``make check-gating-power-powerup``
 holds them to ``doc/clock_gates_powerup.tsv`` (run r70).
 
@@ -83,7 +84,8 @@ Release 2.4 is release 2.3 with the mend of review Q7 (see `Release 3.2`_),
 from the same patch on the 2.3 copy (``make powerup-source``), laid out anew
 by the 2.0 flow with the grid of 2.2 in ``build/pmud_compact_powerup``
 (``make powerup-compact-spares``) and signed off as ``pmud-compact-powerup``
-(run r69). ``make bench-powerup-fault`` shows the power-up failing on the
+(run r69), and again from an empty build with the release bars in run r72.
+``make bench-powerup-fault`` shows the power-up failing on the
 2.3 RTL from random starts and passing on 2.4 (run r68).
 
 .. list-table::
@@ -1027,6 +1029,16 @@ tests alone cover (run r14).
 
 Release runs
 ------------
+
+Run r72 built every level from an empty build in a clean clone of commit
+36dc44a and signed off releases 2.4 and 3.2 with the release bars: **SIGNOFF
+PASS** with nothing open for ``pmud-compact-powerup`` and
+``pmud-power-powerup``, each with 31 checks passed and its figures within
+tolerance of the records of runs r69 and r70, and the own checks of both
+passed. Every committed view, base digest, feed-point file and count file of
+the twelve levels equalled the one just built, the 2.4 and 3.2 layouts
+equalled the working build's, and ``git status`` was clean after it. It took
+84 minutes.
 
 Run r66 built every level from an empty build in a clean clone of commit
 ad8a4c5 and signed off releases 2.3 and 3.1 with the release bars: **SIGNOFF

@@ -642,3 +642,14 @@ Each run has a record beside this file.
        the time (469 s). The first attempt, on 7998ad5, failed 28 steps: from an empty environment bash
        left its default search path unexported, so the tools that the steps start were not found;
        commit 120365b exports it
+   * - r72 release run of 2.4 and 3.2
+     - clean clone of 36dc44a, empty build: every level's layout and views built; ``signoff run --release``
+       of ``pmud-compact-powerup`` and ``pmud-power-powerup``; own checks of both
+     - +24.6, +26.2 (sign-off)
+     - 0
+     - +12.7, +12.0 (sign-off)
+     -
+     - 0
+     - both SIGNOFF PASS with the release bars; every committed view and digest of the twelve levels equal
+       to the rebuilt one; 2.4 and 3.2 layouts equal to the working build's; 84 minutes (a first attempt
+       filled the disk and was discarded)
